@@ -1,0 +1,203 @@
+// Hit link output
+module qrec_hit_link (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        core_up,
+  input  logic [8:0]  write_gray,
+
+  output logic        read_enable,
+  output logic [8:0]  read_address,
+  input  logic [63:0] read_data,
+  output logic [8:0]  read_gray,
+
+  output logic [63:0] hit_tdata,
+  output logic        hit_tvalid,
+  output logic        hit_tlast,
+  input  logic        hit_tready
+);
+
+  // Four output words and the capture register hold every word in flight
+  localparam int         SLOTS    = 4;
+  localparam logic [2:0] CAPACITY = 3'(SLOTS + 1);
+
+  logic [8:0]  write_gray_hold;
+  logic [8:0]  write_count;
+  logic [1:0]  settle_count;
+
+  logic [8:0]  fetch_count;
+  logic        fetch_second;
+  logic        read_last;
+  logic        sampled_valid;
+  logic        sampled_last;
+  logic [63:0] capture_data;
+  logic        capture_valid;
+  logic        capture_last;
+
+  logic [SLOTS-1:0][63:0] slot_data;
+  logic [SLOTS-1:0]       slot_last;
+  logic [2:0]             slot_count;
+
+  logic                   flush;
+  logic                   pop;
+  logic                   push;
+  logic                   issue;
+  logic [2:0]             outstanding;
+  logic [2:0]             count_after_pop;
+  logic [2:0]             kept_count;
+  logic [2:0]             next_count;
+  logic [SLOTS-1:0][63:0] shifted_data;
+  logic [SLOTS-1:0]       shifted_last;
+  logic [SLOTS-1:0][63:0] next_data;
+  logic [SLOTS-1:0]       next_last;
+  logic                   next_valid;
+
+  function automatic logic [8:0] gray_to_binary(input logic [8:0] gray);
+    logic [8:0] binary;
+    binary[8] = gray[8];
+    for (int i = 7; i >= 0; i--) begin
+      binary[i] = binary[i + 1] ^ gray[i];
+    end
+    return binary;
+  endfunction
+
+  // Delay the write pointer two cycles behind the core reset
+  //
+  // A core reset clears the write pointer at once, so its bits jump to zero
+  // and may cross in different cycles. The reset takes two or three cycles
+  // through its own synchronizer, the pointer bits one or two, and the reset
+  // tree may move a bit one edge earlier. Two more registers on the pointer
+  // make every such bit reach the read decision no earlier than the reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_gray_hold <= '0;
+      write_count <= '0;
+    end else begin
+      write_gray_hold <= write_gray;
+      write_count <= gray_to_binary(write_gray_hold);
+    end
+  end
+
+  // Treat the FIFO as empty for three cycles after the core reset ends
+  //
+  // This covers a reset that is seen for one cycle only, while pointer bits
+  // of its assertion may still be on their way.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_count <= 2'd3;
+    end else if (!core_up) begin
+      settle_count <= 2'd3;
+    end else if (settle_count != 2'd0) begin
+      settle_count <= settle_count - 2'd1;
+    end
+  end
+
+  // Flush reads in flight while the core side is in reset
+  assign flush = !core_up;
+  assign pop = hit_tvalid && hit_tready;
+
+  // Count the words read and not yet sent
+  assign outstanding = {2'd0, read_enable} + {2'd0, sampled_valid} + {2'd0, capture_valid} + slot_count;
+
+  // Read a word when a record waits and every word in flight has room
+  assign issue = core_up && settle_count == 2'd0 && fetch_count != write_count && outstanding < CAPACITY + {2'd0, pop};
+
+  // Read word 0 and then word 1 of each record
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_enable <= 1'b0;
+      read_address <= '0;
+      read_last <= 1'b0;
+      fetch_count <= '0;
+      fetch_second <= 1'b0;
+    end else begin
+      read_enable <= issue;
+      if (issue) begin
+        read_address <= {fetch_count[7:0], fetch_second};
+        read_last <= fetch_second;
+      end
+      if (flush) begin
+        fetch_count <= '0;
+        fetch_second <= 1'b0;
+      end else if (issue) begin
+        fetch_count <= fetch_count + {8'd0, fetch_second};
+        fetch_second <= !fetch_second;
+      end
+    end
+  end
+
+  // Free a record at the edge that reads its word 1
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_gray <= '0;
+    end else begin
+      read_gray <= fetch_count ^ (fetch_count >> 1);
+    end
+  end
+
+  // Capture the read data at the macro
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sampled_valid <= 1'b0;
+      sampled_last <= 1'b0;
+      capture_valid <= 1'b0;
+      capture_last <= 1'b0;
+      capture_data <= '0;
+    end else begin
+      sampled_valid <= read_enable && !flush;
+      sampled_last <= read_last;
+      capture_valid <= !flush && (sampled_valid || (capture_valid && !push));
+      if (sampled_valid) begin
+        capture_data <= read_data;
+        capture_last <= sampled_last;
+      end
+    end
+  end
+
+  // Move a captured word into the first free slot
+  assign push = capture_valid && !flush && (slot_count != 3'(SLOTS) || pop);
+  assign count_after_pop = slot_count - {2'd0, pop};
+  assign shifted_data = {64'd0, slot_data[SLOTS-1:1]};
+  assign shifted_last = {1'b0, slot_last[SLOTS-1:1]};
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      if (push && count_after_pop == 3'(i)) begin
+        next_data[i] = capture_data;
+        next_last[i] = capture_last;
+      end else if (pop) begin
+        next_data[i] = shifted_data[i];
+        next_last[i] = shifted_last[i];
+      end else begin
+        next_data[i] = slot_data[i];
+        next_last[i] = slot_last[i];
+      end
+    end
+  end
+
+  // Keep only the rest of the offered record on a core reset, so that it is
+  // never withdrawn or split. Words behind it are dropped with the FIFO.
+  assign kept_count = hit_tvalid ? (slot_last[0] ? 3'd1 : 3'd2) - {2'd0, pop} : 3'd0;
+  assign next_count = flush ? kept_count : count_after_pop + {2'd0, push};
+
+  // Offer a word 0 only with its word 1 behind it
+  assign next_valid = next_count >= 3'd2 || (next_count == 3'd1 && next_last[0]);
+
+  // Register the output words
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_data <= '0;
+      slot_last <= '0;
+      slot_count <= '0;
+      hit_tvalid <= 1'b0;
+    end else begin
+      slot_data <= next_data;
+      slot_last <= next_last;
+      slot_count <= next_count;
+      hit_tvalid <= next_valid;
+    end
+  end
+
+  assign hit_tdata = slot_data[0];
+  assign hit_tlast = slot_last[0];
+
+endmodule
