@@ -1,0 +1,985 @@
+// Charge reconstructor testbench
+module qrec_tb;
+
+  import qrec_tb_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int STIM_DEPTH   = 1 << 20;
+  localparam int EXPECT_DEPTH = 1 << 18;
+  localparam int MOMENTS      = 6;
+
+  // Backlog hold in ticks of the time base, a quarter past half the 20-bit period
+  localparam int BACKLOG_TICKS = (1 << 19) + (1 << 17);
+
+  // A record may still be loaded into the link output while a core reset
+  // crosses the two-flop synchronizer, so allow four link cycles for it
+  localparam int CORE_RESET_LINK_CYCLES = 4;
+
+  // Inputs change this long after the edge of their clock, never at the edge
+  localparam realtime DRIVE_DELAY = 1ns;
+
+  // Cycles without any transfer, gap or hold that count as a hang
+  localparam int HANG_CYCLES = 200000;
+
+  // Clocks and resets
+  real core_period_ns = 8.333;
+  int core_period_ps = 8333;
+  real link_period_ns = 10.0;
+  real link_phase_ns  = 2.719;
+  logic clk_core = 1'b0;
+  logic clk_link = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_link_n = 1'b0;
+
+  // Event ports
+  logic [3:0][31:0] ev_data = '0;
+  logic [3:0] ev_valid = 4'b0;
+  wire  [3:0] ev_ready;
+
+  // Hit stream
+  wire  [63:0] hit_tdata;
+  wire         hit_tvalid;
+  wire         hit_tlast;
+  logic        hit_tready = 1'b0;
+  wire  [7:0]  scan_out;
+
+  qrec dut (
+    .clk_core   (clk_core),
+    .clk_link   (clk_link),
+    .rst_core_n (rst_core_n),
+    .rst_link_n (rst_link_n),
+    .ev0_data   (ev_data[0]),
+    .ev0_valid  (ev_valid[0]),
+    .ev0_ready  (ev_ready[0]),
+    .ev1_data   (ev_data[1]),
+    .ev1_valid  (ev_valid[1]),
+    .ev1_ready  (ev_ready[1]),
+    .ev2_data   (ev_data[2]),
+    .ev2_valid  (ev_valid[2]),
+    .ev2_ready  (ev_ready[2]),
+    .ev3_data   (ev_data[3]),
+    .ev3_valid  (ev_valid[3]),
+    .ev3_ready  (ev_ready[3]),
+    .hit_tdata  (hit_tdata),
+    .hit_tvalid (hit_tvalid),
+    .hit_tlast  (hit_tlast),
+    .hit_tready (hit_tready),
+    .scan_en    (1'b0),
+    .scan_mode  (1'b0),
+    .scan_in    (8'd0),
+    .scan_out   (scan_out)
+  );
+
+  qrec_port_checks u_checks (
+    .clk_core   (clk_core),
+    .clk_link   (clk_link),
+    .rst_core_n (rst_core_n),
+    .rst_link_n (rst_link_n),
+    .ev_data    (ev_data),
+    .ev_valid   (ev_valid),
+    .ev_ready   (ev_ready),
+    .hit_tdata  (hit_tdata),
+    .hit_tvalid (hit_tvalid),
+    .hit_tlast  (hit_tlast),
+    .hit_tready (hit_tready),
+    .scan_out   (scan_out)
+  );
+
+  // Run settings
+  string test_name = "";
+  int unsigned seed = 1;
+  int gap_percent [4] = '{0, 0, 0, 0};
+  int gap_min [4] = '{1, 1, 1, 1};
+  int gap_max [4] = '{1, 1, 1, 1};
+  int link_low_percent = 0;
+  int link_low_max = 1;
+  bit measure_rate = 1'b0;
+  bit print_figure = 1'b0;
+  bit backlog_run = 1'b0;
+  bit sweep_moments = 1'b0;
+
+  // Random streams: 0 to 3 the event drivers, 4 the link sink, 5 the reset moments
+  int unsigned random_state [6];
+
+  function automatic int unsigned draw(input int channel);
+    random_state[channel] = next_random(random_state[channel]);
+    return random_state[channel];
+  endfunction
+
+  function automatic int draw_range(input int channel, input int low, input int high);
+    return low + int'(draw(channel) % int'(high - low + 1));
+  endfunction
+
+  function automatic bit draw_percent(input int channel, input int percent);
+    return int'(draw(channel) % 100) < percent;
+  endfunction
+
+  // Stimulus and expected records as read
+  logic [47:0]  stim [STIM_DEPTH];
+  logic [263:0] expected [EXPECT_DEPTH];
+  int stim_count = 0;
+  int expect_count = 0;
+
+  // Stream lists and sync points
+  logic [35:0] stream_items [4][$];
+  logic [35:0] sync_command [$];
+  int sync_reached [4] = '{0, 0, 0, 0};
+  int sync_granted = 0;
+  int stream_sends [4] = '{0, 0, 0, 0};
+  int reset_commands = 0;
+  longint gap_total = 0;
+  longint barrier_total = 0;
+  longint reset_total = 0;
+
+  // Reset words of each segment, for the rate
+  int segment_resets [$];
+  int segment_accepted [$];
+  int measure_segment = -1;
+  int measure_first = 0;
+  real measure_start_ns = 0.0;
+  real measure_end_ns = 0.0;
+
+  // Expected records by queue
+  logic [127:0] entry_record [$];
+  logic [127:0] entry_mask [$];
+  logic [7:0]   entry_tag [$];
+  int           entry_section [$];
+  int unsigned  pixel_queue [PIXELS][$];
+  int unsigned  readback_queue [$];
+  int required_total = 0;
+  int optional_total = 0;
+  int breaks_total = 0;
+
+  // Progress
+  longint core_cycle = 0;
+  longint last_progress_cycle = 0;
+  int accepted [4] = '{0, 0, 0, 0};
+  int reset_words_accepted = 0;
+  int gaps_active = 0;
+  bit quiet_wait = 1'b0;
+  bit run_done = 1'b0;
+
+  // Resets as applied
+  real reset_assert_ns [$];
+  bit  reset_has_core [$];
+  int  moments_seen [MOMENTS] = '{0, 0, 0, 0, 0, 0};
+
+  // Records seen
+  int records_seen = 0;
+  int hits_seen = 0;
+  int readbacks_seen = 0;
+  int late_hits_seen = 0;
+  int required_seen = 0;
+  int optional_seen = 0;
+  int optional_lost = 0;
+  int records_split = 0;
+  longint last_record_cycle = 0;
+
+  // Link sink controls
+  bit backlog_hold = 1'b0;
+  int release_force = 0;
+  int script_state = 0;
+  int script_edge = -1;
+  int script_wait = 0;
+  bit script_timeout = 1'b0;
+  int link_low_left = 0;
+
+  // Transfers sampled at the last core edge
+  logic [3:0] ev_taken = 4'b0;
+
+  // Stall detection for the backlog run
+  longint stream_stall_start [4] = '{0, 0, 0, 0};
+  bit [3:0] stream_stalled = 4'b0;
+
+  // Count core cycles, sample transfers and watch for hangs
+  always @(posedge clk_core) begin
+    core_cycle++;
+    ev_taken = ev_valid & ev_ready;
+    for (int s = 0; s < 4; s++) begin
+      if (ev_valid[s] && !ev_ready[s] && rst_core_n) begin
+        if (!stream_stalled[s]) begin
+          stream_stall_start[s] = core_cycle;
+        end
+        stream_stalled[s] = 1'b1;
+      end else begin
+        stream_stalled[s] = 1'b0;
+      end
+    end
+    if (gaps_active > 0 || quiet_wait || backlog_hold || !rst_core_n || !rst_link_n) begin
+      last_progress_cycle = core_cycle;
+    end
+    if (!run_done && core_cycle - last_progress_cycle > HANG_CYCLES) begin
+      fail($sformatf("no word accepted and no record sent for %0d core cycles", HANG_CYCLES));
+      finish_run();
+    end
+  end
+
+  // Read the run's settings and files
+  function automatic bit file_exists(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      return 1'b0;
+    end
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  function automatic void configure_run();
+    case (test_name)
+      "workload", "same_pixel": begin
+        measure_rate = 1'b1;
+        print_figure = (test_name == "workload");
+        link_low_percent = 3;
+        link_low_max = 2;
+      end
+      "stalls": begin
+        for (int s = 0; s < 4; s++) begin
+          gap_percent[s] = 50;
+          gap_max[s] = 24;
+        end
+        link_low_percent = 40;
+        link_low_max = 24;
+      end
+      "late": begin
+        gap_percent[3] = 100;
+        gap_min[3] = 16;
+        gap_max[3] = 160;
+        link_low_percent = 10;
+        link_low_max = 4;
+      end
+      "wrap20": begin
+        backlog_run = 1'b1;
+        link_low_percent = 10;
+        link_low_max = 8;
+      end
+      "config", "wrap36", "leakage", "link_hold",
+      "reset_core", "reset_link", "reset_both": begin
+        for (int s = 0; s < 4; s++) begin
+          gap_percent[s] = 25;
+          gap_max[s] = 8;
+        end
+        link_low_percent = 20;
+        link_low_max = 8;
+        sweep_moments = (test_name.substr(0, 5) == "reset_");
+      end
+      default: begin
+        fail($sformatf("unknown test '%s'", test_name));
+      end
+    endcase
+  endfunction
+
+  function automatic void load_stimulus(input string path);
+    logic [3:0] command;
+    logic [3:0] stream;
+    logic [31:0] argument;
+    int segment_words;
+
+    for (int i = 0; i < STIM_DEPTH; i++) begin
+      stim[i] = '1;
+    end
+    $readmemh(path, stim);
+    if (stim[0] === '1 || $isunknown(stim[0]) || stim[0] >= 48'(STIM_DEPTH)) begin
+      fail($sformatf("%s: no valid entry count", path));
+      return;
+    end
+    stim_count = int'(stim[0]);
+
+    segment_words = 0;
+    for (int i = 1; i <= stim_count; i++) begin
+      command = stim[i][47:44];
+      stream = stim[i][43:40];
+      argument = stim[i][31:0];
+      if (stim[i] === '1 || $isunknown(stim[i])) begin
+        fail($sformatf("%s: entry %0d of %0d missing", path, i, stim_count));
+        return;
+      end
+      case (command)
+        CMD_SEND, CMD_GAP: begin
+          if (stream > 3) begin
+            fail($sformatf("%s: entry %0d names stream %0d", path, i, stream));
+            return;
+          end
+          stream_items[stream].push_back({command, argument});
+          if (command == CMD_SEND) begin
+            stream_sends[stream]++;
+            if (argument[31:29] == 3'd0) begin
+              segment_words++;
+            end
+          end else begin
+            gap_total += argument;
+          end
+        end
+        CMD_BARRIER, CMD_RESET, CMD_END: begin
+          for (int s = 0; s < 4; s++) begin
+            stream_items[s].push_back({ITEM_SYNC, 32'(sync_command.size())});
+          end
+          sync_command.push_back({command, argument});
+          segment_resets.push_back(segment_words);
+          segment_accepted.push_back(0);
+          segment_words = 0;
+          if (command == CMD_RESET) begin
+            reset_commands++;
+            reset_total += argument[31:8];
+          end else begin
+            barrier_total += argument;
+          end
+          if (command == CMD_END && i != stim_count) begin
+            fail($sformatf("%s: END at entry %0d of %0d", path, i, stim_count));
+            return;
+          end
+        end
+        default: begin
+          fail($sformatf("%s: entry %0d has unknown command %0d", path, i, command));
+          return;
+        end
+      endcase
+    end
+    if (sync_command.size() == 0 || sync_command[$][35:32] != CMD_END) begin
+      fail($sformatf("%s: does not end with END", path));
+    end
+  endfunction
+
+  function automatic void load_expected(input string path);
+    logic [7:0] tag;
+    logic [127:0] record;
+    logic [127:0] mask;
+    int section;
+
+    for (int i = 0; i < EXPECT_DEPTH; i++) begin
+      expected[i] = '1;
+    end
+    $readmemh(path, expected);
+    if (expected[0] === '1 || $isunknown(expected[0]) || expected[0] >= 264'(EXPECT_DEPTH)) begin
+      fail($sformatf("%s: no valid entry count", path));
+      return;
+    end
+    expect_count = int'(expected[0]);
+
+    section = 0;
+    for (int i = 1; i <= expect_count; i++) begin
+      tag = expected[i][263:256];
+      mask = expected[i][255:128];
+      record = expected[i][127:0];
+      if (expected[i] === '1 || $isunknown(expected[i])) begin
+        fail($sformatf("%s: entry %0d of %0d missing", path, i, expect_count));
+        return;
+      end
+      if (tag == TAG_BREAK) begin
+        section++;
+        breaks_total++;
+        continue;
+      end
+      if (tag != TAG_REQUIRED && tag != TAG_OPTIONAL) begin
+        fail($sformatf("%s: entry %0d has unknown tag %0d", path, i, tag));
+        return;
+      end
+      if (mask[63:62] != 2'b11) begin
+        fail($sformatf("%s: entry %0d does not compare the record kind", path, i));
+        return;
+      end
+      entry_record.push_back(record);
+      entry_mask.push_back(mask);
+      entry_tag.push_back(tag);
+      entry_section.push_back(section);
+      if (record[63:62] == KIND_HIT) begin
+        if (mask[46:36] != '1) begin
+          fail($sformatf("%s: entry %0d is a hit whose pixel is not compared", path, i));
+          return;
+        end
+        pixel_queue[record[46:36]].push_back(entry_record.size() - 1);
+      end else begin
+        readback_queue.push_back(entry_record.size() - 1);
+      end
+      if (tag == TAG_REQUIRED) begin
+        required_total++;
+      end else begin
+        optional_total++;
+      end
+    end
+  endfunction
+
+  // Pick the segment with the most reset words for the rate
+  function automatic void choose_measure_window();
+    int best;
+    best = 0;
+    for (int g = 0; g < segment_resets.size(); g++) begin
+      if (segment_resets[g] > best) begin
+        best = segment_resets[g];
+        measure_segment = g;
+      end
+    end
+    measure_first = (best / 8 > 128) ? best / 8 : 128;
+    if (best < 4 * measure_first) begin
+      fail($sformatf("only %0d reset words in one segment, too few to measure a steady rate", best));
+      measure_segment = -1;
+    end
+  endfunction
+
+  function automatic bit queue_empty(input logic [1:0] kind, input logic [10:0] pixel);
+    if (kind == KIND_HIT) begin
+      return pixel_queue[pixel].size() == 0;
+    end
+    return readback_queue.size() == 0;
+  endfunction
+
+  // Match a record against the expected ones of its queue
+  function automatic void check_record(input logic [127:0] record, input real offered_ns);
+    int unsigned index;
+    int found;
+    int position;
+    logic [1:0] kind;
+    logic [10:0] pixel;
+    string where;
+
+    kind = record[63:62];
+    pixel = record[46:36];
+    records_seen++;
+    last_record_cycle = core_cycle;
+    last_progress_cycle = core_cycle;
+    if (kind == KIND_HIT) begin
+      hits_seen++;
+      if (record[47]) begin
+        late_hits_seen++;
+      end
+      where = $sformatf("hit of pixel %0d", pixel);
+    end else if (kind == KIND_READ_REG || kind == KIND_READ_PIXEL) begin
+      readbacks_seen++;
+      where = $sformatf("read-back of kind %0d", kind);
+    end else begin
+      fail($sformatf("record %h has kind 3", record));
+      return;
+    end
+
+    // Skip optional records that were lost, never a required one
+    found = -1;
+    position = 0;
+    while (1) begin
+      if (kind == KIND_HIT) begin
+        if (position >= pixel_queue[pixel].size()) break;
+        index = pixel_queue[pixel][position];
+      end else begin
+        if (position >= readback_queue.size()) break;
+        index = readback_queue[position];
+      end
+      if (((record ^ entry_record[index]) & entry_mask[index]) == '0) begin
+        found = position;
+        break;
+      end
+      if (entry_tag[index] == TAG_REQUIRED) break;
+      position++;
+    end
+
+    if (found < 0) begin
+      if (position > 0 && entry_tag[index] == TAG_REQUIRED || position == 0 && !queue_empty(kind, pixel)) begin
+        fail($sformatf("%s %h does not match the next required record %h under mask %h",
+                       where, record, entry_record[index], entry_mask[index]));
+      end else begin
+        fail($sformatf("unexpected %s %h", where, record));
+      end
+      return;
+    end
+
+    optional_lost += found;
+    if (kind == KIND_HIT) begin
+      for (int k = 0; k <= found; k++) begin
+        void'(pixel_queue[pixel].pop_front());
+      end
+    end else begin
+      for (int k = 0; k <= found; k++) begin
+        void'(readback_queue.pop_front());
+      end
+    end
+    if (entry_tag[index] == TAG_REQUIRED) begin
+      required_seen++;
+    end else begin
+      optional_seen++;
+    end
+
+    // A record of an earlier section survives a core reset only if it was
+    // already in the link output when the reset reached the link side
+    for (int r = entry_section[index]; r < reset_assert_ns.size(); r++) begin
+      if (reset_has_core[r] && offered_ns > reset_assert_ns[r] + CORE_RESET_LINK_CYCLES * link_period_ns) begin
+        fail($sformatf("%s %h of section %0d was first offered at %.3f ns, after core reset %0d at %.3f ns",
+                       where, record, entry_section[index], offered_ns, r, reset_assert_ns[r]));
+      end
+    end
+    if (entry_section[index] > reset_assert_ns.size()) begin
+      fail($sformatf("%s %h belongs to section %0d, but only %0d resets were applied",
+                     where, record, entry_section[index], reset_assert_ns.size()));
+    end
+  endfunction
+
+  // Collect records from the hit stream
+  logic [63:0] word0 = '0;
+  bit word0_taken = 1'b0;
+  bit word_offered = 1'b0;
+  real offered_ns = 0.0;
+  real record_offered_ns = 0.0;
+
+  always @(posedge clk_link) begin
+    if (rst_link_n && hit_tvalid === 1'b1) begin
+      if (!word_offered) begin
+        offered_ns = now_ns();
+      end
+      word_offered = 1'b1;
+      if (hit_tready) begin
+        if (!word0_taken) begin
+          word0 = hit_tdata;
+          word0_taken = 1'b1;
+          record_offered_ns = offered_ns;
+        end else begin
+          word0_taken = 1'b0;
+          check_record({hit_tdata, word0}, record_offered_ns);
+        end
+        word_offered = 1'b0;
+      end
+    end else begin
+      word_offered = 1'b0;
+    end
+  end
+
+  // Drop a record that the link reset split
+  always @(negedge rst_link_n) begin
+    if (word0_taken) begin
+      records_split++;
+      note($sformatf("link reset split a record after word 0 %h", word0));
+    end
+    word0_taken = 1'b0;
+    word_offered = 1'b0;
+  end
+
+  // Drive hit_tready: random stalls, the backlog hold and the reset moment script
+  always @(posedge clk_link) begin
+    logic next_ready;
+    next_ready = 1'b1;
+    if (release_force > 0) begin
+      release_force--;
+    end else if (backlog_hold) begin
+      next_ready = 1'b0;
+    end else if (script_state == 1) begin
+      // Let a record already half taken finish, then hold the next word 0
+      next_ready = (hit_tvalid === 1'b1 && hit_tlast === 1'b1);
+      if (rst_link_n && hit_tvalid === 1'b1 && hit_tlast === 1'b0 && !hit_tready) begin
+        script_state = 2;
+        script_edge = 0;
+      end else begin
+        script_wait++;
+        if (script_wait > 4000) begin
+          script_state = 0;
+          script_timeout = 1'b1;
+        end
+      end
+    end else if (script_state == 2) begin
+      script_edge++;
+      case (script_edge)
+        1: next_ready = 1'b1;
+        2: next_ready = 1'b0;
+        3: next_ready = 1'b1;
+        default: script_state = 0;
+      endcase
+    end else if (quiet_wait) begin
+      link_low_left = 0;
+    end else if (link_low_left > 0) begin
+      next_ready = 1'b0;
+      link_low_left--;
+    end else if (link_low_percent > 0 && draw_percent(4, link_low_percent)) begin
+      next_ready = 1'b0;
+      link_low_left = draw_range(4, 1, link_low_max) - 1;
+    end
+    hit_tready <= #(DRIVE_DELAY) next_ready;
+  end
+
+  // Accept a word in the first link cycle after the link reset ends
+  always @(posedge rst_link_n) begin
+    hit_tready = 1'b1;
+    release_force = 4;
+  end
+
+  // Step to just after the next core edge, where the drivers change their outputs
+  task automatic next_core_edge();
+    @(posedge clk_core);
+    #(DRIVE_DELAY);
+  endtask
+
+  // Wait a number of core cycles, cheaply for long gaps
+  task automatic wait_core_cycles(input longint cycles);
+    if (cycles > 64) begin
+      #((real'(cycles) - 0.5) * real'(core_period_ps) * 1ps);
+      next_core_edge();
+    end else begin
+      repeat (cycles) next_core_edge();
+    end
+  endtask
+
+  // Drive one event stream from its list
+  task automatic drive_stream(input int stream);
+    int position;
+    int segment;
+    bit after_sync;
+    logic [35:0] item;
+
+    position = 0;
+    segment = 0;
+    after_sync = 1'b1;
+    next_core_edge();
+    while (position < stream_items[stream].size()) begin
+      item = stream_items[stream][position];
+      position++;
+      case (item[35:32])
+        CMD_SEND: begin
+          // Present the first word after a reset at once, so that it stands at the port in the first cycle after release
+          if (!after_sync && gap_percent[stream] > 0 && draw_percent(stream, gap_percent[stream])) begin
+            ev_valid[stream] = 1'b0;
+            repeat (draw_range(stream, gap_min[stream], gap_max[stream])) next_core_edge();
+          end
+          ev_data[stream] = item[31:0];
+          ev_valid[stream] = 1'b1;
+          do begin
+            next_core_edge();
+          end while (!ev_taken[stream]);
+          after_sync = 1'b0;
+          accepted[stream]++;
+          last_progress_cycle = core_cycle;
+          if (item[31:29] == 3'd0) begin
+            reset_words_accepted++;
+            segment_accepted[segment]++;
+            if (segment == measure_segment && segment_accepted[segment] == measure_first) begin
+              measure_start_ns = now_ns();
+            end
+            if (segment == measure_segment && segment_accepted[segment] == segment_resets[segment]) begin
+              measure_end_ns = now_ns();
+            end
+          end
+        end
+        CMD_GAP: begin
+          ev_valid[stream] = 1'b0;
+          gaps_active++;
+          wait_core_cycles(item[31:0]);
+          gaps_active--;
+        end
+        ITEM_SYNC: begin
+          ev_valid[stream] = 1'b0;
+          sync_reached[stream] = item[31:0] + 1;
+          while (sync_granted <= int'(item[31:0])) begin
+            next_core_edge();
+          end
+          after_sync = (sync_command[item[31:0]][35:32] == CMD_RESET) ? 1'b1 : after_sync;
+          segment++;
+        end
+        default: begin
+          fail($sformatf("stream %0d: bad item %h", stream, item));
+        end
+      endcase
+    end
+    ev_valid[stream] = 1'b0;
+  endtask
+
+  // Wait until every stream has reached sync point k
+  task automatic wait_streams(input int k);
+    while (sync_reached[0] <= k || sync_reached[1] <= k || sync_reached[2] <= k || sync_reached[3] <= k) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  // Wait until no record has left for a number of core cycles, with the
+  // sink always ready so that a long random stall cannot pass for quiet
+  task automatic wait_quiet(input longint cycles);
+    longint start;
+    start = core_cycle;
+    quiet_wait = 1'b1;
+    while (core_cycle - ((last_record_cycle > start) ? last_record_cycle : start) < cycles) begin
+      @(posedge clk_core);
+    end
+    quiet_wait = 1'b0;
+  endtask
+
+  // Apply reset command number index at one of the moments of a record transfer
+  task automatic apply_reset(input int index, input int k, input logic [31:0] argument);
+    bit core;
+    bit link;
+    int length;
+    int moment;
+    real fraction;
+    real slow_period_ns;
+    string kind;
+
+    core = argument[0];
+    link = argument[1];
+    length = int'(argument[31:8]);
+    kind = core ? (link ? "both" : "core") : "link";
+    if (!core && !link) begin
+      fail($sformatf("reset %0d names no domain", index));
+    end
+    if (length < MIN_RESET_SLOW_CYCLES) begin
+      fail($sformatf("reset %0d lasts %0d cycles, below the minimum of %0d", index, length, MIN_RESET_SLOW_CYCLES));
+    end
+    slow_period_ns = (core_period_ns > link_period_ns) ? core_period_ns : link_period_ns;
+    fraction = (index % 3 == 0) ? 0.3 : ((index % 3 == 1) ? 0.55 : 0.8);
+
+    // Align to the chosen cycle of a record transfer
+    moment = sweep_moments ? index % MOMENTS : 0;
+    if (moment > 0) begin
+      script_wait = 0;
+      script_timeout = 1'b0;
+      script_edge = -1;
+      script_state = 1;
+      do begin
+        @(posedge clk_link);
+        #(fraction * link_period_ns * 1ns);
+      end while (script_edge < moment - 1 && !script_timeout);
+      if (script_timeout) begin
+        note($sformatf("reset %0d: no record came to the link, so it is applied with the link idle", index));
+        moment = 0;
+      end
+    end else begin
+      @(posedge clk_link);
+      #(fraction * link_period_ns * 1ns);
+    end
+
+    // Assert, let the streams go on, hold and release
+    if (core) begin
+      rst_core_n = 1'b0;
+    end
+    if (link) begin
+      rst_link_n = 1'b0;
+    end
+    reset_assert_ns.push_back(now_ns());
+    reset_has_core.push_back(core);
+    moments_seen[moment]++;
+    note($sformatf("reset %0d (%s) asserted for %0d cycles at moment %0d", index, kind, length, moment));
+    sync_granted = k + 1;
+    #(real'(length) * slow_period_ns * 1ns);
+    rst_core_n = 1'b1;
+    rst_link_n = 1'b1;
+    note($sformatf("reset %0d released", index));
+  endtask
+
+  // Hold hit_tready low until an event has waited at a port for the backlog time
+  task automatic hold_backlog();
+    longint held_since;
+    int stream;
+
+    while (accepted[0] + accepted[1] + accepted[2] + accepted[3] == 0) begin
+      @(posedge clk_core);
+    end
+    backlog_hold = 1'b1;
+    note("backlog: hit_tready held low");
+    stream = -1;
+    while (stream < 0) begin
+      @(posedge clk_core);
+      for (int s = 0; s < 4; s++) begin
+        if (stream < 0 && stream_stalled[s] && core_cycle - stream_stall_start[s] >= 64) begin
+          stream = s;
+          held_since = stream_stall_start[s];
+        end
+      end
+      if (stream < 0 && run_done) begin
+        fail("backlog: no event was ever held at a port while hit_tready was low");
+        return;
+      end
+    end
+    note($sformatf("backlog: stream %0d held at its port since core cycle %0d", stream, held_since));
+    while (core_cycle < held_since + 4 * longint'(BACKLOG_TICKS)) begin
+      @(posedge clk_core);
+      if (!stream_stalled[stream]) begin
+        fail($sformatf("backlog: stream %0d was accepted at core cycle %0d with hit_tready low", stream, core_cycle));
+        break;
+      end
+    end
+    backlog_hold = 1'b0;
+    note($sformatf("backlog: hit_tready released after %0d ticks of the time base", (core_cycle - held_since) / 4));
+  endtask
+
+  // Final checks and summary
+  function automatic void finish_run();
+    int missing;
+    real rate;
+
+    run_done = 1'b1;
+    missing = 0;
+    for (int p = 0; p < PIXELS; p++) begin
+      for (int i = 0; i < pixel_queue[p].size(); i++) begin
+        if (entry_tag[pixel_queue[p][i]] == TAG_REQUIRED) begin
+          missing++;
+          if (missing <= 5) begin
+            fail($sformatf("required hit of pixel %0d never came: %h", p, entry_record[pixel_queue[p][i]]));
+          end
+        end
+      end
+    end
+    for (int i = 0; i < readback_queue.size(); i++) begin
+      if (entry_tag[readback_queue[i]] == TAG_REQUIRED) begin
+        missing++;
+        if (missing <= 5) begin
+          fail($sformatf("required read-back never came: %h", entry_record[readback_queue[i]]));
+        end
+      end
+    end
+    if (missing > 5) begin
+      fail($sformatf("%0d required records never came in all", missing));
+    end
+
+    $display("summary: test %s, seed %0d, clk_core %.3f ns, %.3f us simulated", test_name, seed, core_period_ns,
+             now_ns() / 1000.0);
+    $display("summary: words accepted %0d %0d %0d %0d, reset words %0d", accepted[0], accepted[1], accepted[2],
+             accepted[3], reset_words_accepted);
+    $display("summary: %0d records (%0d hits, %0d late, %0d read-backs), required %0d of %0d, optional %0d of %0d",
+             records_seen, hits_seen, late_hits_seen, readbacks_seen, required_seen, required_total,
+             optional_seen, optional_total);
+    $display("summary: %0d resets at moments %0d %0d %0d %0d %0d %0d, %0d records split by a link reset",
+             reset_assert_ns.size(), moments_seen[0], moments_seen[1], moments_seen[2], moments_seen[3],
+             moments_seen[4], moments_seen[5], records_split);
+    $display("summary: %0d core and %0d link cycles checked at the ports", u_checks.core_checked,
+             u_checks.link_checked);
+
+    if (measure_rate && measure_segment >= 0) begin
+      if (measure_end_ns <= measure_start_ns) begin
+        fail("the rate window was never closed");
+      end else begin
+        rate = real'(segment_resets[measure_segment] - measure_first) * 1000.0 / (measure_end_ns - measure_start_ns);
+        $display("rate: %0d reset words from %.3f to %.3f ns, %.4f per us, %.1f%% of one every two cycles",
+                 segment_resets[measure_segment] - measure_first, measure_start_ns, measure_end_ns, rate,
+                 100.0 * rate * 2.0 * core_period_ns / 1000.0);
+        if (print_figure) begin
+          $display("FIGURE events_per_us %.4f", rate);
+        end
+      end
+    end
+
+    if (fail_count == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL");
+      $error("bench failed with %0d failures", fail_count);
+      $finish;
+    end
+  endfunction
+
+  // Main sequence
+  initial begin : main
+    string stim_path;
+    string expect_path;
+    real limit_ns;
+    logic [35:0] command;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    core_period_ps = int'(core_period_ns * 1000.0);
+    for (int c = 0; c < 6; c++) begin
+      random_state[c] = seed_state(seed, c);
+    end
+    note($sformatf("test %s, seed %0d, clk_core %.3f ns, clk_link %.3f ns", test_name, seed, core_period_ns,
+                   link_period_ns));
+    configure_run();
+
+    // Start both clocks
+    fork
+      begin : core_clock
+        int high_ps;
+        high_ps = core_period_ps / 2;
+        forever begin
+          #(real'(core_period_ps - high_ps) * 1ps);
+          clk_core = 1'b1;
+          #(real'(high_ps) * 1ps);
+          clk_core = 1'b0;
+        end
+      end
+      begin : link_clock
+        #(link_phase_ns * 1ns);
+        forever begin
+          clk_link = 1'b1;
+          #(link_period_ns * 0.5ns);
+          clk_link = 1'b0;
+          #(link_period_ns * 0.5ns);
+        end
+      end
+    join_none
+
+    // Load the case
+    stim_path = {"tests/cases/", test_name, "/stim.hex"};
+    expect_path = {"tests/cases/", test_name, "/expect.hex"};
+    if (!file_exists(stim_path) || !file_exists(expect_path)) begin
+      fail($sformatf("missing %s or %s", stim_path, expect_path));
+      finish_run();
+    end
+    load_stimulus(stim_path);
+    load_expected(expect_path);
+    if (breaks_total != reset_commands) begin
+      fail($sformatf("%0d section breaks expected against %0d resets in the stimulus", breaks_total, reset_commands));
+    end
+    if (measure_rate) begin
+      choose_measure_window();
+    end
+    if (fail_count > 0) begin
+      finish_run();
+    end
+    note($sformatf("stimulus: %0d commands, words %0d %0d %0d %0d, %0d resets, %0d sync points", stim_count,
+                   stream_sends[0], stream_sends[1], stream_sends[2], stream_sends[3], reset_commands,
+                   sync_command.size()));
+    note($sformatf("expected: %0d required and %0d optional records, %0d section breaks", required_total,
+                   optional_total, breaks_total));
+
+    // Bound the run by the case's own length
+    limit_ns = (200000.0 + 200.0 * real'(stream_sends[0] + stream_sends[1] + stream_sends[2] + stream_sends[3])
+                + real'(gap_total) + real'(barrier_total) + 2000.0 * real'(sync_command.size())) * core_period_ns
+               + 2.0 * real'(reset_total) * link_period_ns;
+    if (backlog_run) begin
+      limit_ns += 8.0 * real'(BACKLOG_TICKS) * core_period_ns;
+    end
+    fork
+      begin : watchdog
+        #(limit_ns * 1ns);
+        fail($sformatf("watchdog: run still going after %.1f us", limit_ns / 1000.0));
+        finish_run();
+      end
+    join_none
+
+    // Start the drivers with both resets asserted from time zero
+    for (int s = 0; s < 4; s++) begin
+      fork
+        automatic int stream = s;
+        drive_stream(stream);
+      join_none
+    end
+    if (backlog_run) begin
+      fork
+        hold_backlog();
+      join_none
+    end
+    note("initial reset");
+    #(real'(MIN_RESET_SLOW_CYCLES + 4) * link_period_ns * 1ns);
+    rst_link_n = 1'b1;
+    #(3.3ns);
+    rst_core_n = 1'b1;
+    note("initial reset released");
+
+    // Walk the sync points
+    for (int k = 0; k < sync_command.size(); k++) begin
+      command = sync_command[k];
+      wait_streams(k);
+      note($sformatf("sync point %0d: every earlier word accepted (%0d %0d %0d %0d)", k, accepted[0], accepted[1],
+                     accepted[2], accepted[3]));
+      case (command[35:32])
+        CMD_BARRIER: begin
+          wait_quiet(command[31:0]);
+          note($sformatf("barrier %0d: quiet for %0d cycles, %0d records so far", k, command[31:0], records_seen));
+          sync_granted = k + 1;
+        end
+        CMD_RESET: begin
+          apply_reset(reset_assert_ns.size(), k, command[31:0]);
+        end
+        default: begin
+          wait_quiet(command[31:0]);
+          note($sformatf("end: quiet for %0d cycles", command[31:0]));
+          finish_run();
+        end
+      endcase
+    end
+  end
+
+endmodule
