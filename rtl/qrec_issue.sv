@@ -38,9 +38,9 @@ module qrec_issue
   // a record write 16 cycles after issue against a record read 1 cycle after issue.
   localparam int TABLE_DEPTH = 7;
 
-  // A record is counted for this many cycles after it leaves, until the hit path has
-  // taken it into fifo_free.
-  localparam int RETIRE_DELAY = 8;
+  // A record is counted until fifo_free has taken it in, which the hit path does one cycle
+  // after the strobe. The count drops two cycles after the strobe.
+  localparam int RETIRE_DELAY = 2;
 
   logic        issue_slot;
   logic        slot_open;
@@ -134,16 +134,10 @@ module qrec_issue
     end
   end
 
-  // Hand back ready for one cycle
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ord_ready <= 1'b0;
-      cfg_ready <= 1'b0;
-    end else begin
-      ord_ready <= take_event;
-      cfg_ready <= take_config;
-    end
-  end
+  // Take the word in the issue cycle. The window reloads its output register in the cycle
+  // after a transfer, so a registered ready would leave every second slot empty.
+  assign ord_ready = take_event;
+  assign cfg_ready = take_config;
 
   // Age the in-flight table once a slot
   always_ff @(posedge clk or negedge rst_n) begin
