@@ -1,7 +1,5 @@
 // Pipeline context registers
-module qrec_context
-  import qrec_pkg::*;
-(
+module qrec_context (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -75,7 +73,6 @@ module qrec_context
   logic [15:1] gated_clock;
   logic [1:0]  record_bank;
   logic [1:0]  side_bank;
-  logic        stage8_pixel_read;
 
   // Advance the valid chain
   always_ff @(posedge clk or negedge rst_n) begin
@@ -116,15 +113,6 @@ module qrec_context
         payload <= issue_time;
         arrival_late <= issue_late;
       end
-    end else if (k == 9) begin : g_take
-      // A pixel read carries the record's last time in the payload from here on
-      always_ff @(posedge gated_clock[9]) begin
-        is_config <= g_operation[8].is_config;
-        op <= g_operation[8].op;
-        pixel <= g_operation[8].pixel;
-        payload <= stage8_pixel_read ? g_last[8].last : g_operation[8].payload;
-        arrival_late <= g_operation[8].arrival_late;
-      end
     end else begin : g_take
       always_ff @(posedge gated_clock[k]) begin
         is_config <= g_operation[k-1].is_config;
@@ -135,8 +123,6 @@ module qrec_context
       end
     end
   end
-
-  assign stage8_pixel_read = g_operation[8].is_config && (g_operation[8].op == OP_READ_PIXEL);
 
   // Record fields, from the record select on
   assign record_bank = g_operation[3].pixel[10:9];

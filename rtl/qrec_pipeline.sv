@@ -331,6 +331,8 @@ module qrec_pipeline
     .rst_n                (rst_n),
     .stage_clock          (stage_clock[15:9]),
     .stage14_valid        (stage14_valid),
+    .stage8_config        (stage8_config),
+    .stage8_op            (stage8_op),
     .stage8_last          (stage8_last),
     .stage8_start         (stage8_start),
     .stage9_interval      (stage9_interval),

@@ -7,6 +7,8 @@ module qrec_pulse
   input  logic [15:9]  stage_clock,
   input  logic         stage14_valid,
 
+  input  logic         stage8_config,
+  input  logic [1:0]   stage8_op,
   input  logic [35:0]  stage8_last,
   input  logic [15:0]  stage8_start,
   input  logic [23:0]  stage9_interval,
@@ -67,6 +69,7 @@ module qrec_pulse
   logic        extend;
   logic        open_new;
   logic        track;
+  logic        close;
   logic        hit;
   logic [7:0]  resets_next;
   logic        late_next;
@@ -77,9 +80,14 @@ module qrec_pulse
 
   // Time since the pulse opened, and its full start time. The start field holds the low
   // 16 bits only, which is enough because an open pulse is never older than 0xffff ticks.
+  // A pixel read reports the last time instead, with the same EPOCH offset.
   always_ff @(posedge stage_clock[9]) begin
     elapsed <= stage8_last[15:0] - stage8_start;
-    opened <= {stage8_last[35:16] - {19'd0, stage8_last[15:0] < stage8_start}, stage8_start};
+    if (stage8_config && (stage8_op == OP_READ_PIXEL)) begin
+      opened <= stage8_last;
+    end else begin
+      opened <= {stage8_last[35:16] - {19'd0, stage8_last[15:0] < stage8_start}, stage8_start};
+    end
   end
 
   // Add the interval and the EPOCH offset
@@ -120,7 +128,8 @@ module qrec_pulse
   assign extend = mature && stage14_open && !forced[14] && above;
   assign open_new = mature && !stage14_open && above;
   assign track = mature && !stage14_open && !above;
-  assign hit = event_op && (close_forced || close_normal);
+  assign close = close_forced || close_normal;
+  assign hit = event_op && close;
 
   always_comb begin
     if (close_forced) begin
@@ -137,18 +146,29 @@ module qrec_pulse
       late_next = stage14_arrival_late;
     end else if (extend) begin
       late_next = stage14_late || stage14_arrival_late;
+    end else if (close) begin
+      late_next = 1'b0;
     end else begin
       late_next = stage14_late;
     end
   end
 
-  assign peak_kept = (open_new || extend) ? peak_next : stage14_peak;
+  // Clear the pulse's late flag and peak when it closes
+  always_comb begin
+    if (open_new || extend) begin
+      peak_kept = peak_next;
+    end else if (close) begin
+      peak_kept = 16'd0;
+    end else begin
+      peak_kept = stage14_peak;
+    end
+  end
 
   // Form the record
   always_comb begin
     if (pixel_read) begin
       word0 = {KIND_READ_PIXEL, 15'd0, stage14_pixel, 8'd0, threshold, stage14_baseline};
-      word1 = {stage14_peak, 2'd0, stage14_late, stage14_open, stage14_resets, stage14_payload};
+      word1 = {stage14_peak, 2'd0, stage14_late, stage14_open, stage14_resets, start_time[14]};
     end else if (register_read) begin
       word0 = {KIND_READ_REG, 42'd0, stage14_payload[19:0]};
       word1 = 64'd0;
