@@ -1,0 +1,905 @@
+#!/usr/bin/env python3
+"""Bench case generator
+
+Run from the project root as ``python3 model/gen_cases.py``. It rewrites
+tests/cases/NAME/stim.hex and tests/cases/NAME/expect.hex for every bench run,
+with fixed seeds, so the output only changes when this file or the model does.
+
+File format
+-----------
+Both files are read with $readmemh. They open with ``//`` comment lines, the
+first saying that the file is generated. The first data line holds the number
+of entries that follow, as a hex number of the line's own width.
+
+stim.hex has 48-bit lines: command in [47:44], stream in [43:40], zero in
+[39:32] and the argument in [31:0].
+
+====  =======  ===========================================================
+Code  Command  Meaning
+====  =======  ===========================================================
+0     SEND     the stream's driver offers the 32-bit word in the argument,
+               after the run's random stall; each driver keeps file order
+1     GAP      the stream's valid stays low for argument clk_core cycles
+               before its next SEND
+2     BARRIER  every driver waits until every earlier SEND is accepted,
+               then the bench waits until no record has left for argument
+               clk_core cycles
+3     RESET    bit 0 core, bit 1 link, bits [31:8] the clk_core cycles the
+               reset is held low
+4     END      wait as for a BARRIER, check that every required record
+               was seen, and finish
+====  =======  ===========================================================
+
+expect.hex has 264-bit lines: tag in [263:256], compare mask in [255:128]
+and the record in [127:0] (word 0 in [63:0], word 1 in [127:64]). Tag 0 is a
+required record, tag 1 an optional one (it may be lost to a reset, but if it
+appears it must match and keep its order), and tag 2 a section break at a
+RESET of the stim. Records are listed in issue order. Hits are compared per
+pixel in order, read-back records in order among themselves.
+
+The true times of the words follow the block's time base: the first reset or
+sync word after a core reset loads it, and it then counts one tick every four
+clk_core cycles. A GAP in front of a word schedules it at four cycles a tick
+after the stream's previous word, so the drivers keep pace with the time base.
+Random stalls only make a word later, and every word is unwrapped correctly
+for any lateness up to 2^17 ticks. The barrier arguments assume that the bench
+never holds hit_tready low for longer than 64 cycles at a time.
+
+Timing the bench must create
+----------------------------
+At every RESET the bench asserts the reset after every earlier SEND has been
+accepted and before any later SEND is offered. Every stream begins the section
+after a RESET with a GAP to leave room for this. The moment inside that window
+is free, and the runs reset_core, reset_link and reset_both hold six resets
+each so that it can be swept across a record transfer. Reset lengths are
+given in clk_core cycles, and 20 cycles (166.7 ns) is the minimum of 16
+clk_link cycles.
+
+For a link reset, the optional records of the section in front of it are
+listed again after the break, still optional, because operations that wait in
+the block when the reset comes are issued after it.
+
+The late flag (hit word 0 bit 47, pixel read-back word 1 bit 45) and the value
+of LATE_COUNT are compared only in the runs config, late, leakage, wrap20 and
+wrap36, whose traffic is paced. There the generator replays the release rule
+with random delays of up to 64 cycles in front of every word and finds the
+same late events every time, and the window never holds more than 23 events.
+In run late, stream 3 sends every word 3000 ticks after its time, so all of
+its 27 reset words are late and LATE_COUNT must read 27. The other runs leave
+the flag masked. Peak and late of a pixel read-back
+are masked once the pixel has closed a pulse, because the interface leaves
+them undefined outside a pulse.
+
+Run wrap20 needs no random stalls on stream 0 while the backlog drains: a
+stream whose valid drops while nothing of it waits becomes live again, and a
+held word would then be unwrapped against the time base. Its link reset of
+2,162,688 cycles holds the event ports for more than 2^19 ticks, and the
+words after the 43rd of that section are held at the port for all of it.
+"""
+
+import random
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+from qrec_model import (  # noqa: E402
+    BASELINE_SHIFT, CHARGE, Core, DROP_COUNT, EPOCH, Front, HOLDOFF, KIND_HIT, KIND_READ_PIXEL,
+    KIND_READ_REGISTER,
+    LATE_BIT, LATE_COUNT, MAX_DURATION, OP_READ_PIXEL, OP_READ_REGISTER, OP_WRITE_REGISTER,
+    OP_WRITE_THRESHOLD, PIXEL_LATE_BIT, PIXEL_PEAK_SHIFT, SKEW_LIMIT, STREAM_ENABLE, STREAMS,
+    TIME_MASK, TIMESTAMP_MASK, TYPE_RESET, TYPE_SYNC, Window, config_word, event_word,
+    pixel_number, unwrap_forward, unwrap_nearest)
+
+FULL_MASK = (1 << 128) - 1
+HEADER = "// Generated by model/gen_cases.py from the reference model; do not edit"
+
+COMMAND_SEND = 0
+COMMAND_GAP = 1
+COMMAND_BARRIER = 2
+COMMAND_RESET = 3
+COMMAND_END = 4
+
+TAG_REQUIRED = 0
+TAG_OPTIONAL = 1
+TAG_BREAK = 2
+
+RESET_CYCLES = 20
+RESET_GAP = 64
+BARRIER_CYCLES = 256
+SWEEP_TICKS = 512 // 4
+SLACK_EARLY = 1 << 12
+SLACK_LATE = 1 << 17
+PERTURBATIONS = 12
+PERTURBATION_TICKS = 16
+WINDOW_DEPTH_MIN = 24
+
+
+class Word:
+    __slots__ = ("stream", "kind", "word", "time", "pixel", "sched", "rule", "sequence", "arrival", "hold",
+                 "resolved")
+
+    def __init__(self, stream, kind, word, time, pixel, sched, rule, sequence):
+        self.stream = stream
+        self.kind = kind
+        self.word = word
+        self.time = time
+        self.pixel = pixel
+        self.sched = sched
+        self.rule = rule
+        self.sequence = sequence
+        self.arrival = None
+        self.hold = None
+        self.resolved = time
+
+
+class Case:
+
+    def __init__(self, name, check_late, seed):
+        self.name = name
+        self.check_late = check_late
+        self.random = random.Random(seed)
+        self.core = Core()
+        self.front = Front(self.core)
+        self.window = Window(WINDOW_DEPTH_MIN)
+        self.stim = []
+        self.expect = []
+        self.words = []
+        self.sequence = 0
+        self.tag = TAG_REQUIRED
+        self.now = 0
+        self.previous = [None] * STREAMS
+        self.cycles = 512
+        self.after_reset = False
+        self.hold_until = None
+        self.carried = []
+        self.carry = False
+
+    # Scheduling
+
+    def start(self, low_bits):
+        """Pick the first time after a core reset so that its upper bits equal EPOCH."""
+        self.now = (self.core.registers[EPOCH] << 20) | (low_bits & TIMESTAMP_MASK)
+        return self.now
+
+    def send(self, stream, kind, pixel, time, sched=None, rule="any"):
+        word = event_word(kind, pixel, time)
+        self.words.append(Word(stream, kind, word, time, pixel, sched, rule, self.sequence))
+        self.sequence += 1
+
+    def reset_word(self, stream, pixel, time, lag=0, paced=True, rule="any", hold=None):
+        self.send(stream, TYPE_RESET, pixel, time, time + lag if paced else None, rule)
+        self.words[-1].hold = hold
+
+    def sync(self, stream, time, lag=0, paced=True, rule="any"):
+        self.send(stream, TYPE_SYNC, 0, time, time + lag if paced else None, rule)
+
+    def drop(self, stream, kind, time, paced=True, data=None):
+        word = event_word(kind, 0x155, time) if data is None else data
+        self.words.append(Word(stream, "drop", word, time, None, time if paced else None, "any",
+                               self.sequence))
+        self.sequence += 1
+
+    def config(self, word, time=None):
+        """Configuration word on stream 0; with a time it goes into the traffic section."""
+        self.words.append(Word(0, "config", word, time, None, time, "any", self.sequence))
+        self.sequence += 1
+
+    def pixel_events(self, stream, pixel, times, lag=0, paced=True):
+        for time in times:
+            self.reset_word(stream, pixel, time, lag, paced)
+
+    # Section ends
+
+    def barrier(self, cycles=BARRIER_CYCLES, syncs=True):
+        traffic = any(word.kind in (TYPE_RESET, TYPE_SYNC) for word in self.words)
+        if traffic and syncs:
+            self._closing_syncs()
+        self._flush()
+        self.stim.append((COMMAND_BARRIER, 0, cycles))
+        self.cycles += cycles
+        self.now += cycles // 4
+
+    def flush(self, syncs=True):
+        if syncs and any(word.kind in (TYPE_RESET, TYPE_SYNC) for word in self.words):
+            self._closing_syncs()
+        self._flush()
+
+    def configure(self, words, cycles=64):
+        """A configuration-only section, closed by a barrier so that traffic cannot overtake it."""
+        for word in words:
+            self.config(word)
+        self.barrier(cycles, syncs=False)
+
+    def heartbeat(self, streams, start, end, period=256, lag=None):
+        lag = lag or {}
+        for stream in streams:
+            time = start
+            while time < end:
+                self.sync(stream, time, lag.get(stream, 0))
+                time += period
+
+    def reset(self, core, link, cycles=RESET_CYCLES):
+        self._flush()
+        self.stim.append((COMMAND_RESET, 0, (cycles << 8) | (int(link) << 1) | int(core)))
+        self.expect.append((TAG_BREAK, 0, 0))
+        self.expect.extend((TAG_OPTIONAL, mask, record) for record, mask in self.carried)
+        self.carried = []
+        if core:
+            self.cycles += cycles
+        self.after_reset = True
+        self.hold_until = self.now + RESET_GAP // 4 + cycles // 4
+        if core:
+            self.core.reset_core()
+            self.front.reset_core()
+            self.window.reset_core()
+            self.previous = [None] * STREAMS
+            self.now += SWEEP_TICKS
+            self.cycles += 512
+        else:
+            self.core.reset_link()
+
+    def end(self):
+        if any(word.kind in (TYPE_RESET, TYPE_SYNC) for word in self.words):
+            self._closing_syncs()
+        self._flush()
+        self.stim.append((COMMAND_END, 0, BARRIER_CYCLES))
+        self.cycles += BARRIER_CYCLES
+
+    def _closing_syncs(self):
+        last_time = max(word.time for word in self.words if word.time is not None)
+        paced = [word.sched for word in self.words if word.sched is not None]
+        last_sched = max(paced + [last_time]) if paced else None
+        enable = self.core.registers[STREAM_ENABLE]
+        for word in self.words:
+            if word.kind == "config" and (word.word >> 27) & 3 == OP_WRITE_REGISTER \
+                    and (word.word >> 16) & 0xf == STREAM_ENABLE:
+                enable = word.word & 0xf
+        for stream in range(STREAMS):
+            if enable >> stream & 1:
+                sched = None if last_sched is None else last_sched + 1
+                self.sync(stream, last_time + 1, paced=False)
+                self.words[-1].sched = sched
+
+    # Stim and model for one section
+
+    def _flush(self):
+        words = sorted(self.words, key=lambda word: (-1 if word.time is None else word.time, word.sequence))
+        self.words = []
+        if not words:
+            return
+        self._emit(words)
+        self._model(words)
+
+    def _emit(self, words):
+        lines = []
+        for stream in range(STREAMS):
+            own = [word for word in words if word.stream == stream]
+            reference = self.now
+            for index, word in enumerate(own):
+                gap = 0
+                if word.sched is not None:
+                    assert word.sched >= reference - 1, (self.name, "schedule goes backwards")
+                    gap = 4 * (word.sched - reference) - 1
+                    reference = word.sched
+                if index == 0 and self.after_reset:
+                    gap = max(gap, RESET_GAP)
+                if gap > 0:
+                    key = word.sched if word.sched is not None else reference
+                    lines.append((key, stream, word.sequence, (COMMAND_GAP, stream, gap)))
+                key = word.sched if word.sched is not None else (word.time if word.time is not None else reference)
+                lines.append((key, stream, word.sequence, (COMMAND_SEND, stream, word.word)))
+        lines.sort(key=lambda line: (line[0], line[2]))
+        self.stim.extend(line[3] for line in lines)
+
+        ends = [word.sched for word in words if word.sched is not None]
+        ends += [word.time for word in words if word.time is not None]
+        ends += [word.hold for word in words if word.hold is not None]
+        end = max(ends) if ends else self.now
+        self.after_reset = False
+        self.cycles += max(4 * max(0, end - self.now), 2 * len(words))
+        self.now = max(self.now, end) + 1
+
+    def _arrivals(self, words, delays=None):
+        arrivals = []
+        for stream in range(STREAMS):
+            last = None
+            for word in (word for word in words if word.stream == stream):
+                base = word.arrival
+                if delays is not None:
+                    delays[stream] += self.random.randint(0, PERTURBATION_TICKS)
+                    base += delays[stream]
+                if last is not None:
+                    base = max(base, last)
+                last = base
+                arrivals.append((base, stream, word.sequence, word))
+        arrivals.sort(key=lambda item: (item[0], item[1], item[2]))
+        return arrivals
+
+    def _release(self, words, delays=None, window=None):
+        """Replay the release rule; return the issue order and the late flag of each event."""
+        window = window if window is not None else self.window
+        order = []
+        late = {}
+        enable = self.core.registers[STREAM_ENABLE]
+        skew = self.core.registers[SKEW_LIMIT]
+        for arrival, stream, sequence, word in self._arrivals(words, delays):
+            if word.kind == "config":
+                order.append(word)
+                continue
+            if word.kind == "drop":
+                order.append(word)
+                continue
+            is_late, released = window.arrive(stream, word.resolved, "reset" if word.kind == TYPE_RESET else "sync",
+                                              word, enable, skew)
+            if word.kind == TYPE_RESET:
+                late[word.sequence] = is_late
+            order.extend(entry[2] for entry in released)
+        return order, late
+
+    def _unwrap(self, words):
+        for word in sorted((word for word in words if word.kind in (TYPE_RESET, TYPE_SYNC)),
+                           key=lambda word: (word.arrival, word.stream, word.sequence)):
+            expected = word.time & TIME_MASK
+            timestamp = word.word & TIMESTAMP_MASK
+            previous = self.previous[word.stream]
+            if self.front.load_value is not None:
+                near = [unwrap_nearest(timestamp, (word.arrival + offset) & TIME_MASK)
+                        for offset in (-SLACK_EARLY, 0, SLACK_LATE)]
+                forward = unwrap_forward(timestamp, previous) if previous is not None else None
+                if word.rule == "any":
+                    assert near == [expected] * 3, (self.name, "nearest unwrap", hex(word.time))
+                    assert forward in (None, expected), (self.name, "forward unwrap", hex(word.time))
+                elif word.rule == "live":
+                    assert near == [expected] * 3, (self.name, "live unwrap", hex(word.time))
+                    assert forward != expected, (self.name, "live case shows nothing")
+                else:
+                    assert forward == expected, (self.name, "held unwrap", hex(word.time))
+                    assert near[1] != expected, (self.name, "held case shows nothing")
+            result = self.front.accept(word.stream, word.word, word.arrival & TIME_MASK, word.rule != "held")
+            assert result[1] == expected, (self.name, "accepted time", hex(result[1]), hex(expected))
+            word.resolved = word.time
+            self.previous[word.stream] = expected
+
+    def _model(self, words):
+        for word in words:
+            word.arrival = word.sched if word.sched is not None else (word.time if word.time is not None else self.now)
+            if word.hold is not None:
+                word.arrival = word.hold
+        # Config words without a time go first, in order
+        for word in words:
+            if word.kind == "config" and word.time is None:
+                word.arrival = -1
+
+        self._unwrap(words)
+
+        start_window = self._copy_window()
+        order, late = self._release(words)
+        self._check_late(words, start_window, late)
+
+        start_core = self.core.snapshot()
+        records = self._run(self.core, order, late)
+
+        # Configuration inside traffic must not depend on where the window lets it in
+        moved = [word for word in order if word.kind in ("config", "drop")]
+        if moved and len(moved) < len(order):
+            rest = [word for word in order if word.kind not in ("config", "drop")]
+            for arrangement in (moved + rest, rest + moved):
+                trial = start_core.snapshot()
+                other = self._run(trial, arrangement, late)
+                assert self._comparable(other) == self._comparable(records), \
+                    (self.name, "configuration order matters inside a traffic section")
+
+        for record, mask in records:
+            self.expect.append((self.tag, mask, record))
+        if self.carry:
+            self.carried.extend(records)
+
+    def _copy_window(self):
+        copy = Window(self.window.depth)
+        copy.entries = list(self.window.entries)
+        copy.watermark = list(self.window.watermark)
+        copy.newest = self.window.newest
+        copy.last_released = self.window.last_released
+        return copy
+
+    def _check_late(self, words, start_window, late):
+        if not self.check_late:
+            return
+        assert self.window.peak_occupancy < WINDOW_DEPTH_MIN, (self.name, "window may fill")
+        for trial in range(PERTURBATIONS):
+            window = Window(start_window.depth)
+            window.entries = list(start_window.entries)
+            window.watermark = list(start_window.watermark)
+            window.newest = start_window.newest
+            window.last_released = start_window.last_released
+            _, other = self._release(words, [0] * STREAMS, window)
+            assert other == late, (self.name, "late flags depend on timing")
+            assert window.peak_occupancy < WINDOW_DEPTH_MIN, (self.name, "window may fill")
+
+    def _run(self, core, order, late):
+        records = []
+        for word in order:
+            if word.kind == "drop":
+                core.count_drop()
+                continue
+            if word.kind == "config":
+                record = core.issue_config(word.word & ((1 << 29) - 1))
+            else:
+                is_late = late.get(word.sequence, False)
+                if is_late:
+                    core.count_late()
+                record = core.issue_event(word.resolved, pixel_number(word.stream, word.pixel), is_late)
+            if record is not None:
+                records.append((record, self._mask(core, record)))
+        return records
+
+    def _mask(self, core, record):
+        mask = FULL_MASK
+        kind = (record >> 62) & 3
+        if kind == KIND_HIT and not self.check_late:
+            mask &= ~(1 << LATE_BIT)
+        elif kind == KIND_READ_PIXEL:
+            pixel = (record >> 36) & 0x7ff
+            if not self.check_late:
+                mask &= ~(1 << PIXEL_LATE_BIT)
+            if core.closed[pixel] and not core.pulse_open[pixel]:
+                mask &= ~((0xffff << PIXEL_PEAK_SHIFT) | (1 << PIXEL_LATE_BIT))
+        elif kind == KIND_READ_REGISTER and (record >> 16) & 0xf == LATE_COUNT and not self.check_late:
+            mask &= ~0xffff
+        return mask
+
+    @staticmethod
+    def _comparable(records):
+        hits = {}
+        reads = []
+        for record, mask in records:
+            if (record >> 62) & 3 == KIND_HIT:
+                hits.setdefault((record >> 36) & 0x7ff, []).append((record, mask))
+            else:
+                reads.append((record, mask))
+        return hits, reads
+
+    # Output
+
+    def write(self):
+        folder = ROOT / "tests" / "cases" / self.name
+        folder.mkdir(parents=True, exist_ok=True)
+        with open(folder / "stim.hex", "w") as stim:
+            stim.write(HEADER + "\n")
+            stim.write(f"// run {self.name}: {len(self.stim)} commands, about {self.cycles} clk_core cycles\n")
+            stim.write(f"{len(self.stim):012x}\n")
+            for command, stream, argument in self.stim:
+                stim.write(f"{command:01x}{stream:01x}00{argument & 0xffffffff:08x}\n")
+        with open(folder / "expect.hex", "w") as expect:
+            expect.write(HEADER + "\n")
+            late = "compared" if self.check_late else "masked"
+            required = sum(1 for entry in self.expect if entry[0] == TAG_REQUIRED)
+            optional = sum(1 for entry in self.expect if entry[0] == TAG_OPTIONAL)
+            expect.write(f"// run {self.name}: {required} required and {optional} optional records, late flag {late}\n")
+            expect.write(f"{len(self.expect):066x}\n")
+            for tag, mask, record in self.expect:
+                expect.write(f"{tag:02x}{mask:032x}{record:032x}\n")
+        return len(self.stim), len(self.expect)
+
+
+# Shared traffic
+
+def write_register(address, value):
+    return config_word(OP_WRITE_REGISTER, address=address, data=value)
+
+
+def read_register(address):
+    return config_word(OP_READ_REGISTER, address=address)
+
+
+def write_threshold(pixel, value):
+    return config_word(OP_WRITE_THRESHOLD, pixel=pixel, data=value)
+
+
+def read_pixel(pixel):
+    return config_word(OP_READ_PIXEL, pixel=pixel)
+
+
+def times_from(start, intervals):
+    times = [start]
+    for interval in intervals:
+        times.append(times[-1] + interval)
+    return times
+
+
+def rotation(case, start, slots, pixels, extras, paced, streams=range(STREAMS), slot_ticks=2):
+    """Each stream resets its pixels in a fixed rotation, one word a slot, and some pixels
+    twice in a pass so that their current doubles for a while and a pulse opens and closes."""
+    used = {}
+    for stream in streams:
+        chosen = case.random.sample(range(512), pixels)
+        sequence = []
+        while len(sequence) < slots:
+            one_pass = list(chosen)
+            for position in sorted(case.random.sample(range(pixels // 2), extras), reverse=True):
+                one_pass.insert(position + pixels // 2, one_pass[position])
+            sequence.extend(one_pass)
+        sequence = sequence[:slots]
+
+        # Keep four slots between resets of one pixel (sixteen issue slots at full rate)
+        last_slot = {}
+        for slot, pixel in enumerate(sequence):
+            assert slot - last_slot.get(pixel, -99) >= 4, "rotation repeats a pixel too soon"
+            last_slot[pixel] = slot
+            case.reset_word(stream, pixel, start + slot_ticks * slot, paced=paced)
+        used[stream] = chosen
+    return used
+
+
+# Runs
+
+def run_workload():
+    case = Case("workload", check_late=False, seed=1)
+    case.configure([write_register(CHARGE, 120)])
+    start = case.start(0x10000)
+    used = rotation(case, start, 3000, 240, 6, paced=False)
+    case.barrier()
+    case.configure([read_pixel(pixel_number(stream, used[stream][0])) for stream in range(STREAMS)]
+                   + [read_register(DROP_COUNT), read_register(LATE_COUNT)], cycles=BARRIER_CYCLES)
+    case.end()
+    return case
+
+
+def run_stalls():
+    case = Case("stalls", check_late=False, seed=2)
+    case.configure([write_register(CHARGE, 31), read_register(CHARGE)])
+    start = case.start(0x20000)
+    used = rotation(case, start, 800, 64, 3, paced=False)
+    case.barrier()
+
+    # Change the pixel settings between two traffic sections
+    picked = [pixel_number(stream, used[stream][index]) for stream in range(STREAMS) for index in (0, 1)]
+    case.configure([write_register(BASELINE_SHIFT, 2), write_register(MAX_DURATION, 300)]
+                   + [write_threshold(pixel, 16 + 40 * index) for index, pixel in enumerate(picked)]
+                   + [read_pixel(pixel) for pixel in picked]
+                   + [read_register(BASELINE_SHIFT), read_register(MAX_DURATION)], cycles=BARRIER_CYCLES)
+
+    # Second section with dropped words and reads that do not depend on the window
+    start = case.now + 8
+    second = rotation(case, start, 1000, 64, 4, paced=False)
+    idle = [pixel_number(3, pixel) for pixel in range(512) if pixel not in used[3] + second[3]][:6]
+    for index in range(6):
+        time = start + 150 * index
+        case.config(read_pixel(idle[index]), time)
+        case.config(read_register(CHARGE), time + 1)
+        case.drop(1 + index % 3, 3 + index % 5, time, paced=False)
+        case.drop(2, 0, time, paced=False, data=read_register(CHARGE) | (time & 0x3ff0000))
+    case.barrier()
+    case.configure([read_register(DROP_COUNT)] + [read_pixel(pixel) for pixel in picked], cycles=BARRIER_CYCLES)
+    case.end()
+    return case
+
+
+def run_config():
+    case = Case("config", check_late=True, seed=3)
+
+    # Reset values, unused addresses and the swept pixels
+    case.configure([read_register(address) for address in range(16)]
+                   + [read_pixel(pixel) for pixel in (0x000, 0x2a5, 0x7ff)], cycles=BARRIER_CYCLES)
+
+    # Every register written and read back, with bits that the op ignores set
+    writes = [
+        (STREAM_ENABLE, 0xfff5), (EPOCH, 0x1234), (CHARGE, 0x0800), (SKEW_LIMIT, 0x0123),
+        (MAX_DURATION, 0x0200), (BASELINE_SHIFT, 0xfffb), (HOLDOFF, 0xbeef), (LATE_COUNT, 0x1111),
+        (DROP_COUNT, 0x2222), (12, 0x3333),
+    ]
+    words = [write_threshold(0x005, 0xf0a0), write_threshold(0x3ff, 0x0fff), write_threshold(0x400, 0x0000)]
+    words += [read_pixel(pixel) | 0x5a5a for pixel in (0x005, 0x3ff, 0x400, 0x401)]
+    for address, value in writes:
+        words.append(write_register(address, value) | (0x55 << 20))
+        words.append(read_register(address) | 0xa5a5)
+    words += [write_register(STREAM_ENABLE, 0x000f), write_register(SKEW_LIMIT, 0x0400),
+              write_register(MAX_DURATION, 0x1000)]
+    words += [read_register(address) for address in range(16)]
+    case.configure(words, cycles=BARRIER_CYCLES)
+
+    # Load the time base with EPOCH 0x1234, learn one pixel, drop misplaced and reserved words
+    start = case.start(0x40000)
+    case.heartbeat(range(STREAMS), start, start + 1300, 256)
+    case.pixel_events(0, 5, [start + 100, start + 600, start + 1100])
+    for stream in range(STREAMS):
+        for kind in range(3, 8):
+            case.drop(stream, kind, start + 200 + 40 * kind + stream)
+    for stream in (1, 2, 3):
+        case.drop(stream, 2, start + 700, data=read_register(CHARGE))
+        case.drop(stream, 2, start + 701, data=write_register(CHARGE, 0x0001))
+    case.barrier()
+
+    # A threshold write then decides the next reset of that pixel
+    case.configure([read_register(DROP_COUNT), read_register(LATE_COUNT), read_register(CHARGE),
+                    read_pixel(0x005), write_threshold(0x005, 4000), write_register(EPOCH, 0x1240),
+                    read_pixel(0x005)], cycles=BARRIER_CYCLES)
+    start = case.now + 8
+    case.heartbeat(range(STREAMS), start, start + 1400, 256)
+    last = start + 300
+    case.pixel_events(0, 5, [last, last + 200, last + 700])
+    case.barrier()
+    case.configure([read_pixel(0x005), read_register(EPOCH), write_register(EPOCH, 0x0000),
+                    read_pixel(0x005)], cycles=BARRIER_CYCLES)
+    case.end()
+    return case
+
+
+def run_same_pixel():
+    case = Case("same_pixel", check_late=False, seed=4)
+    case.configure([write_register(CHARGE, 16), write_register(STREAM_ENABLE, 0x1),
+                    write_register(BASELINE_SHIFT, 1), write_register(MAX_DURATION, 40)])
+    start = case.start(0x50000)
+    for stream in range(STREAMS):
+        case.sync(stream, start, paced=False)
+
+    # Back-to-back resets of one pixel, one of them at the time of the one before
+    pattern = [8, 8, 8, 8, 2, 2, 1, 0, 4, 8, 8, 16, 16, 4, 4, 2, 8, 8, 8, 3, 3, 3, 8, 16,
+               1, 1, 1, 1, 1, 1, 1, 8, 8, 0, 8, 2, 8, 8, 5, 6, 7, 8, 9, 10, 8, 8, 8, 8]
+    times = times_from(start + 1, pattern)
+    case.pixel_events(0, 5, times, paced=False)
+    case.pixel_events(0, 6, [time + 3 for time in times[::6]], paced=False)
+    case.pixel_events(1, 5, times[::2], paced=False)
+    case.barrier()
+    case.configure([read_pixel(0x005), read_pixel(0x006), read_pixel(0x205), write_threshold(0x005, 0x800),
+                    write_register(MAX_DURATION, 0x1000), read_pixel(0x005)], cycles=BARRIER_CYCLES)
+    start = case.now + 4
+    case.pixel_events(0, 5, times_from(start, [1, 2, 1, 0, 1, 4, 8, 1, 1, 16, 2, 2, 2, 1, 1]), paced=False)
+    case.barrier()
+    case.configure([read_pixel(0x005), read_register(MAX_DURATION)], cycles=BARRIER_CYCLES)
+    case.end()
+    return case
+
+
+def run_late():
+    case = Case("late", check_late=True, seed=5)
+    case.configure([write_register(SKEW_LIMIT, 0x200)])
+    start = case.start(0x60000)
+    lag = 3000
+    span = 5600
+    lags = {3: lag}
+    case.heartbeat(range(STREAMS), start, start + span, 128, lags)
+    for stream in range(STREAMS):
+        for index in range(3):
+            pixel = 30 + 7 * index + stream
+            first = start + 16 + 200 * index + 11 * stream
+            times = []
+            time = first
+            while time < start + span - 700:
+                times.append(time)
+                time += 300 if len(times) in (3, 4, 7) and index != 2 else 600
+            case.pixel_events(stream, pixel, times, lags.get(stream, 0))
+    case.barrier()
+    case.configure([read_register(LATE_COUNT)] + [read_pixel(pixel_number(stream, 30 + stream))
+                                                   for stream in range(STREAMS)], cycles=BARRIER_CYCLES)
+    case.end()
+    return case
+
+
+def run_wrap36():
+    case = Case("wrap36", check_late=True, seed=6)
+    case.configure([write_register(EPOCH, 0xffff)])
+    start = case.start(0xffc00)
+    pixels = [(stream, 50 + 3 * index + stream) for stream in range(STREAMS) for index in range(2)]
+
+    # Learn and pulse across the 36-bit wrap at start + 1024
+    case.heartbeat(range(STREAMS), start, start + 2400, 200)
+    for number, (stream, pixel) in enumerate(pixels):
+        first = start + 8 + 25 * number
+        intervals = [300, 300, 200, 200, 200, 400, 400]
+        case.pixel_events(stream, pixel, times_from(first, intervals))
+    case.barrier()
+
+    # Open pulses, then move the epoch while events flow
+    start = case.now + 8
+    case.heartbeat(range(STREAMS), start, start + 1000, 200)
+    for number, (stream, pixel) in enumerate(pixels):
+        case.pixel_events(stream, pixel, [start + 100 + 20 * number, start + 250 + 20 * number])
+    case.config(write_register(EPOCH, 0x0123), start + 600)
+    case.barrier()
+
+    start = case.now + 8
+    case.heartbeat(range(STREAMS), start, start + 1300, 200)
+    for number, (stream, pixel) in enumerate(pixels):
+        case.pixel_events(stream, pixel, times_from(start + 100 + 20 * number, [400, 400]))
+    case.barrier()
+    case.configure([read_register(EPOCH)] + [read_pixel(pixel_number(stream, pixel)) for stream, pixel in pixels[:4]]
+                   + [read_register(LATE_COUNT)], cycles=BARRIER_CYCLES)
+    case.end()
+    return case
+
+
+def run_leakage():
+    case = Case("leakage", check_late=True, seed=7)
+    start = case.start(0x70000)
+    span = 7600
+    case.heartbeat(range(STREAMS), start, start + span, 256)
+
+    # Leakage above the default threshold from the sweep, a step that is closed by force,
+    # relearning and a normal pulse
+    step = times_from(start + 100, [400] * 4 + [300] * 17 + [200, 200, 300, 300, 300])
+    case.pixel_events(0, 10, step)
+
+    # A first interval far shorter than the leakage, so the baseline must come down
+    case.pixel_events(3, 77, times_from(start + 50, [200] + [400] * 18))
+    case.pixel_events(1, 300, times_from(start + 70, [500] * 14))
+    case.barrier()
+
+    # Slowly drifting leakage with a coarser shift, a step and its forced close
+    case.configure([write_register(CHARGE, 0x80), write_register(MAX_DURATION, 1500),
+                    write_register(BASELINE_SHIFT, 2), read_pixel(0x00a), read_pixel(0x64d)])
+    start = case.now + 8
+    drift = [500, 510, 505, 495, 490, 500, 515, 520, 505, 350, 350, 350, 350, 350, 350, 350, 350]
+    times = times_from(start + 40, drift)
+    case.pixel_events(1, 301, times)
+    case.pixel_events(2, 3, times_from(start + 60, [700, 700, 700, 700, 1400, 700, 700, 300, 700, 700]))
+    case.heartbeat(range(STREAMS), start, times[-1] + 100, 256)
+    case.barrier()
+    case.configure([read_pixel(pixel) for pixel in (0x00a, 0x64d, 0x32c, 0x32d, 0x403)]
+                   + [read_register(LATE_COUNT)], cycles=BARRIER_CYCLES)
+    case.end()
+    return case
+
+
+def run_wrap20():
+    case = Case("wrap20", check_late=True, seed=8)
+
+    # Stream 0 loads the time base just before the 20-bit wrap, stream 1 starts 400 ticks later
+    start = case.start(0xfff00)
+    late_start = start + 0x190
+    case.heartbeat((0, 2, 3), start, start + 1600, 256)
+    case.heartbeat((1,), late_start, start + 1600, 256)
+    pulse = [300, 300, 200, 200, 400]
+    case.pixel_events(0, 20, times_from(start, pulse))
+    case.pixel_events(1, 40, times_from(late_start, pulse))
+    case.pixel_events(2, 60, times_from(start + 100, [300, 300]))
+    backlog = list(range(100, 116))
+    for index, pixel in enumerate(backlog):
+        case.pixel_events(0, pixel, [start + 20 + 5 * index, start + 620 + 5 * index])
+    case.barrier()
+    silent_since = case.now
+    case.configure([write_register(STREAM_ENABLE, 0x1)])
+
+    # Hold the event ports with a link reset for over 2^19 ticks while stream 0 has a backlog
+    hold_cycles = 4 * ((1 << 19) + (1 << 14))
+    case.reset(core=False, link=True, cycles=hold_cycles)
+    sync_time = case.now + 4
+    case.sync(0, sync_time, paced=False)
+    for index in range(64):
+        pixel = backlog[index % 16]
+        time = sync_time + 1 + index
+        held = index >= 43
+        case.reset_word(0, pixel, time, paced=False, rule="held" if held else "any",
+                        hold=case.hold_until if held else None)
+    case.send(0, TYPE_SYNC, 0, sync_time + 65, None, "held")
+    case.words[-1].hold = case.hold_until
+    case.flush(syncs=False)
+    case.barrier(syncs=False)
+
+    # Close the backlog pulses, then saturate the charge of one pixel
+    start = case.now + 8
+    case.sync(0, start)
+    for index, pixel in enumerate(backlog):
+        case.reset_word(0, pixel, start + 20 + 5 * index)
+    case.barrier()
+    case.configure([read_pixel(pixel_number(0, pixel)) for pixel in backlog[:4]]
+                   + [write_register(CHARGE, 0xffff), write_register(MAX_DURATION, 0xffff)], cycles=BARRIER_CYCLES)
+    start = case.now + 8
+    case.pixel_events(0, 200, times_from(start, [8192, 4096, 4096, 4096, 8192]))
+    case.barrier()
+    case.configure([write_register(CHARGE, 0x1000), write_register(MAX_DURATION, 0x1000)])
+
+    # Streams 1 to 3 rejoin after more than 2^20 ticks of silence
+    rejoin = max(case.now + 8, silent_since + (1 << 20) + (1 << 12))
+    for stream in range(STREAMS):
+        case.sync(stream, rejoin, rule="any" if stream == 0 else "live")
+    case.barrier()
+    case.configure([write_register(STREAM_ENABLE, 0xf)])
+    start = case.now + 8
+    case.heartbeat(range(STREAMS), start, start + 1800, 256)
+    case.pixel_events(1, 40, times_from(start + 10, [300, 300, 200, 200, 400]))
+    case.pixel_events(2, 60, times_from(start + 30, [300, 300, 300, 200, 200, 400]))
+    case.pixel_events(3, 70, times_from(start + 50, [300, 300, 200, 400]))
+    case.barrier()
+    case.configure([read_pixel(pixel) for pixel in (0x228, 0x43c, 0x646, 0x0c8)]
+                   + [read_register(LATE_COUNT), read_register(DROP_COUNT)], cycles=BARRIER_CYCLES)
+    case.end()
+    return case
+
+
+def reset_run(name, core, link, seed):
+    case = Case(name, check_late=False, seed=seed)
+    pixels = [(stream, 90 + 5 * index + stream) for stream in range(STREAMS) for index in range(2)]
+    start = case.start(0x80000)
+    for section in range(7):
+        # Show what the reset kept or cleared, then change a register
+        case.configure([read_register(CHARGE), read_register(DROP_COUNT)]
+                       + [read_pixel(pixel_number(stream, pixel)) for stream, pixel in pixels[:2]]
+                       + [write_register(CHARGE, 0x0c00 + section)])
+        start = case.now + 8
+        case.heartbeat(range(STREAMS), start, start + 1500, 256)
+        for number, (stream, pixel) in enumerate(pixels):
+            case.pixel_events(stream, pixel, times_from(start + 10 + 30 * number, [300, 300, 150, 150, 300]))
+        case.barrier()
+        if section == 6:
+            break
+
+        # Records in flight when the reset comes
+        case.tag = TAG_OPTIONAL
+        case.carry = link and not core
+        start = case.now + 4
+        for number, (stream, pixel) in enumerate(pixels):
+            case.pixel_events(stream, pixel, [start + 2 * number, start + 40 + 2 * number], paced=False)
+        case.drop(1, 5, start + 1, paced=False)
+        for index in range(24):
+            word = read_register(index % 7) if index % 3 else read_pixel(pixel_number(index % 4, 200 + index))
+            case.config(word, start + index)
+        case.flush()
+        case.reset(core=core, link=link)
+        case.tag = TAG_REQUIRED
+        case.carry = False
+        if core:
+            start = case.start((case.now + 16) & TIMESTAMP_MASK)
+    case.end()
+    return case
+
+
+def run_link_hold():
+    case = Case("link_hold", check_late=False, seed=12)
+    start = case.start(0x90000)
+    pixels = [(stream, 20 + 9 * index + stream) for stream in range(STREAMS) for index in range(3)]
+    case.heartbeat(range(STREAMS), start, start + 1500, 256)
+    for number, (stream, pixel) in enumerate(pixels):
+        case.pixel_events(stream, pixel, times_from(start + 10 + 20 * number, [300, 300, 300]))
+    case.barrier()
+
+    # Every stream keeps sending while the link side is held in reset
+    hold_cycles = 40000
+    case.reset(core=False, link=True, cycles=hold_cycles)
+    start = case.now + 16
+    span = hold_cycles // 4 + 3000
+    case.heartbeat(range(STREAMS), start, start + span, 256)
+    for number, (stream, pixel) in enumerate(pixels):
+        time = start + 10 + 20 * number
+        intervals = []
+        while time + sum(intervals) < start + span - 600:
+            intervals.append(150 if len(intervals) % 5 in (2, 3) else 300)
+        case.pixel_events(stream, pixel, times_from(time, intervals))
+    for index in range(8):
+        case.config(read_register(CHARGE), start + 1000 * index + 500)
+    case.barrier()
+    case.configure([read_pixel(pixel_number(stream, pixel)) for stream, pixel in pixels[:4]]
+                   + [read_register(DROP_COUNT)], cycles=BARRIER_CYCLES)
+    case.end()
+    return case
+
+
+RUNS = [
+    run_workload,
+    run_stalls,
+    run_config,
+    run_same_pixel,
+    run_late,
+    run_wrap20,
+    run_wrap36,
+    lambda: reset_run("reset_core", True, False, 9),
+    lambda: reset_run("reset_link", False, True, 10),
+    lambda: reset_run("reset_both", True, True, 11),
+    run_leakage,
+    run_link_hold,
+]
+
+
+def main():
+    for build in RUNS:
+        case = build()
+        stim_lines, expect_lines = case.write()
+        required = sum(1 for entry in case.expect if entry[0] == TAG_REQUIRED)
+        print(f"gen_cases: {case.name:11s} {stim_lines:6d} stim lines, {expect_lines:5d} expected "
+              f"({required} required), about {case.cycles} cycles")
+
+
+if __name__ == "__main__":
+    main()
