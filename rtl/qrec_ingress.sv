@@ -46,9 +46,9 @@ module qrec_ingress
   logic        head_event_q;
   logic        head_sync_q;
 
-  // Skid entry, filled while the head waits
+  // Skid entry, filled while the head waits. An event here is always the
+  // stream's latest, so its upper time bits are those of previous_q.
   logic [28:0] skid_word_q;
-  logic [15:0] skid_upper_q;
   logic        skid_cfg_q;
   logic        skid_raw_q;
   logic        skid_event_q;
@@ -61,7 +61,6 @@ module qrec_ingress
   logic        head_event_d;
   logic        head_sync_d;
   logic [28:0] skid_word_d;
-  logic [15:0] skid_upper_d;
   logic        skid_cfg_d;
   logic        skid_raw_d;
   logic        skid_event_d;
@@ -142,7 +141,6 @@ module qrec_ingress
     head_event_d = head_event_q || head_raw_q;
     head_sync_d = head_sync_q;
     skid_word_d = skid_word_q;
-    skid_upper_d = skid_upper_q;
     skid_cfg_d = skid_cfg_q;
     skid_raw_d = 1'b0;
     skid_event_d = skid_event_q || skid_raw_q;
@@ -151,13 +149,10 @@ module qrec_ingress
     if (head_raw_q) begin
       head_upper_d = fresh_upper;
     end
-    if (skid_raw_q) begin
-      skid_upper_d = fresh_upper;
-    end
 
     if (head_free && skid_valid) begin
       head_word_d = skid_word_q;
-      head_upper_d = skid_upper_d;
+      head_upper_d = skid_raw_q ? fresh_upper : previous_q[35:20];
       head_cfg_d = skid_cfg_q;
       head_event_d = skid_event_d;
       head_sync_d = skid_sync_q;
@@ -209,7 +204,6 @@ module qrec_ingress
       head_event_q <= 1'b0;
       head_sync_q <= 1'b0;
       skid_word_q <= '0;
-      skid_upper_q <= '0;
       skid_cfg_q <= 1'b0;
       skid_raw_q <= 1'b0;
       skid_event_q <= 1'b0;
@@ -232,7 +226,6 @@ module qrec_ingress
       head_event_q <= head_event_d;
       head_sync_q <= head_sync_d;
       skid_word_q <= skid_word_d;
-      skid_upper_q <= skid_upper_d;
       skid_cfg_q <= skid_cfg_d;
       skid_raw_q <= skid_raw_d;
       skid_event_q <= skid_event_d;
