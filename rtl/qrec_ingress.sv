@@ -111,7 +111,7 @@ module qrec_ingress
   assign fresh_valid = head_raw_q || skid_raw_q;
   assign fresh_stamp = head_raw_q ? head_word_q[19:0] : skid_word_q[19:0];
 
-  // Nearest to the time base
+  // Unwrap nearest to the time base
   assign base_position = wrap_position(fresh_stamp, unwrap_base[19:0]);
 
   always_comb begin
@@ -124,11 +124,12 @@ module qrec_ingress
     end
   end
 
-  // Forward from the previous timestamp
+  // Unwrap forward from the previous timestamp
   assign previous_behind = fresh_stamp < previous_q[19:0];
   assign previous_upper_plus = previous_q[35:20] + 16'd1;
   assign forward_upper = previous_behind ? previous_upper_plus : previous_q[35:20];
 
+  // Choose the time base when live or before the stream's first timestamp
   assign use_base = fresh_live_q || !has_previous_q;
   assign fresh_upper = use_base ? base_upper : forward_upper;
 

@@ -28,7 +28,9 @@ module qrec_reorder #(
 
   logic [1:0]              last_grant_q;
 
-  // Arriving key, one time copy for each group of eight entries
+  // Arriving key, with one copy of its time for each group of eight
+  // entries. The copies are equal by design and must be kept through
+  // synthesis, because they split the fan-out of the insert compare.
   logic                    key_valid_q;
   logic                    key_sync_q;
   logic [1:0]              key_stream_q;
@@ -82,7 +84,7 @@ module qrec_reorder #(
   assign key_leave = key_valid_q && (key_sync_q || insert);
   assign key_free = !key_valid_q || key_leave;
 
-  // Round-robin grant, starting after the last stream served
+  // Grant round-robin, starting after the last stream served
   assign request = event_valid & {4{key_free}};
 
   always_comb begin
@@ -121,7 +123,7 @@ module qrec_reorder #(
     end
   end
 
-  // Watermarks and the newest time, as the key leaves
+  // Update the watermark and the newest time as the key leaves
   assign key_newer = !has_newest_q || earlier(newest_q, key_time_q[0]);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -162,7 +164,7 @@ module qrec_reorder #(
   assign release_ok_d = entry_valid[0] && (watermark_release || entry_valid[DEPTH-1] || skew_release);
   assign release_head = release_ok_q && !ord_valid_q;
 
-  // Late against the newest time released so far
+  // Flag the head late against the newest time released so far
   assign head_late = has_released_q && earlier(head_time, released_max_q);
 
   always_ff @(posedge clk or negedge rst_n) begin

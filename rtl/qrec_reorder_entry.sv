@@ -41,11 +41,11 @@ module qrec_reorder_entry #(
     return 1'((first - second) >> 35);
   endfunction
 
-  // Compare with the arriving key. An entry equal to the key counts as
-  // ahead it, so that the new event goes behind equal times.
+  // Compare with the arriving key. An entry equal to the key stays ahead
+  // of it, so that a new event goes behind equal times.
   assign ahead = valid_q && !earlier(key_time, time_q);
 
-  // Decide locally from the neighbours' compare results
+  // Decide locally from the neighbours' results
   assign take_next = release_head && valid_q && (!insert || next_ahead);
   assign load_key = insert && (release_head ? (!next_ahead && (FIRST || ahead))
                                             : (!ahead && (FIRST || previous_ahead)));
@@ -53,6 +53,7 @@ module qrec_reorder_entry #(
                          && previous_valid && !previous_ahead;
   assign enable = load_key || take_next || take_previous;
 
+  // Clock the entry only when it moves
   qrec_clock_gate u_clock_gate (
     .clk         (clk),
     .enable      (enable),
