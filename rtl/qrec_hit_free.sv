@@ -8,7 +8,6 @@ module qrec_hit_free (
   output logic [8:0] fifo_free
 );
 
-  logic [8:0] read_gray_hold;
   logic [8:0] read_count;
   logic [1:0] settle_count;
   logic [8:0] occupancy;
@@ -23,27 +22,24 @@ module qrec_hit_free (
     return binary;
   endfunction
 
-  // Delay the read pointer two cycles behind the link reset
+  // Convert the read pointer one register ahead of fifo_free
   //
-  // A link reset clears the read pointer at once, so its bits jump to zero
-  // and may cross in different cycles. The reset takes two or three cycles
-  // through its own synchronizer, the pointer bits one or two, and the reset
-  // tree may move a bit one edge earlier. Two more registers on the pointer
-  // make every such bit reach fifo_free no earlier than the reset does.
+  // A link reset clears the read pointer at once, so its bits can cross in
+  // different cycles. The link reset crosses at most one edge after the
+  // earliest of them, and this register delays them by that edge, so that
+  // link_up gates fifo_free before any such bit reaches it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_gray_hold <= '0;
       read_count <= '0;
     end else begin
-      read_gray_hold <= read_gray;
-      read_count <= gray_to_binary(read_gray_hold);
+      read_count <= gray_to_binary(read_gray);
     end
   end
 
-  // Hold fifo_free at zero for three cycles after the link reset ends
+  // Hold fifo_free at zero for three cycles after link_up rises
   //
-  // This covers a reset that is seen for one cycle only, while pointer bits
-  // of its assertion may still be on their way.
+  // Only a link reset that is seen here for a single cycle needs this: bits
+  // of the read pointer cleared at its start may still be crossing then.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       settle_count <= 2'd3;
@@ -54,7 +50,7 @@ module qrec_hit_free (
     end
   end
 
-  // Saturate so that a pointer race can only hide room
+  // Report no room for pointers out of range
   assign occupancy = taken_count - read_count;
   assign room = (occupancy > 9'd256) ? 9'd0 : 9'd256 - occupancy;
 

@@ -20,7 +20,6 @@ module qrec_hit_link (
   localparam int         SLOTS    = 4;
   localparam logic [2:0] CAPACITY = 3'(SLOTS + 1);
 
-  logic [8:0]  write_gray_hold;
   logic [8:0]  write_count;
   logic [1:0]  settle_count;
 
@@ -60,27 +59,25 @@ module qrec_hit_link (
     return binary;
   endfunction
 
-  // Delay the write pointer two cycles behind the core reset
+  // Convert the write pointer one register ahead of the read decision
   //
-  // A core reset clears the write pointer at once, so its bits jump to zero
-  // and may cross in different cycles. The reset takes two or three cycles
-  // through its own synchronizer, the pointer bits one or two, and the reset
-  // tree may move a bit one edge earlier. Two more registers on the pointer
-  // make every such bit reach the read decision no earlier than the reset.
+  // A core reset clears the write pointer at once, so its bits can cross in
+  // different cycles. The core reset crosses at most one edge after the
+  // earliest of them, and this register delays them by that edge. Reads
+  // that such bits start before the flush are discarded by it in any case.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_gray_hold <= '0;
       write_count <= '0;
     end else begin
-      write_gray_hold <= write_gray;
-      write_count <= gray_to_binary(write_gray_hold);
+      write_count <= gray_to_binary(write_gray);
     end
   end
 
-  // Treat the FIFO as empty for three cycles after the core reset ends
+  // Treat the FIFO as empty for three cycles after core_up rises
   //
-  // This covers a reset that is seen for one cycle only, while pointer bits
-  // of its assertion may still be on their way.
+  // Only a core reset that is seen here for a single cycle needs this: bits
+  // of the write pointer cleared at its start may still be crossing then,
+  // and would look like records.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       settle_count <= 2'd3;
@@ -91,7 +88,7 @@ module qrec_hit_link (
     end
   end
 
-  // Flush reads in flight while the core side is in reset
+  // Flush while the core side is in reset
   assign flush = !core_up;
   assign pop = hit_tvalid && hit_tready;
 

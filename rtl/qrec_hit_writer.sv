@@ -34,9 +34,9 @@ module qrec_hit_writer (
       second_word <= 1'b0;
       record_done <= 1'b0;
     end else begin
-      write_enable <= accept || (second_word && link_up);
+      write_enable <= accept || second_word;
       second_word <= accept;
-      record_done <= second_word && link_up;
+      record_done <= second_word;
       if (accept) begin
         write_address <= {record_count[7:0], 1'b0};
         write_data <= rec_data[63:0];
@@ -49,7 +49,7 @@ module qrec_hit_writer (
   end
 
   // Publish a record at the edge that writes its word 1, so that the link
-  // side never sees half a record. A link reset clears the pointer and
+  // side never sees half of it. A link reset clears the pointer, which also
   // drops a record that is half written.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
