@@ -1,0 +1,472 @@
+Charge reconstructor specification
+==================================
+
+The charge reconstructor (``qrec``) is the whole digital back end of the flange
+readout chip of a liquid-argon TPC. Four front-end chips of 512 integrate-and-reset
+pixels each send the times at which their integrators were reset. The block merges
+the four streams in time order, turns each reset interval into a current, follows
+each pixel's leakage as a baseline and finds pulses above it. Closed pulses leave
+as 128-bit hit records on one 64-bit AXI4-Stream, together with the read-back of
+configuration. It is built as one flat level in IHP SG13G2 with 14 of the kit's
+SRAM macros.
+
+What you see at the ports, the registers and the exact pixel arithmetic are given
+in the interface specification. This document describes how the block is built to
+meet it. Figures marked *first cut* are estimates from the plan and will be
+replaced by the first synthesis and placement.
+
+Data flow
+---------
+
+An event word passes through these units in order:
+
+1. An ingress unit for each stream takes the word through a two-entry skid buffer,
+   so that ``ev*_ready`` comes from a flip-flop. It decodes the type, unwraps the
+   20-bit timestamp to 36 bits and keeps the stream's watermark. Configuration
+   words of stream 0 go straight to the configuration unit.
+2. The reorder window keeps up to ``REORDER_DEPTH`` events sorted by time and
+   releases the oldest when no older event can still arrive.
+3. The issue unit starts one operation every two clk_core cycles, either the
+   window's head or a configuration word. It holds an operation back while its
+   pixel is in flight or while the hit FIFO could not take every record in flight.
+4. The pixel pipeline reads the pixel's record, baseline and pulse words from the
+   bank of its front end, computes interval, current, baseline and pulse state,
+   and writes the words back.
+5. The hit writer puts each 128-bit record into the hit FIFO as two 64-bit words.
+   The link output reads them on clk_link and offers them on ``hit_tdata``.
+
+====================  =====  =================  ============================================
+Unit                  Clock  Cells (first cut)  Work
+====================  =====  =================  ============================================
+ingress (4)           core   4 x 450            skid buffer, type decode, unwrap, watermark
+reorder window        core   9,500              sorted insert, release rule, late flag
+issue                 core   1,200              cadence, in-flight table, FIFO credit, sweep
+configuration         core   900                decode, registers, read-back records
+bank interface (4)    core   4 x 600            pin registers of the three macros of a bank
+time base             core   150                36-bit tick counter, load on first word
+interval and divider  core   4,500              interval, charge per reset over interval
+baseline tracker      core   700                running average outside pulses
+pulse finder          core   3,000              open, extend and close, charge, peak
+pipeline context      core   3,500              fields that travel with each operation
+hit writer and FIFO   both   900                record to two words, Gray record pointers
+link output           link   500                read port, prefetch, output registers
+====================  =====  =================  ============================================
+
+The cells are counted as synthesized logic cells without buffers and ties. The
+first-cut sum is about 29,000 at a depth of 32 against an estimate of 31,000 for
+the block. Each reorder entry costs about 280 cells, so ``REORDER_DEPTH`` is set
+once, after the first synthesis, to the value in 24 to 40 that brings the count
+nearest 31,000. If the count is still off with the depth at a bound, the estimate
+is corrected here. No logic is added or removed to reach it.
+
+Clocks and modes
+----------------
+
+==========  ==========  =======================================================
+Clock       Period      Contents
+==========  ==========  =======================================================
+clk_core    8.333 ns    ingress, window, pipeline, banks, FIFO write side
+clk_link    10.0 ns     FIFO read side, link output
+==========  ==========  =======================================================
+
+The clocks are asynchronous. clk_core runs at four times the 30 MHz front-end
+counter, and the time base advances one tick every fourth clk_core cycle. Only the
+ratio matters, not the phase. In shift mode both clock ports carry a 25 MHz scan
+clock under the same clock names.
+
+=====  =======  =========  ===================================================
+Mode   scan_en  scan_mode  Timed
+=====  =======  =========  ===================================================
+func   0        0          both clocks at speed, with the port budgets
+shift  1        1          both clocks at 40 ns, scan chains only
+=====  =======  =========  ===================================================
+
+Every flip-flop is a scan flop. There are seven chains on clk_core, stitched from
+south to north, and one on clk_link. No chain mixes clocks or ends on the first
+stage of a synchronizer. ``scan_en`` also drives the test enable of every clock
+gate, and with ``scan_mode`` high the reset synchronizers pass the reset pins
+straight through.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-flop reset
+synchronizer in its own domain. Each reset also crosses into the other domain
+through a plain two-flop synchronizer, where it clears that side's FIFO pointers
+synchronously. It is never used there as an asynchronous reset, because the
+pointers feed the issue decision and must not resolve differently in different
+flops.
+
+A core reset clears the window, the pipeline and the registers, empties the FIFO
+and drops a half-written record. On the link side it discards a record that has
+only partly reached the output registers, and any FIFO read in flight. A record
+whose two words are both in the output registers stays offered, because only
+``rst_link_n`` clears those registers. After release the init sweep writes every
+address of the twelve bank macros in 512 cycles, and the event ports become ready
+when it ends.
+
+A link reset clears the link output and the read pointer. While the link side is
+in reset the core sees no free FIFO space, so issue stops and the event ports fill
+and stop accepting. Nothing that the core has accepted is lost. Records that were
+in the FIFO, or in the pipeline when the reset arrived, are lost.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+The length is set by the slower clock, clk_link. A reset seen by the other domain
+takes up to three clk_link cycles to cross its synchronizer (two flops and one
+cycle for an edge that just misses the first). It must then be seen long enough
+to clear the pipeline behind it. On the link side that is the read in flight (read
+enable, macro output and capture, three cycles) and the register on the converted
+write pointer (one cycle). This gives 7 clk_link cycles. The interface
+specification asks for 16 cycles of the slower clock (160 ns in functional mode,
+19.2 clk_core cycles), which leaves more than twice the need. The testbench holds
+each reset for 20 clk_core cycles (166.7 ns), the shortest whole number of core
+cycles above 160 ns.
+
+Time base and unwrapping
+------------------------
+
+The time base is a 36-bit count of front-end ticks. It is loaded by the first reset
+or sync word accepted after a core reset, with EPOCH in bits [35:20] and the
+word's timestamp below, and only counts after that. The value of EPOCH at the load
+is kept as E0. A later write to EPOCH only moves reported times, by
+(EPOCH - E0) * 2^20 modulo 2^36. Intervals, sorting and pulses keep using the
+internal time, which is never changed, so you can move the epoch during traffic.
+
+Every timestamp is unwrapped once, at acceptance in its ingress:
+
+* While the stream is live, the word takes the 36-bit value nearest the time base,
+  within [-2^19, 2^19) ticks. A stream is live after a core reset, and again after
+  any cycle in which its ready is high, its valid is low and none of its words
+  waits inside the block.
+* Otherwise the word takes the first value at or after the stream's previous
+  timestamp whose low 20 bits match.
+
+The first rule puts every stream on the one common time base, also a stream that
+starts late or stays silent for more than 2^20 ticks (35 ms). The second rule
+exists for a stream that drains a backlog. A word held at the port by back-pressure
+carries the time at which it was made, while the time base moves on. After more
+than 2^19 ticks (17.5 ms) the nearest value would lie in the next 20-bit period.
+The forward rule only needs the distance to the stream's own previous word, which
+stays below 2^20 as long as the front end sends a sync word at least every 2^19
+ticks. Doing this at acceptance, and not later in the window, fixes each word's
+36-bit time before it is compared with any other, and no far-timestamp check is
+needed.
+
+Every comparison of times uses the sign of the 36-bit difference, and the interval
+is the difference modulo 2^36. Live times are always far less than 2^35 apart, so
+the wrap of the time base every 2^36 ticks (38.2 minutes) is invisible.
+
+Reorder window
+--------------
+
+The window holds ``REORDER_DEPTH`` entries kept sorted by time, the oldest at the
+head. An arriving event is compared with every entry at once. Because the entries
+are sorted, the results form a thermometer code, and each entry decides locally
+whether to hold, shift or load the new event. No priority chain runs across the
+window. The arriving key is registered and copied once for each group of eight
+entries to limit its fan-out. One event can be inserted and one released in the
+same cycle.
+
+The head is released when one of these holds:
+
+* every enabled stream's watermark has reached it,
+* the window is full,
+* the newest time seen is more than SKEW_LIMIT ticks past it.
+
+An event older than the last released one is late. It is still issued, flagged in
+its pulse's hit and counted in LATE_COUNT. Each stream keeps its own order, so a
+pixel's results never depend on lateness.
+
+Skew that the depth absorbs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When one stream lags, the window must hold every event of the other streams that
+is newer than the lagging watermark. At the full rate of 60 M events/s each stream
+sends 15 M events/s, or 0.5 events a tick, so the three other streams add 1.5
+events a tick. The window is full after DEPTH / 1.5 ticks of lag, and later events
+of the lagging stream are late.
+
+=======  ==================  =================
+Depth    Skew at full rate   Time
+=======  ==================  =================
+24       16 ticks            533 ns
+32       21.3 ticks          711 ns
+40       26.7 ticks          889 ns
+=======  ==================  =================
+
+With lighter traffic the depth lasts longer, and SKEW_LIMIT (1024 ticks, 34 us,
+after reset) releases the head first once the other streams send fewer than
+DEPTH events in that time. The depth therefore sets the tolerated skew between
+front ends, not the throughput. It will be fixed once after the first synthesis,
+and this table then gives the skew of the chosen depth.
+
+Issue and the in-flight rule
+----------------------------
+
+Issue starts one operation every two cycles, so every bank sees at most one read
+and one write in each pair of cycles. Reads use one phase of the cadence and
+writes the other, which lets single-port macros serve a read-modify-write at
+60 M operations/s. The pipeline never stalls after issue.
+
+An operation waits at issue while its pixel is in the in-flight table, which holds
+a pixel from its record read to its last write. It also waits while the number of
+operations in flight that may still write a record is not below the free FIFO
+space, so that a record is never refused. Threshold writes and pixel reads obey
+the same rule as reset words. Configuration words keep their order among
+themselves, but they bypass the window, so their order against events still in it
+is free.
+
+The interface promises the full rate when no pixel resets twice within 16 issue
+slots (32 cycles, 8 ticks). The issue-to-last-write span must therefore stay
+within 16 slots.
+
+Pixel pipeline
+--------------
+
+The table below is the first cut. It will be replaced by the stages as built.
+
+==============  ===========================================================
+Stage           Work
+==============  ===========================================================
+I               issue, in-flight check, FIFO credit
+R1 to R3        read the record macro, capture at its pins, select by bank
+T               interval = time minus last reset time, limited
+D1 to D8        charge per reset divided by the interval, two bits a stage
+(D5 to D8)      read, capture and select the baseline and pulse macros
+B               compare current with baseline plus threshold, update baseline
+P1, P2          pulse state, contribution (a multiply), peak
+W               write the three macros, send a closed hit to the hit writer
+==============  ===========================================================
+
+Learning and forced close
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The init sweep leaves every pixel learning. Its first reset word records the time
+only, its second loads the baseline with its current, and no pulse can open before
+the third. Without this, a pixel whose leakage is above the default threshold of
+64 would open a pulse on its second word against a baseline of 0 and never close
+it, because the baseline only moves outside pulses.
+
+A pulse whose duration reaches MAX_DURATION is closed by force and flagged, and the
+pixel goes back to learning with its reset count at 1. Its next reset word loads
+the baseline again. This is what lets a pixel recover from a step in its leakage.
+Were the pulse only closed and reopened, the baseline would stay at the old
+leakage and the pixel would send a forced hit every MAX_DURATION ticks.
+
+Memories
+--------
+
+==========  ===================================  =====  ==================================
+Use         Kit cell                             Count  Word
+==========  ===================================  =====  ==================================
+record      RM_IHPSG13_1P_512x64_c2_bm_bist      4      last (36), resets (8), open, late,
+                                                        peak (16)
+baseline    RM_IHPSG13_1P_512x32_c2_bm_bist      4      baseline (16), threshold (12),
+                                                        spare [31:28]
+pulse       RM_IHPSG13_1P_512x32_c2_bm_bist      4      charge (16), start (16)
+hit FIFO    RM_IHPSG13_2P_512x32_c2_bm_bist      2      bits [31:0] and [63:32] of a word
+==========  ===================================  =====  ==================================
+
+Each front end has its own bank of a record, a baseline and a pulse macro, addressed
+by the 9-bit pixel field. The baseline macro writes its fields under separate bit
+masks, so a threshold write leaves the baseline alone and a baseline update leaves
+the threshold alone. In the base revision the data and mask pins of the spare bits
+[31:28] are tied low, with tie cells of each macro's own, so that a later change
+can take them over. BIST inputs are tied off and the DLY pins tied high.
+
+Read access is 6.4 to 6.7 ns at the slow corner against an 8.333 ns period. Every
+macro output is therefore captured in a register at the macro's pin edge, with
+nothing else in that stage, and every address, enable, write-data and mask pin is
+driven straight from a register there. The long wires to the spine run between
+registers.
+
+Hit FIFO and link output
+------------------------
+
+The FIFO holds 256 records as 512 words, word 0 then word 1 of each record. Write
+port A of both macros is on clk_core and read port B on clk_link. Its pointers
+count records, in Gray code, and every bit that crosses goes through a two-flop
+synchronizer. The core side derives the free space (``fifo_free``) from the
+synchronized read pointer, and it reads 0 while the link side is in reset.
+
+The link output reads ahead into a small set of output registers and offers a
+record only when both its words are there, with ``hit_tlast`` on word 1. Because
+only ``rst_link_n`` clears these registers, a core reset can never withdraw or
+split a record that is already offered.
+
+Registers
+---------
+
+The register map, reset values and access rules are in the interface
+specification, section Registers. All registers are in the configuration unit on
+clk_core. A write takes effect for every operation issued after it, and a read
+returns the value in force at its issue. HOLDOFF (address 6) is reserved for the
+baseline holdoff change and reads as zero in the base revision.
+
+Floorplan
+---------
+
+The die is a 3:2 rectangle, wider than tall. Its core holds cells and macros at 52%
+utilization, with the keep-out counted in the core. Utilization is taken at the
+floorplan after the flops are swapped for scan flops (sg13g2_sdfrbpq_1, 63.5 um2),
+before any buffering. In the first cut this gives:
+
+================================  ==================================
+Quantity                          First cut
+================================  ==================================
+standard cells after scan swap    0.68 mm2
+macros (4 + 8 + 2)                1.54 mm2
+core at 52%                       4.27 mm2, about 2536 by 1683 um
+die, core margin about 11.5 um    about 2559 by 1706 um
+keep-out (south-east)             a fifth of the width by a quarter
+                                  of the height, about 512 by 427 um
+================================  ==================================
+
+The first synthesis fixes these figures.
+
+The keep-out is for the process and temperature monitor beside its bias pad. It is
+blocked on every layer.
+
+The macros block Metal1 to Metal4 and have their pins on Metal2 along one long
+edge. Signals therefore cannot cross a row of macros from north to south, and the
+floorplan is a comb. The macros stand in two stacks against the west and east
+edges. The two macros of a pair face each other across a horizontal channel (a
+finger, 120 um), and a free vertical spine runs between the stacks.
+
+=====  ===========================================================  ==============
+Stack  Fingers from south to north                                  Orientation
+=====  ===========================================================  ==============
+west   record 0 and 1, record 2 and 3, baseline and pulse of        lower macro
+       front ends 0 and 1 (two macros side by side on each side)    MX, upper R0
+east   baseline and pulse of front ends 2 and 3 above the           the same
+       keep-out, hit FIFO flush with the north edge
+=====  ===========================================================  ==============
+
+A record finger is 2 x 191.3 + 120 = 503 um tall and a FIFO finger
+2 x 219.8 + 120 = 560 um. The west stack is about 1510 um and the east stack,
+with the keep-out below it, about 1490 um, both within the 1683 um core. Each
+stack is about 833 um wide (two 416.6 um macros side by side), which leaves a
+spine of about 870 um.
+
+Events enter on the south edge between the west stack and the keep-out, streams 0
+to 3 from west to east, and flow north. The ingress, window and issue sit at the
+south end of the spine, the interval and divider at the height of the record
+fingers, the baseline and pulse logic at the baseline fingers, the hit writer at
+the FIFO finger and the link output at the north edge. Each finger's bank interface
+registers sit in the finger along the macro pins. The area under the east stack,
+west of the keep-out, takes the ingress of streams 2 and 3.
+
+=============================================================  ====================
+Pins                                                           Edge
+=============================================================  ====================
+ev0 to ev3, clk_core, rst_core_n, scan_en, scan_mode, scan_in  south, west of the
+                                                               keep-out
+hit_*, clk_link, rst_link_n, scan_out                          north, over the spine
+=============================================================  ====================
+
+Signals use Metal1 to Metal5. The grid has Metal1 rails under the cells, TopMetal1
+vertical and TopMetal2 horizontal straps over the whole die except the keep-out,
+and Metal5 straps over each macro that join its Metal4 supply pins. The Metal5
+pitch over the macros leaves most Metal5 tracks for east-west signals. The top
+straps are the block's supply pins. TopMetal2 lines wider than 5 um keep 5 um
+apart where they run side by side for more than 50 um. Static IR drop must stay
+within 3% on each rail.
+
+Clock tree
+----------
+
+clk_core enters at the middle of the south edge of the spine and runs a trunk up
+the spine with a branch into each finger. The target is 150 ps of skew over
+clk_core's registers at the slow corner, macros aside, measured by the project's
+own script. clk_link enters at the north edge and serves the FIFO read port and
+the link output.
+
+The macros' input hold times are long (about 0.9 ns at the slow corner and 0.35 ns
+at the fast) against a clock-to-output of about 0.3 ns and 0.15 ns of the pin
+registers. With macro and pin registers on one leaf, hold would fail by about
+0.64 ns and 0.25 ns on 900 to 1,300 macro inputs, and would need two delay cells on
+each. The clock pin of each macro is therefore taken from an earlier point of the
+tree, about 0.7 ns (slow corner) ahead of the leaves of its pin registers. This is
+a budgeted offset. Input hold then closes with few buffers, the read capture gains
+the same 0.7 ns, and input setup (-0.6 to -0.9 ns on data and address, 0.3 to
+0.6 ns on enables) keeps several nanoseconds.
+
+The kit allows a fanout of eight, clock nets included. Leaf clusters hold at most
+six sinks, so that the 50 to 60 flops of the baseline holdoff change can join the
+frozen tree near the baseline macros without breaking that limit. The clock-tree
+stage reports the free slots near each baseline macro.
+
+Timing budget
+-------------
+
+At the slow corner (1.08 V, 125 C) a clk_core stage has 8.333 ns, less 0.25 ns of
+uncertainty, about 0.35 ns clock-to-output, 0.2 ns setup, 0.18 ns for the scan
+multiplexer and 5% derate. About 6.5 ns remain for logic and wire (first cut), which
+is one 36-bit add or compare with its wiring.
+
+===================  ===============================================  =========
+Path                 Budget                                           Left
+===================  ===============================================  =========
+event input          8.333 - 3.3 input delay - 0.25 uncertainty       4.8 ns
+hit output           10.0 - 4.5 output delay - 0.3 uncertainty        5.2 ns
+SRAM read capture    8.333 - 6.7 access - uncertainty, setup, scan    about
+                     multiplexer and derate                           0.5 ns
+SRAM read capture,   the same with the macro clock 0.7 ns early       about
+with clock offset                                                     1.2 ns
+===================  ===============================================  =========
+
+The event input and hit output budgets are from the pin to the first register and
+from the last register to the pin. The SRAM figure is what is left for the wire
+from the macro's output to its capture register, which is why that register stays
+within about 50 um of the pin.
+
+The block is one flat level, so the sign-off timing is the flat timing of the
+whole design, and no budget is shared between levels.
+
+Verification
+------------
+
+The reference model (``model/qrec_model.py``) is written from the interface
+specification. ``python3 model/qrec_model.py --self-test`` checks it against
+cases worked by hand. ``python3 model/gen_cases.py`` writes the stimulus and the
+expected records of every testbench run into ``tests/cases``, and its header says
+what timing the testbench must create for each.
+
+===========  =================================================================
+Run          Shows
+===========  =================================================================
+workload     sustained traffic on all four streams, the rate and power activity
+stalls       mixed traffic and configuration under random stalls on every port
+config       every register, threshold writes, pixel reads, dropped words
+same_pixel   back-to-back resets of one pixel, the in-flight wait
+late         a stream lagging by more than the window absorbs, LATE_COUNT
+wrap20       late start after a 20-bit wrap, rejoin after 2^20 ticks of
+             silence, a backlog held for over 2^19 ticks
+wrap36       traffic across the 36-bit wrap, EPOCH moved during traffic
+reset_core   core resets at the minimum length in mid-traffic
+reset_link   link resets at the minimum length in mid-traffic
+reset_both   both resets together
+leakage      leakage above the threshold from reset, a leakage step closed by
+             force and relearned, a normal pulse
+link_hold    a long link reset under traffic with no record lost
+===========  =================================================================
+
+Results
+-------
+
+The measured figures will be entered here from the runs recorded in ``runs/``.
+None has been measured yet.
+
+============================  ============  ==========
+Figure                        Target        Measured
+============================  ============  ==========
+logic cells                   31,000        not yet
+REORDER_DEPTH                 24 to 40      not yet
+events per us (workload)      60 or more    not yet
+setup WNS, slow corner        0 or more     not yet
+hold WNS, fast corner         0 or more     not yet
+utilization at floorplan      52%           not yet
+static IR drop                within 3%     not yet
+============================  ============  ==========
