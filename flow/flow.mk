@@ -1,0 +1,105 @@
+# Physical flow through placement
+
+FLOW_WORK := $(abspath $(BUILD)/flow)
+FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/qrec/base
+FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/qrec/base
+
+SYNTH_NETLIST ?= $(BUILD)/synth/qrec.v
+FLOW_SDC ?= flow/constraints/qrec_func.sdc
+MODE_SDCS ?= $(wildcard flow/constraints/qrec_*.sdc)
+FLOW_CORES ?= 8
+IMAGE_EXE ?= openroad
+PYTHON ?= python3
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) \
+	WORK_HOME=$(FLOW_WORK) \
+	OPENROAD_EXE=$(OPENROAD_EXE) \
+	NUM_CORES=$(FLOW_CORES) \
+	SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) \
+	FLOW_SDC=$(abspath $(FLOW_SDC)) \
+	-o $(FLOW_RESULTS)/1_1_yosys_canonicalize.rtlil
+
+# Scripts that each stage reads beyond those the stock flow tracks
+FLOORPLAN_INPUTS = flow/config.mk $(wildcard flow/floorplan/size.tcl flow/floorplan/post_floorplan.tcl \
+	flow/floorplan/keepout.tcl flow/floorplan/scan_swap.tcl flow/floorplan/tracks.tcl flow/floorplan/fastroute.tcl)
+MACRO_INPUTS = flow/floorplan/comb.tcl flow/floorplan/macros.tcl
+STITCH_INPUTS = flow/place/scan_stitch.tcl
+PINS_INPUTS = flow/floorplan/comb.tcl flow/floorplan/pins.tcl
+
+# $(1) stage database, $(2) its inputs
+drop_if_stale = for input in $(2); do \
+	  if [ -e $(FLOW_RESULTS)/$(1).odb ] && [ $$input -nt $(FLOW_RESULTS)/$(1).odb ]; then \
+	    echo "flow: $$input is newer than $(1), running again from there"; \
+	    rm -f $(FLOW_RESULTS)/$(1).odb; \
+	  fi; \
+	done
+
+.PHONY: floorplan place ci-flow flow-tool flow-stale flow-checks flow-layout-check flow-floorplan-check flow-clean
+
+flow-tool:
+	@test -n "$(OPENROAD_EXE)" || { echo "flow: OPENROAD_EXE is not set (tools/tools.mk)"; exit 1; }
+	@test -e $(SYNTH_NETLIST) || { echo "flow: no netlist at $(SYNTH_NETLIST)"; exit 1; }
+	@test -e $(FLOW_SDC) || { echo "flow: no constraints at $(FLOW_SDC)"; exit 1; }
+
+flow-stale: flow-tool
+	@$(call drop_if_stale,2_1_floorplan,$(FLOORPLAN_INPUTS))
+	@$(call drop_if_stale,2_2_floorplan_macro,$(MACRO_INPUTS))
+	@$(call drop_if_stale,3_1_place_gp_skip_io,$(STITCH_INPUTS))
+	@$(call drop_if_stale,3_2_place_iop,$(PINS_INPUTS))
+
+# Take the netlist and constraints in as the synthesis results
+$(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
+	mkdir -p $(FLOW_RESULTS)
+	cp $< $@
+
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
+	mkdir -p $(FLOW_RESULTS)
+	cp $< $@
+
+floorplan: flow-stale $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) floorplan
+	$(MAKE) --no-print-directory $(FLOW_RESULTS)/2_floorplan.def
+
+place: floorplan
+	$(ORFS) place
+	$(MAKE) --no-print-directory $(FLOW_RESULTS)/3_place.def $(FLOW_REPORTS)/3_place_timing.rpt \
+	  $(FLOW_WORK)/placed.png
+	@sed -n '3,4p' $(FLOW_REPORTS)/3_place_timing.rpt
+
+$(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb flow/place/write_def.tcl
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/place/write_def.tcl) RUN_LOG_NAME_STEM=$*_def DEF_STAGE=$*
+
+$(FLOW_REPORTS)/3_place_timing.rpt: $(FLOW_RESULTS)/3_place.odb flow/place/report.tcl
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/place/report.tcl) RUN_LOG_NAME_STEM=3_report
+
+$(FLOW_WORK)/placed.png: $(FLOW_RESULTS)/3_place.def flow/place/image.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  $(IMAGE_EXE) -no_init -exit flow/place/image.tcl
+
+# Constraints, placement and grid of the placed design, once for each mode
+flow-layout-check:
+	@status=0; \
+	for sdc in $(abspath $(MODE_SDCS)); do \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/checks/check_flow.tcl) \
+	    RUN_LOG_NAME_STEM=3_checks_$$(basename $$sdc .sdc) CHECK_SDC=$$sdc || status=1; \
+	done; \
+	exit $$status
+
+# Floorplan and scan targets of the placed design
+flow-floorplan-check:
+	$(PYTHON) flow/check_floorplan.py --config flow/config.mk \
+	  --floorplan $(FLOW_RESULTS)/2_floorplan.def --placed $(FLOW_RESULTS)/3_place.def \
+	  --size $(FLOW_REPORTS)/2_floorplan_size.rpt --chains $(FLOW_REPORTS)/3_scan_chains.rpt
+
+flow-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory flow-layout-check || status=1; \
+	$(MAKE) --no-print-directory flow-floorplan-check || status=1; \
+	exit $$status
+
+ci-flow: place
+	$(MAKE) --no-print-directory flow-checks
+
+flow-clean:
+	rm -rf $(FLOW_WORK)

@@ -1,0 +1,46 @@
+#!/usr/bin/env python3
+"""Planted floorplan fault: a flipped macro and a cell in the keep-out"""
+
+import argparse
+import re
+import sys
+
+PLACED = "build/flow/results/ihp-sg13g2/qrec/base/3_place.def"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--input", default=PLACED, help="placed DEF to copy")
+    parser.add_argument("--output", default=PLACED, help="where the damaged copy goes")
+    arguments = parser.parse_args()
+
+    with open(arguments.input) as handle:
+        text = handle.read()
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    if not die:
+        print("floorplan fault: no DIEAREA in the input")
+        return 2
+    x1, y1, x2, y2 = map(int, die.groups())
+
+    # Flip the lowest record macro, so that its pins turn away from its channel
+    macro = re.compile(r"^(    - \S*record\S* RM_IHPSG13_1P_512x64\S* \+ (?:FIXED|PLACED|FIRM) \( -?\d+ -?\d+ \) )FS ;", re.M)
+    text, flipped = macro.subn(r"\1N ;", text, count=1)
+
+    # Move the first placed logic cell into the middle of the keep-out
+    corner_x = (x2 - (x2 - x1) // 10) // 480 * 480
+    corner_y = y1 + (y2 - y1) // 8
+    cell = re.compile(r"^(    - \S+ sg13g2_(?!tie)\S+ \+ PLACED \( )-?\d+ -?\d+( \) \S+ ;)", re.M)
+    text, moved = cell.subn(rf"\g<1>{corner_x} {corner_y}\2", text, count=1)
+
+    if not flipped or not moved:
+        print(f"floorplan fault: could not plant it (flipped {flipped}, moved {moved})")
+        return 2
+    with open(arguments.output, "w") as handle:
+        handle.write(text)
+    print(f"floorplan fault: record macro flipped to N, one cell moved to ({corner_x / 1000:.2f}, "
+          f"{corner_y / 1000:.2f}) um, written to {arguments.output}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
