@@ -113,14 +113,15 @@ in the FIFO, or in the pipeline when the reset arrived, are lost.
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
-The length is set by the slower clock, clk_link. A reset seen by the other domain
-takes up to three clk_link cycles to cross its synchronizer (two flops and one
-cycle for an edge that just misses the first). It must then be seen long enough
-to clear the pipeline behind it. On the link side that is the read in flight (read
-enable, macro output and capture, three cycles) and the register on the converted
-write pointer (one cycle). This gives 7 clk_link cycles. The interface
+The length is set by the slower clock, clk_link. A reset leaves its own domain
+from a register and then takes up to three cycles of the receiving clock to cross
+its synchronizer (two flops and one cycle for an edge that just misses the first),
+about four clk_link cycles in all. It must then be seen long enough to clear the
+pipeline behind it. On the link side that is the read in flight (read enable,
+macro output and capture, three cycles) and the register on the converted write
+pointer (one cycle). This gives 8 clk_link cycles. The interface
 specification asks for 16 cycles of the slower clock (160 ns in functional mode,
-19.2 clk_core cycles), which leaves more than twice the need. The testbench holds
+19.2 clk_core cycles), which is twice the need. The testbench holds
 each reset for 20 clk_core cycles (166.7 ns), the shortest whole number of core
 cycles above 160 ns.
 
