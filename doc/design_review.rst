@@ -1,0 +1,97 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in it.
+Each finding was shown with a failing case, and the plan was fixed before the RTL
+was written. Rows L1 to L4 are cases found later in the plan, which were handled
+in the same way. The runs named below are the testbench runs of the same names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Number
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Stream 0 starts at 0xFFF00 and stream 1 about 13 us later at 0x00090. Each stream unwrapped against its own history, so stream 1 sat 2^20 ticks behind, every event of it was late and its hit times were 35 ms off. A stream silent for more than 2^20 ticks failed the same way.
+     - serious
+     - One 36-bit time base, loaded by the first word, and each live stream unwrapped to the value nearest it.
+     - run wrap20
+   * - R2
+     - A stream 0 event at 2^36 - 10 waits when stream 1 sends a wrapped time of 5. The newer event sorts first, watermarks stall, and an interval across the wrap saturates into a false pulse.
+     - serious
+     - Every time comparison uses the sign of the 36-bit difference, and the interval is the difference modulo 2^36. EPOCH places the wrap within reach of a test.
+     - run wrap36
+   * - R3
+     - A reset of one domain withdraws an offered word or loses word 1 of a record, and later records are misframed. A pointer reset used asynchronously resolves differently in different window entries.
+     - serious
+     - The FIFO counts records. Each reset crosses through a two-flop synchronizer and clears the other side's pointers synchronously. A half-written record is dropped, and only rst_link_n clears the output registers.
+     - runs reset_core, reset_link and reset_both
+   * - R4
+     - Macro input hold (0.9 ns slow, 0.35 ns fast) fails by 0.64 ns and 0.25 ns on 900 to 1,300 pins when macro and pin registers share a leaf.
+     - serious
+     - Each macro's clock is tapped about 0.7 ns ahead of its pin registers, as a budgeted offset.
+     - clock-tree report of macro offsets and SRAM hold slack in runs/, sign-off slack check
+   * - R5
+     - The 50 to 60 flops of the holdoff change cannot join clock leaves that are already at the fanout limit of eight.
+     - serious
+     - Leaf clusters hold at most six sinks, and the free slots near each baseline macro are reported.
+     - clock-tree free-slot report, sign-off of the change
+   * - R6
+     - After the sweep a leaky pixel opens a pulse against a baseline of 0, and the pulse never closes.
+     - serious
+     - A learning state after the sweep, with no pulse before the third reset, and a forced close at MAX_DURATION.
+     - run leakage
+   * - R7
+     - The base ties the spare mask pins low, so the sweep leaves the holdoff counts at their power-up value.
+     - moderate
+     - The change also writes the spare bits during the sweep, within its cell limit.
+     - gate-level runs of the change from random and all-ones starts
+   * - R8
+     - During a long link reset the event ports accept work whose records are then dropped.
+     - moderate
+     - No FIFO credit while the link side is in reset, so the event ports back-pressure.
+     - run link_hold
+   * - R9
+     - Random pixels give about 59.2 M events/s, because a repeated pixel waits.
+     - moderate
+     - The interface states the minimum same-pixel reset interval for the full rate.
+     - runs workload (events per us) and same_pixel
+   * - R10
+     - The unit estimates sum to 28,900 against 31,000, and synthesis buffers would inflate a raw count.
+     - moderate
+     - Logic cells are counted without buffers and ties, and the depth is set once after the first synthesis.
+     - first synthesis run record
+   * - R11
+     - The depth follows the cell count, and the tolerated skew follows the depth.
+     - moderate
+     - None. The requirements make the depth the sizing parameter, and the specification gives the skew for the chosen depth.
+     - first synthesis run record, skew table of the specification
+   * - R12
+     - Sizing the core before the scan swap puts it at 53.5 to 54.5% utilization.
+     - moderate
+     - Utilization is taken after the swap and before buffering, with the keep-out in the core.
+     - floorplan check
+   * - L1
+     - An event held at the port for over 17.5 ms was unwrapped into the wrong 2^20 period, and the drop of far timestamps could never fire.
+     - serious
+     - Timestamps unwrap at acceptance, forward from the stream's previous timestamp while it drains a backlog. The drop rule is removed.
+     - run wrap20
+   * - L2
+     - After a leakage step the forced close only reopened the pulse. The baseline never recovered, and a forced hit followed every MAX_DURATION.
+     - serious
+     - A forced close returns the pixel to learning, so its next reset loads the baseline again.
+     - run leakage
+   * - L3
+     - Presetting the epoch during traffic corrupted intervals and sorting.
+     - serious
+     - The internal time base never changes after its first load, and EPOCH is an offset on reported times.
+     - run wrap36
+   * - L4
+     - A core reset could leave half a record in the link output and misalign every later record.
+     - serious
+     - A synchronized core reset discards an incomplete record and any read in flight in the link output.
+     - runs reset_core and reset_both
