@@ -1,0 +1,105 @@
+# Tool commands for synthesis, simulation, equivalence and layout
+
+.PHONY: synth eqcheck sim
+
+PDK_ROOT ?= /opt/pdk
+BUILD ?= build
+THREADS ?= 4
+
+# Layout runs the router under OpenROAD's command line
+export OPENROAD_EXE ?= $(shell command -v laypnr)
+
+# Sources, as the design description lists them
+DESIGN_JSON ?= design.json
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+TB_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
+FUNC_SDC ?= flow/constraints/qrec_func.sdc
+
+# Kit views at the slow corner, standard cells first
+KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+SLOW_LIBS = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+SRAM_MODELS = $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/verilog/$(macro).v) \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+# Synthesis
+# An empty REORDER_DEPTH keeps the RTL's default. The settings file changes with it, so that
+# a new depth synthesizes again.
+REORDER_DEPTH ?=
+SYNTH_DIR ?= $(BUILD)/synth
+SYNTH_NETLIST ?= $(SYNTH_DIR)/qrec.v
+SYNTH_SETTINGS = $(SYNTH_DIR)/settings.txt
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_SETTINGS): FORCE
+	@mkdir -p $(@D)
+	@echo "REORDER_DEPTH=$(REORDER_DEPTH)" | cmp -s - $@ || echo "REORDER_DEPTH=$(REORDER_DEPTH)" > $@
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/strip_buffers.tcl $(SYNTH_SETTINGS)
+	@echo "synth: gatesyn on $(words $(RTL_FILES)) sources, log in $(SYNTH_DIR)/synth.log"
+	@RTL_FILES="$(RTL_FILES)" SYNTH_DIR=$(SYNTH_DIR) SYNTH_SDC=$(FUNC_SDC) THREADS=$(THREADS) \
+	  REORDER_DEPTH=$(REORDER_DEPTH) gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -30 $(SYNTH_DIR)/synth.log; echo "synth: gatesyn failed"; exit 1; }
+	@grep -h "^synthesis:\|FLOW-04[0-2]" $(SYNTH_DIR)/synth.log
+	@SYNTH_MAPPED=$(SYNTH_DIR)/qrec_mapped.v SYNTH_NETLIST=$@ \
+	  laypnr -exit tools/strip_buffers.tcl > $(SYNTH_DIR)/strip_buffers.log 2>&1 \
+	  || { tail -30 $(SYNTH_DIR)/strip_buffers.log; echo "synth: buffer removal failed"; exit 1; }
+	@grep -h "^strip buffers:" $(SYNTH_DIR)/strip_buffers.log
+	@cat $(SYNTH_DIR)/cells_by_unit.txt
+
+# Equivalence of the last netlist with the RTL
+# The flow sets EQ_NETLIST to its own last netlist once it writes one, and runs before this
+# target. Synthesis always runs first, since its stages guide the proof. The checker refuses
+# paths through a link and inputs in its working folder, so it runs in the real folder with
+# its inputs one level below. scan_en is held low, and scan_out is taken off both designs,
+# since the chains exist only in the netlist.
+EQ_NETLIST ?= $(SYNTH_NETLIST)
+EQ_DIR ?= $(BUILD)/eq
+EQ_WALL_S ?= 3600
+
+eqcheck: $(SYNTH_NETLIST)
+	@test -f $(EQ_NETLIST) || { echo "eqcheck: $(EQ_NETLIST) is missing"; exit 1; }
+	@rm -rf $(EQ_DIR)
+	@mkdir -p $(EQ_DIR)/in
+	@echo "eqcheck: $(EQ_NETLIST) against the RTL, in $(EQ_DIR)"
+	@gatesyn ref --top qrec $(addprefix --lib ,$(SLOW_LIBS)) $(if $(REORDER_DEPTH),-G REORDER_DEPTH=$(REORDER_DEPTH)) \
+	  --remove-port scan_out --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL_FILES) \
+	  > $(EQ_DIR)/ref.log 2>&1 || { tail -30 $(EQ_DIR)/ref.log; echo "eqcheck: reference failed"; exit 1; }
+	@python3 tools/remove_port.py $(EQ_NETLIST) $(EQ_DIR)/in/net.v qrec scan_out
+	@cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	@{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'qrec'"; \
+	  echo "verilog_design2_top: 'qrec'"; \
+	  libs=$$(printf "'%s', " $(SLOW_LIBS)); echo "liberty_files: [$${libs%, }]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk_core', 'clk_link']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "control_rule: off"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(EQ_WALL_S)"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; } > $(EQ_DIR)/job.yaml
+	@cd "$$(realpath $(EQ_DIR))" && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	  grep "Verdict" run.log || tail -20 run.log; \
+	  echo "eqcheck: exit $$status"; exit $$status
+
+# Simulation of the testbench on the RTL, with the kit's SRAM models
+TEST ?=
+SEED ?= 1
+
+sim:
+	@test -n "$(TEST)" || { echo "sim: name a test, as in make sim TEST=workload"; exit 1; }
+	@echo "sim: $(TEST), seed $(SEED)"
+	@poppy sim +define+FUNCTIONAL $(addprefix -v ,$(SRAM_MODELS) $(sort $(wildcard tb/models/*.v))) \
+	  $(RTL_FILES) $(TB_FILES) --top qrec_tb --seed $(SEED) +test=$(TEST) +seed=$(SEED)
+
+.PHONY: FORCE
+FORCE:
