@@ -69,7 +69,9 @@ Each stream unwraps its 20-bit timestamps to 36 bits at acceptance:
 - A word accepted while the stream is *live* is unwrapped to the 36-bit value
   nearest the time base, with a difference in [-2^19, 2^19). A stream is live
   after a core reset, and again after any cycle in which its ready is high,
-  its valid is low and nothing of the stream waits inside the block.
+  its valid is low and its ingress buffer is empty. Any accepted word ends
+  it. A stream that has had no reset or sync word since the core reset also
+  unwraps against the time base.
 - Any other word is unwrapped forward from the stream's previous timestamp:
   it becomes the first value at or after the previous one whose low 20 bits
   equal its timestamp.
@@ -80,7 +82,9 @@ rejoins the common time base. For the forward rule to hold, a front end must
 not leave more than 2^20 - 1 ticks between consecutive words while it has words
 waiting, which a sync word every 2^19 ticks guarantees. If two streams are
 accepted in the cycle that loads the time base, the lower-numbered stream
-loads it and the other is unwrapped against the loaded value.
+loads it and the other is unwrapped against the loaded value. The time base
+loads in the cycle after the acceptance and first counts four cycles later,
+so allow one tick of difference against your own count.
 
 All timestamp comparisons in the block use the sign of the 36-bit difference,
 so the wrap of the time base every 2^36 ticks (38.2 minutes) is invisible.
@@ -96,20 +100,22 @@ their order, and events with equal times on different streams leave in a free
 order. A stream that has sent nothing since the core reset has no watermark,
 and holds back every event until one of the other two conditions releases it.
 
-An event older than the last event released from the window is *late*. It is
-still processed, its pulse's hit carries the late flag, and LATE_COUNT counts
-it. Because every stream keeps its own order, the results of one pixel never
+An event older than the newest time released from the window so far is
+*late*. It is still processed, the hit of a pulse that it opens or continues
+carries the late flag, and LATE_COUNT counts it. A full window holds DEPTH
+events and releases its head as the next one arrives. Because every stream keeps its own order, the results of one pixel never
 depend on lateness. Only the late flag and the order of different pixels'
 hits do.
 
 Configuration words
 -------------------
 
-Configuration words on stream 0 bypass the reorder window. They keep their
-order among themselves, but their order against reset words still waiting in
-the window is free. Send a configuration word only when the events that it
-must follow have left the window, for example after a sync word on every
-enabled stream.
+Configuration words on stream 0 bypass the reorder window and take priority
+at issue. They keep their order among themselves, but their order against
+reset words still waiting in the window, or arriving while the configuration
+word waits, is free. To place a configuration word exactly, let the window
+empty before it and after it, for example with a sync word on every enabled
+stream followed by a pause.
 
 =========  ========  ==============================================
 Bits       Field     Meaning
@@ -202,6 +208,9 @@ is on unsigned integers, and a division rounds down.
 
 7. last = t, and resets = min(255, n + 1) unless step 5 set it to 1.
 
+A close, normal or forced, clears open, late and peak. The late flag of a hit
+collects the opening and continuing events, not the event that closes it.
+
 Here contribution = min(0xffff, (current - baseline) * interval / 4096), and
 charge saturates at 0xffff. The baseline does not change during a pulse, at
 its opening or at its close.
@@ -235,8 +244,9 @@ the read is issued, so a read after a write shows the write.
 
 Pixel read-back, kind 2: w0[31:0] is the baseline word (baseline in [15:0],
 threshold in [27:16], zero in [31:28]), w0[46:36] the pixel number, w0[63:62]
-is 2 and the rest zero. w1 is the record word: last in [35:0], resets in
-[43:36], open in [44], late in [45], zero in [47:46] and peak in [63:48].
+is 2 and the rest zero. w1 is the record word: last in [35:0] with the EPOCH
+offset, resets in [43:36], open in [44], late in [45], zero in [47:46] and
+peak in [63:48]. Until the time base has been loaded, E0 reads as zero.
 
 Hits and read-back records leave in the order in which their operations were
 issued. The hit FIFO holds 256 records. When it has no room for every
