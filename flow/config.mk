@@ -54,6 +54,9 @@ export REMOVE_ABC_BUFFERS = 1
 export MACRO_PLACE_HALO = 0 0
 
 # Placement
+# Cells fill under a third of the free rows. A target density of 0.55 keeps
+# the logic together in the spine and along the finger pins instead of
+# spreading it over every row.
 export PLACE_DENSITY = 0.55
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/floorplan/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/place/scan_stitch.tcl

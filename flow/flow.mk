@@ -1,5 +1,6 @@
 # Physical flow through placement
 
+FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK := $(abspath $(BUILD)/flow)
 FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/qrec/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/qrec/base
