@@ -17,3 +17,10 @@ cases:
 
 model-test:
 	python3 model/qrec_model.py --self-test
+
+# Early sign-off of the constraints, on the placed design once the flow sets EARLY_DESIGN
+EARLY_DESIGN ?= $(SYNTH_NETLIST)
+
+.PHONY: early
+early: $(EARLY_DESIGN)
+	signoff run signoff/qrec.toml --early $(EARLY_DESIGN) --out $(BUILD)/signoff-early -j $(THREADS)
