@@ -86,9 +86,9 @@ report_estimate -path_count 4 > $out_dir/estimate.txt
 report_checks -path_count 20 > $out_dir/paths.txt
 report_checks -path_count 500 -format end > $out_dir/endpoints.txt
 
-# Count cells by unit as sign-off does, without buffers, inverters and ties
+# Count cells by unit as sign-off does, without buffers and ties
 set units {u_front u_pipeline u_hit_path top}
-set kinds {combinational flops clock_gates inverters buffers ties macros area}
+set kinds {logic_cells flops clock_gates buffers ties macros area}
 foreach unit [concat $units total] {
   foreach kind $kinds {
     set count($unit,$kind) 0
@@ -101,24 +101,23 @@ foreach cell [get_cells *] {
   if {$unit eq $name || $unit ni $units} {
     set unit top
   }
+  set kinds_of_cell logic_cells
   if {[get_property $cell is_macro]} {
-    set kind macros
+    set kinds_of_cell macros
   } elseif {[get_property $cell is_buffer] || [string match sg13g2_dlygate* $master]} {
-    set kind buffers
-  } elseif {[get_property $cell is_inverter]} {
-    set kind inverters
+    set kinds_of_cell buffers
   } elseif {[string match sg13g2_tie* $master]} {
-    set kind ties
+    set kinds_of_cell ties
   } elseif {[string match sg13g2_*df* $master]} {
-    set kind flops
+    lappend kinds_of_cell flops
   } elseif {$master eq "sg13g2_slgcp_1"} {
-    set kind clock_gates
-  } else {
-    set kind combinational
+    lappend kinds_of_cell clock_gates
   }
   foreach where [list $unit total] {
-    incr count($where,$kind)
-    if {$kind ni {macros buffers}} {
+    foreach kind $kinds_of_cell {
+      incr count($where,$kind)
+    }
+    if {[lindex $kinds_of_cell 0] ni {macros buffers}} {
       set count($where,area) [expr {$count($where,area) + [get_property $cell area]}]
     }
   }
@@ -126,12 +125,10 @@ foreach cell [get_cells *] {
 
 # Write the count, with the area of standard cells once the buffers are removed
 set report [open $out_dir/cells_by_unit.txt w]
-puts $report [format "%-11s %11s %13s %6s %11s %9s %7s %4s %6s %9s" unit logic_cells {*}$kinds]
+puts $report [format "%-11s %11s %6s %11s %7s %4s %6s %9s" unit {*}$kinds]
 foreach unit [concat $units total] {
-  set logic_cells($unit) [expr {$count($unit,combinational) + $count($unit,flops) + $count($unit,clock_gates)}]
-  puts $report [format "%-11s %11d %13d %6d %11d %9d %7d %4d %6d %9.0f" $unit $logic_cells($unit) \
-    {*}[lmap kind $kinds { set count($unit,$kind) }]]
+  puts $report [format "%-11s %11d %6d %11d %7d %4d %6d %9.0f" $unit {*}[lmap kind $kinds { set count($unit,$kind) }]]
 }
 close $report
-puts [format "synthesis: %d logic cells, %d flops, %.0f um2 of cells" $logic_cells(total) $count(total,flops) $count(total,area)]
+puts [format "synthesis: %d logic cells, %d flops, %.0f um2 of cells" $count(total,logic_cells) $count(total,flops) $count(total,area)]
 puts [format "synthesis: worst slack %.3f ns by ideal clocks, reports in %s" [worst_slack] $out_dir]
