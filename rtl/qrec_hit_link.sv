@@ -36,16 +36,22 @@ module qrec_hit_link (
   logic [SLOTS-1:0]       slot_last;
   logic [2:0]             slot_count;
 
+  logic [2:0]             outstanding;
+
   logic                   flush;
   logic                   pop;
-  logic                   push;
   logic                   issue;
-  logic [2:0]             outstanding;
-  logic [2:0]             count_after_pop;
+  logic                   push_hold;
+  logic                   push_pop;
+  logic                   push;
   logic [2:0]             kept_count;
   logic [2:0]             next_count;
   logic [SLOTS-1:0][63:0] shifted_data;
   logic [SLOTS-1:0]       shifted_last;
+  logic [SLOTS-1:0][63:0] hold_data;
+  logic [SLOTS-1:0]       hold_last;
+  logic [SLOTS-1:0][63:0] pop_data;
+  logic [SLOTS-1:0]       pop_last;
   logic [SLOTS-1:0][63:0] next_data;
   logic [SLOTS-1:0]       next_last;
   logic                   next_valid;
@@ -92,11 +98,8 @@ module qrec_hit_link (
   assign flush = !core_up;
   assign pop = hit_tvalid && hit_tready;
 
-  // Count the words read and not yet sent
-  assign outstanding = {2'd0, read_enable} + {2'd0, sampled_valid} + {2'd0, capture_valid} + slot_count;
-
   // Read a word when a record waits and every word in flight has room
-  assign issue = core_up && settle_count == 2'd0 && fetch_count != write_count && outstanding < CAPACITY + {2'd0, pop};
+  assign issue = core_up && settle_count == 2'd0 && fetch_count != write_count && (outstanding != CAPACITY || pop);
 
   // Read word 0 and then word 1 of each record
   always_ff @(posedge clk or negedge rst_n) begin
@@ -131,6 +134,17 @@ module qrec_hit_link (
     end
   end
 
+  // Count the words read and not yet sent
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      outstanding <= '0;
+    end else if (flush) begin
+      outstanding <= kept_count;
+    end else begin
+      outstanding <= outstanding + {2'd0, issue} - {2'd0, pop};
+    end
+  end
+
   // Capture the read data at the macro
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -150,31 +164,42 @@ module qrec_hit_link (
     end
   end
 
-  // Move a captured word into the first free slot
-  assign push = capture_valid && !flush && (slot_count != 3'(SLOTS) || pop);
-  assign count_after_pop = slot_count - {2'd0, pop};
+  // Prepare each slot for a cycle with and without a transfer
+  //
+  // Only the last multiplexer of each slot waits for hit_tready, which
+  // arrives late and drives every slot.
+  assign push_hold = capture_valid && !flush && slot_count != 3'(SLOTS);
+  assign push_pop = capture_valid && !flush;
   assign shifted_data = {64'd0, slot_data[SLOTS-1:1]};
   assign shifted_last = {1'b0, slot_last[SLOTS-1:1]};
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      if (push && count_after_pop == 3'(i)) begin
-        next_data[i] = capture_data;
-        next_last[i] = capture_last;
-      end else if (pop) begin
-        next_data[i] = shifted_data[i];
-        next_last[i] = shifted_last[i];
+      if (push_hold && slot_count == 3'(i)) begin
+        hold_data[i] = capture_data;
+        hold_last[i] = capture_last;
       end else begin
-        next_data[i] = slot_data[i];
-        next_last[i] = slot_last[i];
+        hold_data[i] = slot_data[i];
+        hold_last[i] = slot_last[i];
+      end
+      if (push_pop && slot_count == 3'(i + 1)) begin
+        pop_data[i] = capture_data;
+        pop_last[i] = capture_last;
+      end else begin
+        pop_data[i] = shifted_data[i];
+        pop_last[i] = shifted_last[i];
       end
     end
   end
 
+  assign push = pop ? push_pop : push_hold;
+  assign next_data = pop ? pop_data : hold_data;
+  assign next_last = pop ? pop_last : hold_last;
+
   // Keep only the rest of the offered record on a core reset, so that it is
   // never withdrawn or split. Words behind it are dropped with the FIFO.
   assign kept_count = hit_tvalid ? (slot_last[0] ? 3'd1 : 3'd2) - {2'd0, pop} : 3'd0;
-  assign next_count = flush ? kept_count : count_after_pop + {2'd0, push};
+  assign next_count = flush ? kept_count : slot_count - {2'd0, pop} + {2'd0, push};
 
   // Offer a word 0 only with its word 1 behind it
   assign next_valid = next_count >= 3'd2 || (next_count == 3'd1 && next_last[0]);
