@@ -58,15 +58,22 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 	mkdir -p $(FLOW_RESULTS)
 	cp $< $@
 
-floorplan: flow-stale $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
+# The stock flow decides which stages are out of date, so both stage targets
+# always call it
+$(FLOW_RESULTS)/2_floorplan.odb: flow-stale $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(ORFS) floorplan
-	$(MAKE) --no-print-directory $(FLOW_RESULTS)/2_floorplan.def
 
-place: floorplan
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow-stale
 	$(ORFS) place
-	$(MAKE) --no-print-directory $(FLOW_RESULTS)/3_place.def $(FLOW_REPORTS)/3_place_timing.rpt \
-	  $(FLOW_WORK)/placed.png
+
+floorplan: $(FLOW_RESULTS)/2_floorplan.def
+
+place: $(FLOW_RESULTS)/2_floorplan.def $(FLOW_RESULTS)/3_place.def $(FLOW_REPORTS)/3_place_timing.rpt \
+	$(FLOW_WORK)/placed.png
 	@sed -n '3,4p' $(FLOW_REPORTS)/3_place_timing.rpt
+
+# Early sign-off reads the placed design as DEF
+EARLY_DESIGN ?= $(FLOW_RESULTS)/3_place.def
 
 $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb flow/place/write_def.tcl
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/place/write_def.tcl) RUN_LOG_NAME_STEM=$*_def DEF_STAGE=$*
