@@ -18,11 +18,14 @@ module qrec_bank
   input  logic        baseline_write,
   input  logic        pulse_write,
   input  logic [8:0]  write_address,
+  // Bits [47:46] of the record word are zero and reach the macro as ties
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0] record_write_data,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [27:0] baseline_write_data,
   input  logic [1:0]  baseline_write_fields,
   input  logic [31:0] pulse_write_data,
-  input  logic [1:0]  pulse_write_fields,
+  input  logic        pulse_write_start,
 
   output logic [63:0] record_data,
   output logic [27:0] baseline_data,
@@ -37,9 +40,12 @@ module qrec_bank
   logic        record_enable;
   logic        record_write_pin;
   logic [8:0]  record_address;
-  logic [63:0] record_din;
+  logic [61:0] record_din;
+  logic [61:0] record_capture;
   logic        record_reading;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0] record_dout;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   logic        baseline_enable;
   logic        baseline_write_pin;
@@ -55,7 +61,7 @@ module qrec_bank
   logic        pulse_write_pin;
   logic [8:0]  pulse_address;
   logic [31:0] pulse_din;
-  logic [1:0]  pulse_fields;
+  logic        pulse_start;
   logic [31:0] pulse_dout;
 
   logic        side_reading;
@@ -82,10 +88,10 @@ module qrec_bank
   always_ff @(posedge record_pin_clock) begin
     if (sweep_active) begin
       record_address <= sweep_address;
-      record_din <= 64'd0;
+      record_din <= 62'd0;
     end else if (record_write) begin
       record_address <= write_address;
-      record_din <= record_write_data;
+      record_din <= {record_write_data[63:48], record_write_data[45:0]};
     end else begin
       record_address <= record_read_address;
     end
@@ -122,14 +128,14 @@ module qrec_bank
       baseline_fields <= 2'b11;
       pulse_address <= sweep_address;
       pulse_din <= 32'd0;
-      pulse_fields <= 2'b11;
+      pulse_start <= 1'b1;
     end else if (baseline_write || pulse_write) begin
       baseline_address <= write_address;
       baseline_din <= baseline_write_data;
       baseline_fields <= baseline_write_fields;
       pulse_address <= write_address;
       pulse_din <= pulse_write_data;
-      pulse_fields <= pulse_write_fields;
+      pulse_start <= pulse_write_start;
     end else begin
       baseline_address <= side_read_address;
       pulse_address <= side_read_address;
@@ -142,7 +148,7 @@ module qrec_bank
     .enable     (record_enable),
     .write      (record_write_pin),
     .address    (record_address),
-    .write_data (record_din),
+    .write_data ({record_din[61:46], 2'd0, record_din[45:0]}),
     .write_mask ({64{1'b1}}),
     .read_data  (record_dout)
   );
@@ -164,7 +170,7 @@ module qrec_bank
     .write      (pulse_write_pin),
     .address    (pulse_address),
     .write_data (pulse_din),
-    .write_mask ({{16{pulse_fields[1]}}, {16{pulse_fields[0]}}}),
+    .write_mask ({{16{pulse_start}}, 16'hffff}),
     .read_data  (pulse_dout)
   );
 
@@ -194,8 +200,10 @@ module qrec_bank
   );
 
   always_ff @(posedge record_capture_clock) begin
-    record_data <= record_dout;
+    record_capture <= {record_dout[63:48], record_dout[45:0]};
   end
+
+  assign record_data = {record_capture[61:46], 2'd0, record_capture[45:0]};
 
   always_ff @(posedge side_capture_clock) begin
     baseline_data <= baseline_dout[27:0];

@@ -37,6 +37,7 @@ module qrec_context (
   output logic [15:0] stage8_start,
 
   output logic        stage9_valid,
+  output logic [15:0] stage9_baseline,
   output logic        stage9_config,
   output logic [1:0]  stage9_op,
   output logic [19:0] stage9_payload,
@@ -211,6 +212,7 @@ module qrec_context (
   assign stage9_config = g_operation[9].is_config;
   assign stage9_op = g_operation[9].op;
   assign stage9_payload = g_operation[9].payload[19:0];
+  assign stage9_baseline = g_side[9].baseline;
 
   assign stage11_valid = stage_valid[11];
   assign stage11_config = g_operation[11].is_config;

@@ -1,15 +1,16 @@
 // Charge contribution
 module qrec_multiplier (
-  input  logic [14:12] stage_clock,
+  input  logic [14:10] stage_clock,
 
-  input  logic [15:0] stage11_baseline,
-  input  logic [23:0] stage11_interval,
+  input  logic [15:0] stage9_baseline,
+  input  logic [23:0] stage9_interval,
 
-  input  logic [23:0] stage12_interval,
-  input  logic        stage12_overflow,
+  input  logic [23:0] stage10_interval,
+  input  logic        stage10_overflow,
+  input  logic [15:0] charge,
+
   input  logic        stage12_open,
   input  logic [15:0] stage12_charge,
-  input  logic [15:0] charge,
 
   input  logic        stage13_overflow,
   input  logic [23:0] remainder,
@@ -17,29 +18,42 @@ module qrec_multiplier (
   output logic [15:0] charge_next
 );
 
-  logic [31:0] product_low;
-  logic [31:0] product_high;
-  logic [41:0] scale_term;
-  logic [41:0] offset_term;
-  logic [41:0] charge_term;
-  logic [41:0] accumulated;
-  logic [29:0] excess;
+  logic [3:0][27:0] product_nibble;
+  logic [31:0]      product_low;
+  logic [31:0]      product_high;
+  logic [39:0]      scale;
+  logic [41:0]      partial;
+  logic [41:0]      accumulated;
+  logic [29:0]      excess;
 
-  // Multiply baseline by interval, one byte of the baseline per partial product
-  always_ff @(posedge stage_clock[12]) begin
-    product_low <= {8'd0, stage11_baseline[7:0]} * {8'd0, stage11_interval};
-    product_high <= {8'd0, stage11_baseline[15:8]} * {8'd0, stage11_interval};
+  // Multiply baseline by interval, four baseline bits per partial product
+  always_ff @(posedge stage_clock[10]) begin
+    for (int i = 0; i < 4; i++) begin
+      product_nibble[i] <= {24'd0, stage9_baseline[4*i +: 4]} * {4'd0, stage9_interval};
+    end
   end
 
-  // The divider leaves current * interval = CHARGE * 4096 - remainder, so the
-  // excess times the interval needs no multiply after the division. A saturated
-  // current stands for 0xffff * interval instead.
-  assign scale_term = stage12_overflow ? {2'd0, stage12_interval, 16'd0} : {14'd0, charge, 12'd0};
-  assign offset_term = stage12_overflow ? {18'd0, stage12_interval} : 42'd0;
-  assign charge_term = stage12_open ? {14'd0, stage12_charge, 12'd0} : 42'd0;
+  // Pair the partial products and form the scale. The divider leaves current * interval equal
+  // to CHARGE * 4096 - remainder, so the excess times the interval needs no multiply after the
+  // division. A saturated current stands for 0xffff * interval instead.
+  always_ff @(posedge stage_clock[11]) begin
+    product_low <= {4'd0, product_nibble[0]} + {product_nibble[1], 4'd0};
+    product_high <= {4'd0, product_nibble[2]} + {product_nibble[3], 4'd0};
+    if (stage10_overflow) begin
+      scale <= {stage10_interval, 16'd0} - {16'd0, stage10_interval};
+    end else begin
+      scale <= {12'd0, charge, 12'd0};
+    end
+  end
 
+  // Subtract baseline times interval
+  always_ff @(posedge stage_clock[12]) begin
+    partial <= {2'd0, scale} - {10'd0, product_low} - {2'd0, product_high, 8'd0};
+  end
+
+  // Add the open pulse's charge
   always_ff @(posedge stage_clock[13]) begin
-    accumulated <= scale_term - offset_term + charge_term - {10'd0, product_low} - {2'd0, product_high, 8'd0};
+    accumulated <= partial + (stage12_open ? {14'd0, stage12_charge, 12'd0} : 42'd0);
   end
 
   // Subtract the remainder and saturate the new pulse charge

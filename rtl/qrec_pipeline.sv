@@ -55,6 +55,7 @@ module qrec_pipeline
   logic        stage4_valid;
   logic        stage5_valid;
   logic        stage9_valid;
+  logic [15:0] stage9_baseline;
   logic        stage11_valid;
   logic        stage14_valid;
 
@@ -98,9 +99,8 @@ module qrec_pipeline
 
   logic [23:0] interval;
   logic [23:0] stage9_interval;
-  logic [23:0] stage11_interval;
-  logic [23:0] stage12_interval;
-  logic        stage12_overflow;
+  logic [23:0] stage10_interval;
+  logic        stage10_overflow;
   logic        stage13_overflow;
   logic [15:0] current;
   logic [23:0] remainder;
@@ -118,7 +118,7 @@ module qrec_pipeline
   logic [27:0] baseline_word;
   logic [1:0]  baseline_fields;
   logic [31:0] pulse_word;
-  logic [1:0]  pulse_fields;
+  logic        pulse_start_field;
 
   logic [3:0][63:0] record_capture;
   logic [3:0][27:0] baseline_capture;
@@ -212,6 +212,7 @@ module qrec_pipeline
     .stage8_threshold     (stage8_threshold),
     .stage8_start         (stage8_start),
     .stage9_valid         (stage9_valid),
+    .stage9_baseline      (stage9_baseline),
     .stage9_config        (stage9_config),
     .stage9_op            (stage9_op),
     .stage9_payload       (stage9_payload),
@@ -266,7 +267,7 @@ module qrec_pipeline
       .baseline_write_data   (baseline_word),
       .baseline_write_fields (baseline_fields),
       .pulse_write_data      (pulse_word),
-      .pulse_write_fields    (pulse_fields),
+      .pulse_write_start     (pulse_start_field),
       .record_data           (record_capture[b]),
       .baseline_data         (baseline_capture[b]),
       .pulse_data            (pulse_capture[b])
@@ -286,9 +287,8 @@ module qrec_pipeline
     .interval         (interval),
     .charge           (divider_charge),
     .stage9_interval  (stage9_interval),
-    .stage11_interval (stage11_interval),
-    .stage12_interval (stage12_interval),
-    .stage12_overflow (stage12_overflow),
+    .stage10_interval (stage10_interval),
+    .stage10_overflow (stage10_overflow),
     .stage13_overflow (stage13_overflow),
     .current          (current),
     .remainder        (remainder)
@@ -296,14 +296,14 @@ module qrec_pipeline
 
   // Charge contribution
   qrec_multiplier u_multiplier (
-    .stage_clock      (stage_clock[14:12]),
-    .stage11_baseline (stage11_baseline),
-    .stage11_interval (stage11_interval),
-    .stage12_interval (stage12_interval),
-    .stage12_overflow (stage12_overflow),
+    .stage_clock      (stage_clock[14:10]),
+    .stage9_baseline  (stage9_baseline),
+    .stage9_interval  (stage9_interval),
+    .stage10_interval (stage10_interval),
+    .stage10_overflow (stage10_overflow),
+    .charge           (product_charge),
     .stage12_open     (stage12_open),
     .stage12_charge   (stage12_charge),
-    .charge           (product_charge),
     .stage13_overflow (stage13_overflow),
     .remainder        (remainder),
     .charge_next      (charge_next)
@@ -366,7 +366,7 @@ module qrec_pipeline
     .baseline_word        (baseline_word),
     .baseline_fields      (baseline_fields),
     .pulse_word           (pulse_word),
-    .pulse_fields         (pulse_fields),
+    .pulse_start_field    (pulse_start_field),
     .rec_valid            (rec_valid),
     .rec_data             (rec_data)
   );

@@ -45,7 +45,7 @@ module qrec_pulse
   output logic [27:0]  baseline_word,
   output logic [1:0]   baseline_fields,
   output logic [31:0]  pulse_word,
-  output logic [1:0]   pulse_fields,
+  output logic         pulse_start_field,
 
   output logic         rec_valid,
   output logic [127:0] rec_data
@@ -75,8 +75,20 @@ module qrec_pulse
   logic        late_next;
   logic [15:0] peak_kept;
   logic [3:0]  bank;
-  logic [63:0] word0;
+  logic [1:0]  kind;
+  logic [48:0] word0;
   logic [63:0] word1;
+
+  logic [35:0] write_time;
+  logic [7:0]  write_resets;
+  logic        write_open;
+  logic        write_late;
+  logic [15:0] write_peak;
+  logic [15:0] write_baseline;
+  logic [15:0] write_charge;
+  logic [1:0]  record_kind;
+  logic [48:0] record_low;
+  logic [63:0] record_high;
 
   // Time since the pulse opened, and its full start time. The start field holds the low
   // 16 bits only, which is enough because an open pulse is never older than 0xffff ticks.
@@ -167,13 +179,16 @@ module qrec_pulse
   // Form the record
   always_comb begin
     if (pixel_read) begin
-      word0 = {KIND_READ_PIXEL, 15'd0, stage14_pixel, 8'd0, threshold, stage14_baseline};
+      kind = KIND_READ_PIXEL;
+      word0 = {2'd0, stage14_pixel, 8'd0, threshold, stage14_baseline};
       word1 = {stage14_peak, 2'd0, stage14_late, stage14_open, stage14_resets, start_time[14]};
     end else if (register_read) begin
-      word0 = {KIND_READ_REG, 42'd0, stage14_payload[19:0]};
+      kind = KIND_READ_REG;
+      word0 = {29'd0, stage14_payload[19:0]};
       word1 = 64'd0;
     end else begin
-      word0 = {KIND_HIT, 13'd0, close_forced, stage14_late, stage14_pixel, start_time[14]};
+      kind = KIND_HIT;
+      word0 = {close_forced, stage14_late, stage14_pixel, start_time[14]};
       word1 = {stage14_baseline, duration_field[14], stage14_peak, stage14_charge};
     end
   end
@@ -202,12 +217,25 @@ module qrec_pulse
 
   always_ff @(posedge stage_clock[15]) begin
     write_address <= stage14_pixel[8:0];
-    record_word <= {peak_kept, 2'd0, late_next, open_new || extend, resets_next, stage14_payload};
-    baseline_word <= {stage14_payload[11:0], baseline_next};
+    write_time <= stage14_payload;
+    write_resets <= resets_next;
+    write_open <= open_new || extend;
+    write_late <= late_next;
+    write_peak <= peak_kept;
+    write_baseline <= baseline_next;
+    write_charge <= charge_next;
     baseline_fields <= {threshold_write, event_op};
-    pulse_word <= {stage14_payload[15:0], charge_next};
-    pulse_fields <= {open_new, 1'b1};
-    rec_data <= {word1, word0};
+    pulse_start_field <= open_new;
+    record_kind <= kind;
+    record_low <= word0;
+    record_high <= word1;
   end
+
+  // Share the write-stage registers between the three words. Bits [61:49] of word 0 are zero
+  // in every kind of record.
+  assign record_word = {write_peak, 2'd0, write_late, write_open, write_resets, write_time};
+  assign baseline_word = {write_time[11:0], write_baseline};
+  assign pulse_word = {write_time[15:0], write_charge};
+  assign rec_data = {record_high, record_kind, 13'd0, record_low};
 
 endmodule
