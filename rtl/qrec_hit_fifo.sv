@@ -23,7 +23,8 @@ module qrec_hit_fifo (
   logic core_running;
   logic link_running;
 
-  // Copy each reset into a register of its own domain
+  // Copy each reset into a register of its own domain, so that the other
+  // domain synchronizes a register and not a reset net
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       core_running <= 1'b0;

@@ -22,12 +22,9 @@ module qrec_hit_free (
     return binary;
   endfunction
 
-  // Convert the read pointer one register ahead of fifo_free
-  //
-  // A link reset clears the read pointer at once, so its bits can cross in
-  // different cycles. The link reset crosses at most one edge after the
-  // earliest of them, and this register delays them by that edge, so that
-  // link_up gates fifo_free before any such bit reaches it.
+  // Convert the read pointer in a register of its own. A link reset clears
+  // the pointer at once and its bits may cross one edge ahead of the reset,
+  // so this register lets link_up close fifo_free first.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_count <= '0;
@@ -36,10 +33,9 @@ module qrec_hit_free (
     end
   end
 
-  // Hold fifo_free at zero for three cycles after link_up rises
-  //
-  // Only a link reset that is seen here for a single cycle needs this: bits
-  // of the read pointer cleared at its start may still be crossing then.
+  // Hold fifo_free at zero for three cycles after link_up rises. A link
+  // reset seen here for one cycle only may leave cleared pointer bits still
+  // crossing.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       settle_count <= 2'd3;

@@ -65,12 +65,9 @@ module qrec_hit_link (
     return binary;
   endfunction
 
-  // Convert the write pointer one register ahead of the read decision
-  //
-  // A core reset clears the write pointer at once, so its bits can cross in
-  // different cycles. The core reset crosses at most one edge after the
-  // earliest of them, and this register delays them by that edge. Reads
-  // that such bits start before the flush are discarded by it in any case.
+  // Convert the write pointer in a register of its own. A core reset clears
+  // the pointer at once and its bits may cross one edge ahead of the reset,
+  // so this register lets the flush act first.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_count <= '0;
@@ -79,11 +76,9 @@ module qrec_hit_link (
     end
   end
 
-  // Treat the FIFO as empty for three cycles after core_up rises
-  //
-  // Only a core reset that is seen here for a single cycle needs this: bits
-  // of the write pointer cleared at its start may still be crossing then,
-  // and would look like records.
+  // Treat the FIFO as empty for three cycles after core_up rises. A core
+  // reset seen here for one cycle only may leave cleared pointer bits still
+  // crossing, and they would look like records.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       settle_count <= 2'd3;
@@ -164,10 +159,8 @@ module qrec_hit_link (
     end
   end
 
-  // Prepare each slot for a cycle with and without a transfer
-  //
-  // Only the last multiplexer of each slot waits for hit_tready, which
-  // arrives late and drives every slot.
+  // Prepare each slot with and without a transfer, so that the late
+  // hit_tready only drives the last multiplexer
   assign push_hold = capture_valid && !flush && slot_count != 3'(SLOTS);
   assign push_pop = capture_valid && !flush;
   assign shifted_data = {64'd0, slot_data[SLOTS-1:1]};
