@@ -153,6 +153,7 @@ module qrec_pulse
     end
   end
 
+  // Collect lateness while the pulse is open and clear it when the pulse closes
   always_comb begin
     if (open_new) begin
       late_next = stage14_arrival_late;
@@ -165,7 +166,7 @@ module qrec_pulse
     end
   end
 
-  // Clear the pulse's late flag and peak when it closes
+  // Keep a peak only while the pulse is open
   always_comb begin
     if (open_new || extend) begin
       peak_kept = peak_next;
