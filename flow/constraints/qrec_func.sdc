@@ -76,8 +76,21 @@ set_max_delay -ignore_clock_latency 9.5 -from [get_clocks clk_link] -to [get_clo
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_link]
 set_false_path -hold -from [get_clocks clk_link] -to [get_clocks clk_core]
 
-# Scan ports
-# Chains are stitched after placement. With scan_en low the chain inputs select nothing and the
-# chain outputs carry no functional data, so neither is timed in this mode.
+# Scan chains, 0 to 6 on clk_core and 7 on clk_link
+# The chains are stitched after placement. Their ends get the budgets of the functional ports
+# beside them, so that they are constrained in this mode too.
+set core_chain_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$core_edge -max 3.3 $core_chain_inputs
+set_input_delay {*}$core_edge -min 0.0 $core_chain_inputs
+set core_chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$core_edge -max 4.5 $core_chain_outputs
+set_output_delay {*}$core_edge -min 0.0 $core_chain_outputs
+set_input_delay {*}$link_edge -max 3.3 [get_ports {scan_in[7]}]
+set_input_delay {*}$link_edge -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$link_edge -max 4.5 [get_ports {scan_out[7]}]
+set_output_delay {*}$link_edge -min 0.0 [get_ports {scan_out[7]}]
+
+# With scan_en low the chain inputs select nothing and the chain outputs carry no functional
+# data, so neither is timed against the functional clocks.
 set_false_path -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]
