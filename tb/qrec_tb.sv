@@ -6,12 +6,15 @@ module qrec_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int STIM_DEPTH   = 1 << 20;
-  localparam int EXPECT_DEPTH = 1 << 18;
+  localparam int STIM_DEPTH   = 1 << 18;
+  localparam int EXPECT_DEPTH = 1 << 16;
   localparam int MOMENTS      = 6;
 
-  // Backlog hold in ticks of the time base, a quarter past half the 20-bit period
-  localparam int BACKLOG_TICKS = (1 << 19) + (1 << 17);
+  // Core cycles in which the time base moves 2^19 ticks
+  localparam longint BACKLOG_CYCLES = 64'd4 << 19;
+
+  // Port stall under a held hit_tready that shows the hit FIFO full
+  localparam int FIFO_FULL_CYCLES = 2000;
 
   // A record may still be loaded into the link output while a core reset
   // crosses the two-flop synchronizer, so allow four link cycles for it
@@ -98,6 +101,8 @@ module qrec_tb;
   bit measure_rate = 1'b0;
   bit print_figure = 1'b0;
   bit backlog_run = 1'b0;
+  bit fifo_holds = 1'b0;
+  bit fifo_filled = 1'b0;
   bit sweep_moments = 1'b0;
 
   // Random streams: 0 to 3 the event drivers, 4 the link sink, 5 the reset moments
@@ -146,8 +151,9 @@ module qrec_tb;
   logic [127:0] entry_mask [$];
   logic [7:0]   entry_tag [$];
   int           entry_section [$];
-  int unsigned  pixel_queue [PIXELS][$];
-  int unsigned  readback_queue [$];
+  int           entry_next [$];
+  int           queue_first [PIXELS + 1];
+  int           queue_last [PIXELS + 1];
   int required_total = 0;
   int optional_total = 0;
   int breaks_total = 0;
@@ -163,6 +169,7 @@ module qrec_tb;
 
   // Resets as applied
   real reset_assert_ns [$];
+  real reset_release_ns = 0.0;
   bit  reset_has_core [$];
   int  moments_seen [MOMENTS] = '{0, 0, 0, 0, 0, 0};
 
@@ -171,43 +178,59 @@ module qrec_tb;
   int hits_seen = 0;
   int readbacks_seen = 0;
   int late_hits_seen = 0;
-  int required_seen = 0;
-  int optional_seen = 0;
-  int optional_lost = 0;
+  int records_matched = 0;
   int records_split = 0;
   longint last_record_cycle = 0;
 
   // Link sink controls
-  bit backlog_hold = 1'b0;
+  bit link_hold = 1'b0;
   int release_force = 0;
   int script_state = 0;
   int script_edge = -1;
   int script_wait = 0;
   bit script_timeout = 1'b0;
   int link_low_left = 0;
+  logic ready_planned = 1'b0;
 
-  // Transfers sampled at the last core edge
+  // Transfers counted at the core edges
   logic [3:0] ev_taken = 4'b0;
+  int taken_count [4] = '{0, 0, 0, 0};
+  event word_taken;
+  event sync_changed;
 
-  // Stall detection for the backlog run
+  // Port stalls, for the backlog run and the FIFO holds
   longint stream_stall_start [4] = '{0, 0, 0, 0};
   bit [3:0] stream_stalled = 4'b0;
+  longint longest_stall = 0;
+  int longest_stall_stream = 0;
 
   // Count core cycles, sample transfers and watch for hangs
   always @(posedge clk_core) begin
     core_cycle++;
     ev_taken = ev_valid & ev_ready;
     for (int s = 0; s < 4; s++) begin
+      if (ev_taken[s]) begin
+        taken_count[s]++;
+      end
+    end
+    if (ev_taken != 4'b0) begin
+      -> word_taken;
+    end
+    for (int s = 0; s < 4; s++) begin
       if (ev_valid[s] && !ev_ready[s] && rst_core_n) begin
         if (!stream_stalled[s]) begin
           stream_stall_start[s] = core_cycle;
         end
         stream_stalled[s] = 1'b1;
+        if (core_cycle - stream_stall_start[s] + 1 > longest_stall) begin
+          longest_stall = core_cycle - stream_stall_start[s] + 1;
+          longest_stall_stream = s;
+        end
       end else begin
         stream_stalled[s] = 1'b0;
       end
     end
-    if (gaps_active > 0 || quiet_wait || backlog_hold || !rst_core_n || !rst_link_n) begin
+    if (gaps_active > 0 || quiet_wait || link_hold || !rst_core_n || !rst_link_n) begin
       last_progress_cycle = core_cycle;
     end
     if (!run_done && core_cycle - last_progress_cycle > HANG_CYCLES) begin
@@ -242,20 +265,14 @@ module qrec_tb;
         end
         link_low_percent = 40;
         link_low_max = 24;
-      end
-      "late": begin
-        gap_percent[3] = 100;
-        gap_min[3] = 16;
-        gap_max[3] = 160;
-        link_low_percent = 10;
-        link_low_max = 4;
+        fifo_holds = 1'b1;
       end
       "wrap20": begin
         backlog_run = 1'b1;
         link_low_percent = 10;
         link_low_max = 8;
       end
-      "config", "wrap36", "leakage", "link_hold",
+      "config", "late", "wrap36", "leakage", "link_hold",
       "reset_core", "reset_link", "reset_both": begin
         for (int s = 0; s < 4; s++) begin
           gap_percent[s] = 25;
@@ -347,7 +364,13 @@ module qrec_tb;
     logic [127:0] record;
     logic [127:0] mask;
     int section;
+    int queue;
+    int index;
 
+    for (int q = 0; q <= PIXELS; q++) begin
+      queue_first[q] = -1;
+      queue_last[q] = -1;
+    end
     for (int i = 0; i < EXPECT_DEPTH; i++) begin
       expected[i] = '1;
     end
@@ -380,19 +403,25 @@ module qrec_tb;
         fail($sformatf("%s: entry %0d does not compare the record kind", path, i));
         return;
       end
+      if (record[63:62] == KIND_HIT && mask[46:36] != '1) begin
+        fail($sformatf("%s: entry %0d is a hit whose pixel is not compared", path, i));
+        return;
+      end
       entry_record.push_back(record);
       entry_mask.push_back(mask);
       entry_tag.push_back(tag);
       entry_section.push_back(section);
-      if (record[63:62] == KIND_HIT) begin
-        if (mask[46:36] != '1) begin
-          fail($sformatf("%s: entry %0d is a hit whose pixel is not compared", path, i));
-          return;
-        end
-        pixel_queue[record[46:36]].push_back(entry_record.size() - 1);
+      entry_next.push_back(-1);
+
+      // Chain the entry into its pixel's queue or the read-back queue
+      queue = (record[63:62] == KIND_HIT) ? int'(record[46:36]) : PIXELS;
+      index = entry_record.size() - 1;
+      if (queue_last[queue] < 0) begin
+        queue_first[queue] = index;
       end else begin
-        readback_queue.push_back(entry_record.size() - 1);
+        entry_next[queue_last[queue]] = index;
       end
+      queue_last[queue] = index;
       if (tag == TAG_REQUIRED) begin
         required_total++;
       end else begin
@@ -411,25 +440,59 @@ module qrec_tb;
         measure_segment = g;
       end
     end
-    measure_first = (best / 8 > 128) ? best / 8 : 128;
+    // Skip the words that fill the skid buffers and the window at full speed
+    measure_first = best / 8;
+    if (measure_first < (print_figure ? 128 : 8)) begin
+      measure_first = print_figure ? 128 : 8;
+    end
     if (best < 4 * measure_first) begin
       fail($sformatf("only %0d reset words in one segment, too few to measure a steady rate", best));
       measure_segment = -1;
     end
   endfunction
 
-  function automatic bit queue_empty(input logic [1:0] kind, input logic [10:0] pixel);
-    if (kind == KIND_HIT) begin
-      return pixel_queue[pixel].size() == 0;
+  // Check the rule for records of an earlier section: one survives a core
+  // reset only if it was already in the link output when the reset reached
+  // the link side
+  function automatic bit section_allows(input int unsigned index, input real offered_ns);
+    if (entry_section[index] > reset_assert_ns.size()) begin
+      return 1'b0;
     end
-    return readback_queue.size() == 0;
+    for (int r = entry_section[index]; r < reset_assert_ns.size(); r++) begin
+      if (reset_has_core[r] && offered_ns > reset_assert_ns[r] + CORE_RESET_LINK_CYCLES * link_period_ns) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
   endfunction
 
-  // Match a record against the expected ones of its queue
+  // Positions reachable in each queue: one held in reach_first, any further
+  // ones in reach_extra as {queue, position}. A position is the index of the
+  // next entry still to be matched, or -1 past the end.
+  int reach_first [PIXELS + 1];
+  longint reach_extra [$];
+
+  function automatic void positions_of(input int queue, output int positions [$]);
+    positions = {};
+    positions.push_back(reach_first[queue]);
+    for (int k = 0; k < reach_extra.size(); k++) begin
+      if (int'(reach_extra[k] >> 32) == queue) begin
+        positions.push_back(int'(reach_extra[k][31:0]));
+      end
+    end
+  endfunction
+
+  // Match a record against its queue. Identical records can stand both as
+  // optional and as required entries, so every position that the records
+  // seen so far can have reached is kept, not only the earliest.
   function automatic void check_record(input logic [127:0] record, input real offered_ns);
-    int unsigned index;
-    int found;
-    int position;
+    int queue;
+    int first;
+    int blocked;
+    bit known;
+    int positions [$];
+    int reached [$];
+    longint kept [$];
     logic [1:0] kind;
     logic [10:0] pixel;
     string where;
@@ -444,72 +507,103 @@ module qrec_tb;
       if (record[47]) begin
         late_hits_seen++;
       end
+      queue = int'(pixel);
       where = $sformatf("hit of pixel %0d", pixel);
     end else if (kind == KIND_READ_REG || kind == KIND_READ_PIXEL) begin
       readbacks_seen++;
+      queue = PIXELS;
       where = $sformatf("read-back of kind %0d", kind);
     end else begin
       fail($sformatf("record %h has kind 3", record));
       return;
     end
 
-    // Skip optional records that were lost, never a required one
-    found = -1;
-    position = 0;
-    while (1) begin
-      if (kind == KIND_HIT) begin
-        if (position >= pixel_queue[pixel].size()) break;
-        index = pixel_queue[pixel][position];
-      end else begin
-        if (position >= readback_queue.size()) break;
-        index = readback_queue[position];
+    // Step every reachable position past optional entries to a match
+    blocked = -1;
+    first = -1;
+    positions_of(queue, positions);
+    foreach (positions[k]) begin
+      for (int j = positions[k]; j >= 0; j = entry_next[j]) begin
+        if (((record ^ entry_record[j]) & entry_mask[j]) == '0) begin
+          if (!section_allows(j, offered_ns)) begin
+            blocked = j;
+          end else begin
+            known = 1'b0;
+            foreach (reached[r]) begin
+              known |= (reached[r] == entry_next[j]);
+            end
+            if (!known) begin
+              reached.push_back(entry_next[j]);
+            end
+          end
+        end
+        if (entry_tag[j] == TAG_REQUIRED) begin
+          if (first < 0 || j < first) begin
+            first = j;
+          end
+          break;
+        end
       end
-      if (((record ^ entry_record[index]) & entry_mask[index]) == '0) begin
-        found = position;
-        break;
-      end
-      if (entry_tag[index] == TAG_REQUIRED) break;
-      position++;
     end
 
-    if (found < 0) begin
-      if (position > 0 && entry_tag[index] == TAG_REQUIRED || position == 0 && !queue_empty(kind, pixel)) begin
+    if (reached.size() == 0) begin
+      if (blocked >= 0) begin
+        fail($sformatf("%s %h of section %0d was first offered at %.3f ns, after a core reset that must have flushed it",
+                       where, record, entry_section[blocked], offered_ns));
+      end else if (first >= 0) begin
         fail($sformatf("%s %h does not match the next required record %h under mask %h",
-                       where, record, entry_record[index], entry_mask[index]));
+                       where, record, entry_record[first], entry_mask[first]));
       end else begin
         fail($sformatf("unexpected %s %h", where, record));
       end
       return;
     end
 
-    optional_lost += found;
-    if (kind == KIND_HIT) begin
-      for (int k = 0; k <= found; k++) begin
-        void'(pixel_queue[pixel].pop_front());
-      end
-    end else begin
-      for (int k = 0; k <= found; k++) begin
-        void'(readback_queue.pop_front());
+    // Keep the new positions
+    reach_first[queue] = reached[0];
+    foreach (reach_extra[k]) begin
+      if (int'(reach_extra[k] >> 32) != queue) begin
+        kept.push_back(reach_extra[k]);
       end
     end
-    if (entry_tag[index] == TAG_REQUIRED) begin
-      required_seen++;
-    end else begin
-      optional_seen++;
+    for (int r = 1; r < reached.size(); r++) begin
+      kept.push_back({32'(queue), 32'(reached[r])});
     end
+    reach_extra = kept;
+    records_matched++;
+  endfunction
 
-    // A record of an earlier section survives a core reset only if it was
-    // already in the link output when the reset reached the link side
-    for (int r = entry_section[index]; r < reset_assert_ns.size(); r++) begin
-      if (reset_has_core[r] && offered_ns > reset_assert_ns[r] + CORE_RESET_LINK_CYCLES * link_period_ns) begin
-        fail($sformatf("%s %h of section %0d was first offered at %.3f ns, after core reset %0d at %.3f ns",
-                       where, record, entry_section[index], offered_ns, r, reset_assert_ns[r]));
+  // Count the required records that the best reachable position still misses
+  function automatic int missing_in(input int queue, input bit report);
+    int best;
+    int best_position;
+    int count;
+    int positions [$];
+    best = -1;
+    best_position = -1;
+    positions_of(queue, positions);
+    foreach (positions[k]) begin
+      count = 0;
+      for (int j = positions[k]; j >= 0; j = entry_next[j]) begin
+        if (entry_tag[j] == TAG_REQUIRED) begin
+          count++;
+        end
+      end
+      if (best < 0 || count < best) begin
+        best = count;
+        best_position = positions[k];
       end
     end
-    if (entry_section[index] > reset_assert_ns.size()) begin
-      fail($sformatf("%s %h belongs to section %0d, but only %0d resets were applied",
-                     where, record, entry_section[index], reset_assert_ns.size()));
+    if (report && best > 0) begin
+      for (int j = best_position; j >= 0; j = entry_next[j]) begin
+        if (entry_tag[j] == TAG_REQUIRED) begin
+          fail($sformatf("required %s never came: %h", queue == PIXELS ? "read-back" : $sformatf("hit of pixel %0d", queue),
+                         entry_record[j]));
+          break;
+        end
+      end
     end
+    return best;
   endfunction
 
   // Collect records from the hit stream
@@ -551,13 +645,13 @@ module qrec_tb;
     word_offered = 1'b0;
   end
 
-  // Drive hit_tready: random stalls, the backlog hold and the reset moment script
+  // Drive hit_tready: random stalls, long holds and the reset moment script
   always @(posedge clk_link) begin
     logic next_ready;
     next_ready = 1'b1;
     if (release_force > 0) begin
       release_force--;
-    end else if (backlog_hold) begin
+    end else if (link_hold) begin
       next_ready = 1'b0;
     end else if (script_state == 1) begin
       // Let a record already half taken finish, then hold the next word 0
@@ -589,12 +683,18 @@ module qrec_tb;
       next_ready = 1'b0;
       link_low_left = draw_range(4, 1, link_low_max) - 1;
     end
-    hit_tready <= #(DRIVE_DELAY) next_ready;
+    ready_planned = next_ready;
+  end
+
+  // Apply hit_tready after the edge, in a process that wakes only on a change
+  always @(ready_planned) begin
+    #(DRIVE_DELAY);
+    hit_tready = ready_planned;
   end
 
   // Accept a word in the first link cycle after the link reset ends
   always @(posedge rst_link_n) begin
-    hit_tready = 1'b1;
+    ready_planned = 1'b1;
     release_force = 4;
   end
 
@@ -604,13 +704,12 @@ module qrec_tb;
     #(DRIVE_DELAY);
   endtask
 
-  // Wait a number of core cycles, cheaply for long gaps
+  // Wait a number of core cycles from just after an edge, with one timed
+  // wait instead of one wake-up a cycle
   task automatic wait_core_cycles(input longint cycles);
-    if (cycles > 64) begin
+    if (cycles > 0) begin
       #((real'(cycles) - 0.5) * real'(core_period_ps) * 1ps);
       next_core_edge();
-    end else begin
-      repeat (cycles) next_core_edge();
     end
   endtask
 
@@ -618,29 +717,35 @@ module qrec_tb;
   task automatic drive_stream(input int stream);
     int position;
     int segment;
-    bit after_sync;
+    bit after_reset;
+    bit cut_gap;
+    int taken_before;
+    longint left;
     logic [35:0] item;
 
     position = 0;
     segment = 0;
-    after_sync = 1'b1;
+    after_reset = 1'b1;
+    cut_gap = 1'b0;
     next_core_edge();
     while (position < stream_items[stream].size()) begin
       item = stream_items[stream][position];
       position++;
       case (item[35:32])
         CMD_SEND: begin
-          // Present the first word after a reset at once, so that it stands at the port in the first cycle after release
-          if (!after_sync && gap_percent[stream] > 0 && draw_percent(stream, gap_percent[stream])) begin
+          if (!after_reset && gap_percent[stream] > 0 && draw_percent(stream, gap_percent[stream])) begin
             ev_valid[stream] = 1'b0;
-            repeat (draw_range(stream, gap_min[stream], gap_max[stream])) next_core_edge();
+            wait_core_cycles(draw_range(stream, gap_min[stream], gap_max[stream]));
           end
           ev_data[stream] = item[31:0];
           ev_valid[stream] = 1'b1;
-          do begin
-            next_core_edge();
-          end while (!ev_taken[stream]);
-          after_sync = 1'b0;
+          taken_before = taken_count[stream];
+          while (taken_count[stream] == taken_before) begin
+            @(word_taken);
+          end
+          #(DRIVE_DELAY);
+          after_reset = 1'b0;
+          cut_gap = 1'b0;
           accepted[stream]++;
           last_progress_cycle = core_cycle;
           if (item[31:29] == 3'd0) begin
@@ -657,16 +762,33 @@ module qrec_tb;
         CMD_GAP: begin
           ev_valid[stream] = 1'b0;
           gaps_active++;
-          wait_core_cycles(item[31:0]);
+          if (cut_gap) begin
+            // End the leading gap of a section in the cycle in which the
+            // reset is released, so that a word stands at the port in the
+            // first cycle after the reset
+            left = item[31:0];
+            while (left > 0 && now_ns() - DRIVE_DELAY / 1ns + core_period_ns < reset_release_ns) begin
+              next_core_edge();
+              left--;
+            end
+            cut_gap = 1'b0;
+          end else begin
+            wait_core_cycles(item[31:0]);
+          end
           gaps_active--;
         end
         ITEM_SYNC: begin
           ev_valid[stream] = 1'b0;
           sync_reached[stream] = item[31:0] + 1;
+          -> sync_changed;
           while (sync_granted <= int'(item[31:0])) begin
-            next_core_edge();
+            @(sync_changed);
           end
-          after_sync = (sync_command[item[31:0]][35:32] == CMD_RESET) ? 1'b1 : after_sync;
+          next_core_edge();
+          if (sync_command[item[31:0]][35:32] == CMD_RESET) begin
+            after_reset = 1'b1;
+            cut_gap = sweep_moments;
+          end
           segment++;
         end
         default: begin
@@ -680,7 +802,7 @@ module qrec_tb;
   // Wait until every stream has reached sync point k
   task automatic wait_streams(input int k);
     while (sync_reached[0] <= k || sync_reached[1] <= k || sync_reached[2] <= k || sync_reached[3] <= k) begin
-      @(posedge clk_core);
+      @(sync_changed);
     end
   endtask
 
@@ -688,10 +810,14 @@ module qrec_tb;
   // sink always ready so that a long random stall cannot pass for quiet
   task automatic wait_quiet(input longint cycles);
     longint start;
+    longint left;
+    wait (!link_hold);
     start = core_cycle;
     quiet_wait = 1'b1;
-    while (core_cycle - ((last_record_cycle > start) ? last_record_cycle : start) < cycles) begin
-      @(posedge clk_core);
+    left = cycles;
+    while (left > 0) begin
+      #(real'(left) * core_period_ns * 1ns);
+      left = cycles - (core_cycle - ((last_record_cycle > start) ? last_record_cycle : start));
     end
     quiet_wait = 1'b0;
   endtask
@@ -713,15 +839,17 @@ module qrec_tb;
     if (!core && !link) begin
       fail($sformatf("reset %0d names no domain", index));
     end
-    if (length < MIN_RESET_SLOW_CYCLES) begin
-      fail($sformatf("reset %0d lasts %0d cycles, below the minimum of %0d", index, length, MIN_RESET_SLOW_CYCLES));
-    end
     slow_period_ns = (core_period_ns > link_period_ns) ? core_period_ns : link_period_ns;
+    if (real'(length) * core_period_ns < real'(MIN_RESET_SLOW_CYCLES) * slow_period_ns - 0.001) begin
+      fail($sformatf("reset %0d lasts %0d core cycles, shorter than %0d cycles of the slower clock", index, length,
+                     MIN_RESET_SLOW_CYCLES));
+    end
     fraction = (index % 3 == 0) ? 0.3 : ((index % 3 == 1) ? 0.55 : 0.8);
 
     // Align to the chosen cycle of a record transfer
     moment = sweep_moments ? index % MOMENTS : 0;
     if (moment > 0) begin
+      link_hold = 1'b0;
       script_wait = 0;
       script_timeout = 1'b0;
       script_edge = -1;
@@ -747,50 +875,51 @@ module qrec_tb;
       rst_link_n = 1'b0;
     end
     reset_assert_ns.push_back(now_ns());
+    reset_release_ns = now_ns() + real'(length) * core_period_ns;
+    link_hold = 1'b0;
     reset_has_core.push_back(core);
     moments_seen[moment]++;
     note($sformatf("reset %0d (%s) asserted for %0d cycles at moment %0d", index, kind, length, moment));
     sync_granted = k + 1;
-    #(real'(length) * slow_period_ns * 1ns);
+    -> sync_changed;
+    #(real'(length) * core_period_ns * 1ns);
     rst_core_n = 1'b1;
     rst_link_n = 1'b1;
     note($sformatf("reset %0d released", index));
   endtask
 
-  // Hold hit_tready low until an event has waited at a port for the backlog time
-  task automatic hold_backlog();
-    longint held_since;
-    int stream;
+  // Hold hit_tready low until a port has waited for FIFO_FULL_CYCLES, which
+  // shows the hit FIFO full and issue waiting, or until every stream waits
+  // at a sync point
+  task automatic fill_fifo();
+    longint hold_start;
+    bit full;
+    bit idle;
 
-    while (accepted[0] + accepted[1] + accepted[2] + accepted[3] == 0) begin
-      @(posedge clk_core);
-    end
-    backlog_hold = 1'b1;
-    note("backlog: hit_tready held low");
-    stream = -1;
-    while (stream < 0) begin
-      @(posedge clk_core);
+    wait (records_seen >= 16 || run_done);
+    if (run_done) return;
+    link_hold = 1'b1;
+    hold_start = core_cycle;
+    note($sformatf("hit_tready held low after %0d records to fill the hit FIFO", records_seen));
+    full = 1'b0;
+    idle = 1'b0;
+    while (!full && !idle && core_cycle - hold_start < 64'd200000) begin
+      #(100.0 * core_period_ns * 1ns);
       for (int s = 0; s < 4; s++) begin
-        if (stream < 0 && stream_stalled[s] && core_cycle - stream_stall_start[s] >= 64) begin
-          stream = s;
-          held_since = stream_stall_start[s];
-        end
+        full |= stream_stalled[s] && stream_stall_start[s] >= hold_start
+                && core_cycle - stream_stall_start[s] >= FIFO_FULL_CYCLES;
       end
-      if (stream < 0 && run_done) begin
-        fail("backlog: no event was ever held at a port while hit_tready was low");
-        return;
-      end
+      idle = sync_reached[0] > sync_granted && sync_reached[1] > sync_granted && sync_reached[2] > sync_granted
+             && sync_reached[3] > sync_granted;
     end
-    note($sformatf("backlog: stream %0d held at its port since core cycle %0d", stream, held_since));
-    while (core_cycle < held_since + 4 * longint'(BACKLOG_TICKS)) begin
-      @(posedge clk_core);
-      if (!stream_stalled[stream]) begin
-        fail($sformatf("backlog: stream %0d was accepted at core cycle %0d with hit_tready low", stream, core_cycle));
-        break;
-      end
+    link_hold = 1'b0;
+    fifo_filled = full;
+    if (full) begin
+      note($sformatf("hit_tready released after %0d core cycles, with the event ports stalled behind a full hit FIFO",
+                     core_cycle - hold_start));
+    end else begin
+      note($sformatf("hit_tready released after %0d core cycles, before the hit FIFO filled", core_cycle - hold_start));
     end
-    backlog_hold = 1'b0;
-    note($sformatf("backlog: hit_tready released after %0d ticks of the time base", (core_cycle - held_since) / 4));
   endtask
 
   // Final checks and summary
@@ -800,23 +929,8 @@ module qrec_tb;
 
     run_done = 1'b1;
     missing = 0;
-    for (int p = 0; p < PIXELS; p++) begin
-      for (int i = 0; i < pixel_queue[p].size(); i++) begin
-        if (entry_tag[pixel_queue[p][i]] == TAG_REQUIRED) begin
-          missing++;
-          if (missing <= 5) begin
-            fail($sformatf("required hit of pixel %0d never came: %h", p, entry_record[pixel_queue[p][i]]));
-          end
-        end
-      end
-    end
-    for (int i = 0; i < readback_queue.size(); i++) begin
-      if (entry_tag[readback_queue[i]] == TAG_REQUIRED) begin
-        missing++;
-        if (missing <= 5) begin
-          fail($sformatf("required read-back never came: %h", entry_record[readback_queue[i]]));
-        end
-      end
+    for (int q = 0; q <= PIXELS; q++) begin
+      missing += missing_in(q, missing < 5);
     end
     if (missing > 5) begin
       fail($sformatf("%0d required records never came in all", missing));
@@ -827,13 +941,19 @@ module qrec_tb;
     $display("summary: words accepted %0d %0d %0d %0d, reset words %0d", accepted[0], accepted[1], accepted[2],
              accepted[3], reset_words_accepted);
     $display("summary: %0d records (%0d hits, %0d late, %0d read-backs), required %0d of %0d, optional %0d of %0d",
-             records_seen, hits_seen, late_hits_seen, readbacks_seen, required_seen, required_total,
-             optional_seen, optional_total);
+             records_seen, hits_seen, late_hits_seen, readbacks_seen, required_total - missing, required_total,
+             records_matched - (required_total - missing), optional_total);
     $display("summary: %0d resets at moments %0d %0d %0d %0d %0d %0d, %0d records split by a link reset",
              reset_assert_ns.size(), moments_seen[0], moments_seen[1], moments_seen[2], moments_seen[3],
              moments_seen[4], moments_seen[5], records_split);
     $display("summary: %0d core and %0d link cycles checked at the ports", u_checks.core_checked,
              u_checks.link_checked);
+
+    $display("summary: longest port stall %0d core cycles on stream %0d", longest_stall, longest_stall_stream);
+    if (backlog_run && longest_stall <= BACKLOG_CYCLES) begin
+      fail($sformatf("no word waited at a port while the time base moved 2^19 ticks (longest stall %0d cycles)",
+                     longest_stall));
+    end
 
     if (measure_rate && measure_segment >= 0) begin
       if (measure_end_ns <= measure_start_ns) begin
@@ -873,6 +993,7 @@ module qrec_tb;
     for (int c = 0; c < 6; c++) begin
       random_state[c] = seed_state(seed, c);
     end
+
     note($sformatf("test %s, seed %0d, clk_core %.3f ns, clk_link %.3f ns", test_name, seed, core_period_ns,
                    link_period_ns));
     configure_run();
@@ -909,6 +1030,9 @@ module qrec_tb;
     end
     load_stimulus(stim_path);
     load_expected(expect_path);
+    for (int q = 0; q <= PIXELS; q++) begin
+      reach_first[q] = queue_first[q];
+    end
     if (breaks_total != reset_commands) begin
       fail($sformatf("%0d section breaks expected against %0d resets in the stimulus", breaks_total, reset_commands));
     end
@@ -927,9 +1051,9 @@ module qrec_tb;
     // Bound the run by the case's own length
     limit_ns = (200000.0 + 200.0 * real'(stream_sends[0] + stream_sends[1] + stream_sends[2] + stream_sends[3])
                 + real'(gap_total) + real'(barrier_total) + 2000.0 * real'(sync_command.size())) * core_period_ns
-               + 2.0 * real'(reset_total) * link_period_ns;
-    if (backlog_run) begin
-      limit_ns += 8.0 * real'(BACKLOG_TICKS) * core_period_ns;
+               + 2.0 * real'(reset_total) * core_period_ns;
+    if (fifo_holds) begin
+      limit_ns += 200000.0 * core_period_ns;
     end
     fork
       begin : watchdog
@@ -946,9 +1070,9 @@ module qrec_tb;
         drive_stream(stream);
       join_none
     end
-    if (backlog_run) begin
+    if (fifo_holds) begin
       fork
-        hold_backlog();
+        fill_fifo();
       join_none
     end
     note("initial reset");
@@ -961,6 +1085,12 @@ module qrec_tb;
     // Walk the sync points
     for (int k = 0; k < sync_command.size(); k++) begin
       command = sync_command[k];
+
+      // Keep the records of a section that ends in a reset in the block, so
+      // that the reset meets them in the FIFO and the link output
+      if (sweep_moments && command[35:32] == CMD_RESET) begin
+        link_hold = 1'b1;
+      end
       wait_streams(k);
       note($sformatf("sync point %0d: every earlier word accepted (%0d %0d %0d %0d)", k, accepted[0], accepted[1],
                      accepted[2], accepted[3]));
@@ -969,6 +1099,7 @@ module qrec_tb;
           wait_quiet(command[31:0]);
           note($sformatf("barrier %0d: quiet for %0d cycles, %0d records so far", k, command[31:0], records_seen));
           sync_granted = k + 1;
+          -> sync_changed;
         end
         CMD_RESET: begin
           apply_reset(reset_assert_ns.size(), k, command[31:0]);
