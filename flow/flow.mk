@@ -75,6 +75,13 @@ place: $(FLOW_RESULTS)/2_floorplan.def $(FLOW_RESULTS)/3_place.def $(FLOW_REPORT
 # Early sign-off reads the placed design as DEF
 EARLY_DESIGN ?= $(FLOW_RESULTS)/3_place.def
 
+# Equivalence is proved on the placed netlist, chains included
+EQ_NETLIST := $(FLOW_RESULTS)/3_place.v
+eqcheck: $(FLOW_RESULTS)/3_place.v
+
+$(FLOW_RESULTS)/3_place.v: $(FLOW_RESULTS)/3_place.odb flow/place/write_verilog.tcl
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/place/write_verilog.tcl) RUN_LOG_NAME_STEM=3_verilog
+
 $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb flow/place/write_def.tcl
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/place/write_def.tcl) RUN_LOG_NAME_STEM=$*_def DEF_STAGE=$*
 
