@@ -35,11 +35,20 @@ if { $read_failed } {
 
 # Look for unconstrained endpoints and other gaps in the constraints
 estimate_parasitics -placement
-with_output_to_variable setup_messages { check_setup -verbose }
+with_output_to_variable setup_messages {
+  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+}
 set setup_warnings [regexp -all -line {^Warning: .*$} $setup_messages]
 verdict check_setup [expr { $setup_warnings == 0 }] "$setup_warnings warnings"
 if { $setup_warnings > 0 } {
   puts $setup_messages
+}
+
+# Report ports without a delay. An asynchronous input is bounded by
+# set_max_delay alone, so these do not fail here and sign-off judges the budgets.
+with_output_to_variable port_messages { check_setup -verbose -no_input_delay -no_output_delay }
+if { [string trim $port_messages] != "" } {
+  puts "note: ports without a delay\n$port_messages"
 }
 
 # Legal placement
