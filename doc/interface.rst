@@ -290,9 +290,13 @@ both low              Both of the above.
 ====================  ===================================================
 
 Records that are flushed by a reset are lost, and the operations in the
-pipeline at a core reset are lost with them. A record that has been offered
-with both words is never withdrawn or split by rst_core_n. A transfer in the
-first cycle after a reset ends is accepted normally.
+pipeline at a core reset are lost with them. Of the records in the link
+output at a core reset, only the one on offer survives, and it is never
+withdrawn or split by rst_core_n. Records already in the link output can
+still leave for up to three clk_link cycles after rst_core_n falls, while
+the reset crosses. A link reset ends the record on offer at once, so a
+receiver that has taken word 0 must discard it when rst_link_n is asserted.
+A transfer in the first cycle after a reset ends is accepted normally.
 
 Order where requests meet
 -------------------------
