@@ -2,6 +2,7 @@
 """Planted floorplan fault: a flipped macro and a cell in the keep-out"""
 
 import argparse
+import os
 import re
 import sys
 
@@ -35,6 +36,7 @@ def main():
     if not flipped or not moved:
         print(f"floorplan fault: could not plant it (flipped {flipped}, moved {moved})")
         return 2
+    os.makedirs(os.path.dirname(os.path.abspath(arguments.output)), exist_ok=True)
     with open(arguments.output, "w") as handle:
         handle.write(text)
     print(f"floorplan fault: record macro flipped to N, one cell moved to ({corner_x / 1000:.2f}, "
