@@ -29,3 +29,37 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after placement"
+
+# Port drivers and loads, as the constraints set them
+[[timing.port]]
+name = ["clk_core", "clk_link"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = ["ev*", "rst_core_n", "scan_en", "scan_mode", "scan_in*"]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["hit_*", "rst_link_n", "scan_out*"]
+driver = "sg13g2_buf_4"
+load_ff = 90
+
+# Port budgets in shift mode
+[[timing.port]]
+name = ["ev*"]
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = ["hit_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
