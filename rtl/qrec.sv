@@ -1,6 +1,6 @@
 // Charge reconstructor top level
 module qrec #(
-  parameter int REORDER_DEPTH = 32
+  parameter int REORDER_DEPTH = 31
 ) (
   input  logic        clk_core,
   input  logic        clk_link,
