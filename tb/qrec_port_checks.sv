@@ -129,7 +129,7 @@ module qrec_port_checks
         hit_word = 1 - hit_word;
       end
     end
-    hit_held = hit_tvalid && !hit_tready;
+    hit_held = hit_tvalid && !hit_tready && rst_link_n;
     hit_held_data = hit_tdata;
     hit_held_last = hit_tlast;
     link_reset_between = 1'b0;

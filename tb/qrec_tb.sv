@@ -20,9 +20,6 @@ module qrec_tb;
   // crosses the two-flop synchronizer, so allow four link cycles for it
   localparam int CORE_RESET_LINK_CYCLES = 4;
 
-  // Inputs change this long after the edge of their clock, never at the edge
-  localparam realtime DRIVE_DELAY = 1ns;
-
   // Cycles without any transfer, gap or hold that count as a hang
   localparam int HANG_CYCLES = 200000;
 
@@ -163,7 +160,6 @@ module qrec_tb;
   longint last_progress_cycle = 0;
   int accepted [4] = '{0, 0, 0, 0};
   int reset_words_accepted = 0;
-  int gaps_active = 0;
   bit quiet_wait = 1'b0;
   bit run_done = 1'b0;
 
@@ -190,12 +186,19 @@ module qrec_tb;
   int script_wait = 0;
   bit script_timeout = 1'b0;
   int link_low_left = 0;
-  logic ready_planned = 1'b0;
 
-  // Transfers counted at the core edges
-  logic [3:0] ev_taken = 4'b0;
-  int taken_count [4] = '{0, 0, 0, 0};
-  event word_taken;
+  // Driver state of each stream
+  bit drivers_running = 1'b0;
+  int item_position [4] = '{0, 0, 0, 0};
+  int stream_segment [4] = '{0, 0, 0, 0};
+  longint silent_left [4] = '{0, 0, 0, 0};
+  bit word_pending [4] = '{0, 0, 0, 0};
+  logic [31:0] pending_word [4];
+  bit at_sync [4] = '{0, 0, 0, 0};
+  int sync_index [4] = '{0, 0, 0, 0};
+  bit after_reset [4] = '{1, 1, 1, 1};
+  bit cut_gap [4] = '{0, 0, 0, 0};
+  bit cutting [4] = '{0, 0, 0, 0};
   event sync_changed;
 
   // Port stalls, for the backlog run and the FIFO holds
@@ -204,19 +207,120 @@ module qrec_tb;
   longint longest_stall = 0;
   int longest_stall_stream = 0;
 
-  // Count core cycles, sample transfers and watch for hangs
-  always @(posedge clk_core) begin
-    core_cycle++;
-    ev_taken = ev_valid & ev_ready;
-    for (int s = 0; s < 4; s++) begin
-      if (ev_taken[s]) begin
-        taken_count[s]++;
+  // Count an accepted word
+  function automatic void note_accepted(input int stream, input logic [31:0] word);
+    int segment;
+    segment = stream_segment[stream];
+    accepted[stream]++;
+    last_progress_cycle = core_cycle;
+    if (word[31:29] == 3'd0) begin
+      reset_words_accepted++;
+      segment_accepted[segment]++;
+      if (segment == measure_segment && segment_accepted[segment] == measure_first) begin
+        measure_start_ns = now_ns();
+      end
+      if (segment == measure_segment && segment_accepted[segment] == segment_resets[segment]) begin
+        measure_end_ns = now_ns();
       end
     end
-    if (ev_taken != 4'b0) begin
-      -> word_taken;
+  endfunction
+
+  // Choose what a stream offers in the next cycle, once its last word has
+  // been accepted; returns 1 with the word to offer, 0 to stay silent
+  function automatic bit next_word(input int stream, output logic [31:0] word);
+    logic [35:0] item;
+    word = '0;
+    forever begin
+      if (at_sync[stream]) begin
+        if (sync_granted <= sync_index[stream]) begin
+          return 1'b0;
+        end
+        at_sync[stream] = 1'b0;
+        stream_segment[stream]++;
+        if (sync_command[sync_index[stream]][35:32] == CMD_RESET) begin
+          after_reset[stream] = 1'b1;
+          cut_gap[stream] = sweep_moments;
+        end
+      end
+
+      // End a cut gap in the cycle in which the reset is released, so that
+      // a word stands at the port in the first cycle after the reset
+      if (cutting[stream] && now_ns() + core_period_ns >= reset_release_ns) begin
+        cutting[stream] = 1'b0;
+        silent_left[stream] = 0;
+      end
+      if (silent_left[stream] > 0) begin
+        silent_left[stream]--;
+        if (silent_left[stream] > 0) begin
+          return 1'b0;
+        end
+        cutting[stream] = 1'b0;
+      end
+
+      if (word_pending[stream]) begin
+        word_pending[stream] = 1'b0;
+        word = pending_word[stream];
+        return 1'b1;
+      end
+      if (item_position[stream] >= stream_items[stream].size()) begin
+        return 1'b0;
+      end
+      item = stream_items[stream][item_position[stream]];
+      item_position[stream]++;
+      case (item[35:32])
+        CMD_SEND: begin
+          cut_gap[stream] = 1'b0;
+          if (!after_reset[stream] && gap_percent[stream] > 0 && draw_percent(stream, gap_percent[stream])) begin
+            silent_left[stream] = draw_range(stream, gap_min[stream], gap_max[stream]);
+            word_pending[stream] = 1'b1;
+            pending_word[stream] = item[31:0];
+            return 1'b0;
+          end
+          after_reset[stream] = 1'b0;
+          word = item[31:0];
+          return 1'b1;
+        end
+        CMD_GAP: begin
+          if (item[31:0] != 0) begin
+            silent_left[stream] = item[31:0];
+            cutting[stream] = cut_gap[stream];
+            cut_gap[stream] = 1'b0;
+            if (!(cutting[stream] && now_ns() + core_period_ns >= reset_release_ns)) begin
+              return 1'b0;
+            end
+            cutting[stream] = 1'b0;
+            silent_left[stream] = 0;
+          end
+        end
+        ITEM_SYNC: begin
+          at_sync[stream] = 1'b1;
+          sync_index[stream] = int'(item[31:0]);
+          sync_reached[stream] = int'(item[31:0]) + 1;
+          -> sync_changed;
+          return 1'b0;
+        end
+        default: begin
+          fail($sformatf("stream %0d: bad item %h", stream, item));
+          return 1'b0;
+        end
+      endcase
     end
+  endfunction
+
+  // Count core cycles, drive the streams, track stalls and watch for hangs.
+  // The ports change by nonblocking assignment at the edge, as a register
+  // upstream of the block would.
+  always @(posedge clk_core) begin
+    logic [31:0] word;
+    bit offer;
+    bit silent;
+
+    core_cycle++;
+    silent = 1'b0;
     for (int s = 0; s < 4; s++) begin
+      if (ev_valid[s] && ev_ready[s]) begin
+        note_accepted(s, ev_data[s]);
+      end
       if (ev_valid[s] && !ev_ready[s] && rst_core_n) begin
         if (!stream_stalled[s]) begin
           stream_stall_start[s] = core_cycle;
@@ -229,8 +333,17 @@ module qrec_tb;
       end else begin
         stream_stalled[s] = 1'b0;
       end
+      if (drivers_running && (!ev_valid[s] || ev_ready[s])) begin
+        offer = next_word(s, word);
+        ev_valid[s] <= offer;
+        if (offer) begin
+          ev_data[s] <= word;
+        end
+      end
+      silent |= silent_left[s] > 0;
     end
-    if (gaps_active > 0 || quiet_wait || link_hold || !rst_core_n || !rst_link_n) begin
+
+    if (silent || quiet_wait || link_hold || !rst_core_n || !rst_link_n) begin
       last_progress_cycle = core_cycle;
     end
     if (!run_done && core_cycle - last_progress_cycle > HANG_CYCLES) begin
@@ -683,121 +796,14 @@ module qrec_tb;
       next_ready = 1'b0;
       link_low_left = draw_range(4, 1, link_low_max) - 1;
     end
-    ready_planned = next_ready;
-  end
-
-  // Apply hit_tready after the edge, in a process that wakes only on a change
-  always @(ready_planned) begin
-    #(DRIVE_DELAY);
-    hit_tready = ready_planned;
+    hit_tready <= next_ready;
   end
 
   // Accept a word in the first link cycle after the link reset ends
   always @(posedge rst_link_n) begin
-    ready_planned = 1'b1;
+    hit_tready = 1'b1;
     release_force = 4;
   end
-
-  // Step to just after the next core edge, where the drivers change their outputs
-  task automatic next_core_edge();
-    @(posedge clk_core);
-    #(DRIVE_DELAY);
-  endtask
-
-  // Wait a number of core cycles from just after an edge, with one timed
-  // wait instead of one wake-up a cycle
-  task automatic wait_core_cycles(input longint cycles);
-    if (cycles > 0) begin
-      #((real'(cycles) - 0.5) * real'(core_period_ps) * 1ps);
-      next_core_edge();
-    end
-  endtask
-
-  // Drive one event stream from its list
-  task automatic drive_stream(input int stream);
-    int position;
-    int segment;
-    bit after_reset;
-    bit cut_gap;
-    int taken_before;
-    longint left;
-    logic [35:0] item;
-
-    position = 0;
-    segment = 0;
-    after_reset = 1'b1;
-    cut_gap = 1'b0;
-    next_core_edge();
-    while (position < stream_items[stream].size()) begin
-      item = stream_items[stream][position];
-      position++;
-      case (item[35:32])
-        CMD_SEND: begin
-          if (!after_reset && gap_percent[stream] > 0 && draw_percent(stream, gap_percent[stream])) begin
-            ev_valid[stream] = 1'b0;
-            wait_core_cycles(draw_range(stream, gap_min[stream], gap_max[stream]));
-          end
-          ev_data[stream] = item[31:0];
-          ev_valid[stream] = 1'b1;
-          taken_before = taken_count[stream];
-          while (taken_count[stream] == taken_before) begin
-            @(word_taken);
-          end
-          #(DRIVE_DELAY);
-          after_reset = 1'b0;
-          cut_gap = 1'b0;
-          accepted[stream]++;
-          last_progress_cycle = core_cycle;
-          if (item[31:29] == 3'd0) begin
-            reset_words_accepted++;
-            segment_accepted[segment]++;
-            if (segment == measure_segment && segment_accepted[segment] == measure_first) begin
-              measure_start_ns = now_ns();
-            end
-            if (segment == measure_segment && segment_accepted[segment] == segment_resets[segment]) begin
-              measure_end_ns = now_ns();
-            end
-          end
-        end
-        CMD_GAP: begin
-          ev_valid[stream] = 1'b0;
-          gaps_active++;
-          if (cut_gap) begin
-            // End the leading gap of a section in the cycle in which the
-            // reset is released, so that a word stands at the port in the
-            // first cycle after the reset
-            left = item[31:0];
-            while (left > 0 && now_ns() - DRIVE_DELAY / 1ns + core_period_ns < reset_release_ns) begin
-              next_core_edge();
-              left--;
-            end
-            cut_gap = 1'b0;
-          end else begin
-            wait_core_cycles(item[31:0]);
-          end
-          gaps_active--;
-        end
-        ITEM_SYNC: begin
-          ev_valid[stream] = 1'b0;
-          sync_reached[stream] = item[31:0] + 1;
-          -> sync_changed;
-          while (sync_granted <= int'(item[31:0])) begin
-            @(sync_changed);
-          end
-          next_core_edge();
-          if (sync_command[item[31:0]][35:32] == CMD_RESET) begin
-            after_reset = 1'b1;
-            cut_gap = sweep_moments;
-          end
-          segment++;
-        end
-        default: begin
-          fail($sformatf("stream %0d: bad item %h", stream, item));
-        end
-      endcase
-    end
-    ev_valid[stream] = 1'b0;
-  endtask
 
   // Wait until every stream has reached sync point k
   task automatic wait_streams(input int k);
@@ -1064,12 +1070,7 @@ module qrec_tb;
     join_none
 
     // Start the drivers with both resets asserted from time zero
-    for (int s = 0; s < 4; s++) begin
-      fork
-        automatic int stream = s;
-        drive_stream(stream);
-      join_none
-    end
+    drivers_running = 1'b1;
     if (fifo_holds) begin
       fork
         fill_fifo();
