@@ -24,3 +24,6 @@ EARLY_DESIGN ?= $(SYNTH_NETLIST)
 .PHONY: early
 early: $(EARLY_DESIGN)
 	signoff run signoff/qrec.toml --early $(EARLY_DESIGN) --out $(BUILD)/signoff-early -j $(THREADS)
+
+# Own gate-level checks
+-include tests/tests.mk
