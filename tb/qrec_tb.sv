@@ -16,8 +16,9 @@ module qrec_tb;
   // Port stall under a held hit_tready that shows the hit FIFO full
   localparam int FIFO_FULL_CYCLES = 2000;
 
-  // A record may still be loaded into the link output while a core reset
-  // crosses the two-flop synchronizer, so allow four link cycles for it
+  // Records in the link output may still start to leave for three link
+  // cycles after rst_core_n falls, and the monitor sees a new word one edge
+  // after it appears, so allow four link periods
   localparam int CORE_RESET_LINK_CYCLES = 4;
 
   // Cycles without any transfer, gap or hold that count as a hang
@@ -102,7 +103,7 @@ module qrec_tb;
   bit fifo_filled = 1'b0;
   bit sweep_moments = 1'b0;
 
-  // Random streams: 0 to 3 the event drivers, 4 the link sink, 5 the reset moments
+  // Random streams: 0 to 3 the event drivers, 4 the link sink, 5 the reset instants
   int unsigned random_state [6];
 
   function automatic int unsigned draw(input int channel);
@@ -850,7 +851,7 @@ module qrec_tb;
       fail($sformatf("reset %0d lasts %0d core cycles, shorter than %0d cycles of the slower clock", index, length,
                      MIN_RESET_SLOW_CYCLES));
     end
-    fraction = (index % 3 == 0) ? 0.3 : ((index % 3 == 1) ? 0.55 : 0.8);
+    fraction = 0.1 + 0.8 * real'(draw(5) % 1000) / 1000.0;
 
     // Align to the chosen cycle of a record transfer
     moment = sweep_moments ? index % MOMENTS : 0;
@@ -956,6 +957,9 @@ module qrec_tb;
              u_checks.link_checked);
 
     $display("summary: longest port stall %0d core cycles on stream %0d", longest_stall, longest_stall_stream);
+    if (fifo_holds) begin
+      $display("summary: hit FIFO %s", fifo_filled ? "filled under the hold" : "did not fill under the hold");
+    end
     if (backlog_run && longest_stall <= BACKLOG_CYCLES) begin
       fail($sformatf("no word waited at a port while the time base moved 2^19 ticks (longest stall %0d cycles)",
                      longest_stall));
