@@ -98,8 +98,8 @@ module qrec_port_checks
       if ($isunknown(hit_tlast)) begin
         fail("hit_tlast is unknown");
       end
-      if (hit_tvalid === 1'b1 && $isunknown(hit_tdata)) begin
-        fail($sformatf("hit_tdata %h has unknown bits while hit_tvalid is high", hit_tdata));
+      if ($isunknown(hit_tdata)) begin
+        fail($sformatf("hit_tdata %h has unknown bits", hit_tdata));
       end
 
       // The link side stays in reset for two edges after rst_link_n rises
