@@ -63,3 +63,26 @@ name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_hit_path.u_writer.write_gray", "u_hit_path.u_link.read_gray"]
+reason = "Gray-coded record pointers of the hit FIFO; each bit has its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_hit_path.u_fifo.core_running", "u_hit_path.u_fifo.link_running"]
+reason = "each domain's reset state, used on the other side only as a synchronous clear of its pointers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_link_n"]
+modes = ["func"]
+reason = "outside reset pins, each released through its own domain's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_link_n"]
+modes = ["shift"]
+reason = "in scan test the reset synchronizers are bypassed, so the pins drive the domains directly and are held static while shifting"
