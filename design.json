@@ -77,9 +77,9 @@
       "+test=late +seed=6",
       "+test=wrap20",
       "+test=wrap36",
-      "+test=reset_core +seed=3",
-      "+test=reset_link +seed=4",
-      "+test=reset_both +seed=5",
+      "+test=reset_core +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=reset_link +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=reset_both +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=leakage",
       "+test=link_hold"
     ]

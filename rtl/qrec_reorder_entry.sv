@@ -51,9 +51,11 @@ module qrec_reorder_entry #(
                                             : (!ahead && (FIRST || previous_ahead)));
   assign take_previous = insert && !release_head && !ahead && !FIRST
                          && previous_valid && !previous_ahead;
-  assign enable = load_key || take_next || take_previous;
+  assign enable = load_key || take_next || take_previous || !rst_n;
 
-  // Clock the entry only when it moves
+  // Clock the entry only when it moves. The gate also opens in reset, so
+  // that the entry clears at a clock edge where a reset held low from power-up
+  // gives an edge-triggered flop model no falling edge.
   qrec_clock_gate u_clock_gate (
     .clk         (clk),
     .enable      (enable),
