@@ -193,6 +193,7 @@ of the lagging stream are late.
 Depth    Skew at full rate   Time
 =======  ==================  =================
 24       16 ticks            533 ns
+31       20.7 ticks          689 ns
 32       21.3 ticks          711 ns
 40       26.7 ticks          889 ns
 =======  ==================  =================
@@ -200,8 +201,9 @@ Depth    Skew at full rate   Time
 With lighter traffic the depth lasts longer, and SKEW_LIMIT (1024 ticks, 34 us,
 after reset) releases the head first once the other streams send fewer than
 DEPTH events in that time. The depth therefore sets the tolerated skew between
-front ends, not the throughput. It will be fixed once after the first synthesis,
-and this table then gives the skew of the chosen depth.
+front ends, not the throughput. It was set once after the first synthesis to
+31, which brought the count nearest 31,000 (30,811 logic cells, against 31,234
+at 32), so the block absorbs 20.7 ticks (689 ns) of skew at the full rate.
 
 Issue and the in-flight rule
 ----------------------------
@@ -226,20 +228,40 @@ within 16 slots.
 Pixel pipeline
 --------------
 
-The table below is the first cut. It will be replaced by the stages as built.
+Cycle 0 is the issue decision. Record reads reach the macro pins on odd cycles
+and writes on even ones, so a bank never sees a read and a write in one cycle.
 
-==============  ===========================================================
-Stage           Work
-==============  ===========================================================
-I               issue, in-flight check, FIFO credit
-R1 to R3        read the record macro, capture at its pins, select by bank
-T               interval = time minus last reset time, limited
-D1 to D8        charge per reset divided by the interval, two bits a stage
-(D5 to D8)      read, capture and select the baseline and pulse macros
-B               compare current with baseline plus threshold, update baseline
-P1, P2          pulse state, contribution (a multiply), peak
-W               write the three macros, send a closed hit to the hit writer
-==============  ===========================================================
+=====  ======  =================================================================
+Cycle  Stage   Work
+=====  ======  =================================================================
+0      I       in-flight compare, credit, configuration first, record read pins
+1      R1      record macro read
+2      R2      read data captured at the macro pins
+3      S       select the front end's record
+4      T       interval = time minus last reset, limited to 1 .. 2^24 - 1;
+               baseline and pulse read pins loaded
+5      D1      first divider step, saturation flag, three times the interval;
+               baseline and pulse macros read
+6      D2      divider step; baseline and pulse words captured
+7      D3      divider step; words selected
+8      D4      divider step; baseline plus threshold, last minus start, opening time
+9      D5      divider step; duration, EPOCH offset, partial products of
+               baseline times interval
+10     D6      divider step; forced-close compare; products paired
+11     D7      divider step; charge term minus baseline times interval
+12     D8      last divider step gives the current and the remainder
+13     P1      compare with baseline plus threshold, new baseline, charge, peak
+14     P2      learn, open, extend, close or force; write words, masks, record
+15     W       record to the hit writer; write pins loaded
+16             all three macros written
+=====  ======  =================================================================
+
+The contribution is taken from the division itself. The current times the
+interval equals CHARGE * 4096 less the remainder, so only the baseline times the
+interval is multiplied, during the division, and the multiply stays out of the
+read-modify-write loop. From issue to the last write is 16 cycles, or 8 issue
+slots, well inside the 16 slots that the interface promises. The in-flight table
+holds the last 7 issued pixels.
 
 Learning and forced close
 ~~~~~~~~~~~~~~~~~~~~~~~~~
