@@ -27,3 +27,14 @@ early: $(EARLY_DESIGN)
 
 # Own gate-level checks
 -include tests/tests.mk
+
+# Checks that run on every landing
+.PHONY: cases-check bench-check
+cases-check:
+	python3 model/gen_cases.py
+	git diff --exit-code --stat -- tests/cases
+
+bench-check:
+	signoff run signoff/qrec.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-ci -j $(THREADS)
+
+ci: model-test cases-check bench-check ci-flow eqcheck early
