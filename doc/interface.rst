@@ -316,3 +316,13 @@ late event                                      processed, flagged, counted
 full hit FIFO                                   issue waits; event ports stall; nothing is lost
 reset of one domain alone                       see Resets
 ==============================================  =====================================================
+
+Scan test
+---------
+
+In scan test (scan_mode high) the reset synchronizers are bypassed and the
+reset pins drive both domains directly, so hold rst_core_n and rst_link_n high
+while shifting. With scan_en high, both clocks shift at 25 MHz (40 ns).
+Chains 0 to 6 run on clk_core from the south of the die to the north, and chain
+7 runs on clk_link. Their lengths are given by the chain report of the layout
+that is delivered.
