@@ -70,11 +70,38 @@ the flag masked. Peak and late of a pixel read-back
 are masked once the pixel has closed a pulse, because the interface leaves
 them undefined outside a pulse.
 
-Run wrap20 needs no random stalls on stream 0 while the backlog drains: a
-stream whose valid drops while nothing of it waits becomes live again, and a
-held word would then be unwrapped against the time base. Its link reset of
-2,162,688 cycles holds the event ports for more than 2^19 ticks, and the
-words after the 43rd of that section are held at the port for all of it.
+Run wrap20
+----------
+Run wrap20 covers the time base across the 20-bit wrap and both unwrap rules.
+Stream 0 loads the time base at 0xfff00 and stream 1 sends its first word
+400 ticks later at 0x00090, after the 20-bit part has wrapped, so its hits are
+right only if it unwraps against the common time base.
+
+The unwrap rules depend only on the distance between a timestamp and the time
+base or the stream's previous timestamp, so the run sets those distances up
+directly instead of waiting for 2^20 ticks. Stream 3 is left out of
+STREAM_ENABLE and sends every word LAG_TICKS (2^19 - 8192) behind the time
+base. A link reset of HOLD_CYCLES (65,536 cycles, 16,384 ticks) stops issue
+while stream 3 sends 64 reset words. The window and the buffers in front of
+it take at most 44 of them at any depth from 24 to 40, so words 48 to 63 are
+accepted after the reset, more than 2^19 ticks behind the time base. Only the
+forward unwrap from the stream's previous timestamp gives their true times,
+and the nearest value is 2^20 ticks later. These words open the pulses of
+their pixels, so the start times in the hits and the pixel read-backs show
+the unwrap. The bench fails the run unless a word waited at its port until it
+was more than 2^19 ticks behind its own count of the time base.
+
+After the backlog, stream 3 stays silent and then rejoins with a word
+LEAD_TICKS (2^19 - 6144) ahead of the time base. Its timestamp is then more
+than 2^20 ticks after its previous one, so the forward unwrap would put it
+2^20 ticks early, and only the nearest unwrap against the time base is right.
+This reset word and the 15 after it close the open pulses by force, and a
+pixel read-back shows the time itself. The generator asserts for each of
+these words that the other rule gives another time.
+
+Run wrap20 has no random stalls on the event streams: a stream whose valid
+drops while nothing of it waits becomes live again, and a held word would
+then be unwrapped against the time base.
 """
 
 import random
@@ -115,10 +142,15 @@ PERTURBATIONS = 12
 PERTURBATION_TICKS = 16
 WINDOW_DEPTH_MIN = 24
 
+LAG_TICKS = (1 << 19) - 8192
+LEAD_TICKS = (1 << 19) - 6144
+LAG_SLACK = 1 << 12
+HOLD_CYCLES = 1 << 16
+
 
 class Word:
     __slots__ = ("stream", "kind", "word", "time", "pixel", "sched", "rule", "sequence", "arrival", "hold",
-                 "resolved")
+                 "resolved", "slack")
 
     def __init__(self, stream, kind, word, time, pixel, sched, rule, sequence):
         self.stream = stream
@@ -132,6 +164,7 @@ class Word:
         self.arrival = None
         self.hold = None
         self.resolved = time
+        self.slack = SLACK_LATE
 
 
 class Case:
@@ -250,7 +283,8 @@ class Case:
     def _closing_syncs(self):
         last_time = max(word.time for word in self.words if word.time is not None)
         paced = [word.sched for word in self.words if word.sched is not None]
-        last_sched = max(paced + [last_time]) if paced else None
+        unpaced = [word.time for word in self.words if word.sched is None and word.time is not None]
+        last_sched = max(paced + unpaced) if paced else None
         enable = self.core.registers[STREAM_ENABLE]
         for word in self.words:
             if word.kind == "config" and (word.word >> 27) & 3 == OP_WRITE_REGISTER \
@@ -294,7 +328,7 @@ class Case:
         self.stim.extend(line[3] for line in lines)
 
         ends = [word.sched for word in words if word.sched is not None]
-        ends += [word.time for word in words if word.time is not None]
+        ends += [word.time for word in words if word.time is not None and word.sched is None]
         ends += [word.hold for word in words if word.hold is not None]
         end = max(ends) if ends else self.now
         self.after_reset = False
@@ -346,18 +380,21 @@ class Case:
             previous = self.previous[word.stream]
             if self.front.load_value is not None:
                 near = [unwrap_nearest(timestamp, (word.arrival + offset) & TIME_MASK)
-                        for offset in (-SLACK_EARLY, 0, SLACK_LATE)]
+                        for offset in (-SLACK_EARLY, 0, word.slack)]
                 forward = unwrap_forward(timestamp, previous) if previous is not None else None
                 if word.rule == "any":
                     assert near == [expected] * 3, (self.name, "nearest unwrap", hex(word.time))
                     assert forward in (None, expected), (self.name, "forward unwrap", hex(word.time))
                 elif word.rule == "live":
                     assert near == [expected] * 3, (self.name, "live unwrap", hex(word.time))
-                    assert forward != expected, (self.name, "live case shows nothing")
+                    assert forward not in (None, expected), (self.name, "live case shows nothing")
+                elif word.rule == "backlog":
+                    assert forward == expected, (self.name, "backlog unwrap", hex(word.time))
                 else:
                     assert forward == expected, (self.name, "held unwrap", hex(word.time))
-                    assert near[1] != expected, (self.name, "held case shows nothing")
-            result = self.front.accept(word.stream, word.word, word.arrival & TIME_MASK, word.rule != "held")
+                    assert expected not in near[1:], (self.name, "held case shows nothing")
+            live = word.rule in ("any", "live")
+            result = self.front.accept(word.stream, word.word, word.arrival & TIME_MASK, live)
             assert result[1] == expected, (self.name, "accepted time", hex(result[1]), hex(expected))
             word.resolved = word.time
             self.previous[word.stream] = expected
@@ -743,67 +780,86 @@ def run_leakage():
     return case
 
 
+def lagging_reset(case, pixel, time, sched, rule="any", hold=None):
+    """Reset word of stream 3 in run wrap20, sent at sched although its time is far from it."""
+    case.send(3, TYPE_RESET, pixel, time, sched, rule)
+    case.words[-1].hold = hold
+    if rule != "live":
+        case.words[-1].slack = LAG_SLACK
+
+
 def run_wrap20():
     case = Case("wrap20", check_late=True, seed=8)
+    filler = list(range(300, 316))
+    opened = list(range(316, 332))
+
+    # Stream 3 stays out of the release rule, because it runs far behind the others
+    case.configure([write_register(STREAM_ENABLE, 0x7)])
 
     # Stream 0 loads the time base just before the 20-bit wrap, stream 1 starts 400 ticks later
     start = case.start(0xfff00)
     late_start = start + 0x190
-    case.heartbeat((0, 2, 3), start, start + 1600, 256)
+    case.heartbeat((0, 2), start, start + 1600, 256)
     case.heartbeat((1,), late_start, start + 1600, 256)
     pulse = [300, 300, 200, 200, 400]
     case.pixel_events(0, 20, times_from(start, pulse))
     case.pixel_events(1, 40, times_from(late_start, pulse))
     case.pixel_events(2, 60, times_from(start + 100, [300, 300]))
-    backlog = list(range(100, 116))
-    for index, pixel in enumerate(backlog):
-        case.pixel_events(0, pixel, [start + 20 + 5 * index, start + 620 + 5 * index])
-    case.barrier()
-    silent_since = case.now
-    case.configure([write_register(STREAM_ENABLE, 0x1)])
 
-    # Hold the event ports with a link reset for over 2^19 ticks while stream 0 has a backlog
-    hold_cycles = 4 * ((1 << 19) + (1 << 14))
-    case.reset(core=False, link=True, cycles=hold_cycles)
-    sync_time = case.now + 4
-    case.sync(0, sync_time, paced=False)
+    # Teach stream 3's pixels, LAG_TICKS behind the time base
+    for index in range(16):
+        for repeat in range(2):
+            sched = start + 600 + 800 * repeat + 8 * index
+            lagging_reset(case, filler[index], sched - LAG_TICKS, sched)
+            lagging_reset(case, opened[index], sched + 4 - LAG_TICKS, sched + 4)
+    case.barrier()
+
+    # Hold stream 3's backlog at its port with a link reset. Words 0 to 47 open and extend
+    # pulses of the filler pixels and fill the window, and words 48 to 63 wait out the reset
+    # at the port and open pulses of their own pixels.
+    case.reset(core=False, link=True, cycles=HOLD_CYCLES)
+    sched = case.now + RESET_GAP // 4
+    first = sched - LAG_TICKS
     for index in range(64):
-        pixel = backlog[index % 16]
-        time = sync_time + 1 + index
-        held = index >= 43
-        case.reset_word(0, pixel, time, paced=False, rule="held" if held else "any",
-                        hold=case.hold_until if held else None)
-    case.send(0, TYPE_SYNC, 0, sync_time + 65, None, "held")
-    case.words[-1].hold = case.hold_until
+        if index < 48:
+            lagging_reset(case, filler[index % 16], first + index, sched, "any" if index == 0 else "backlog")
+        else:
+            lagging_reset(case, opened[index % 16], first + index, sched, "held", case.hold_until)
     case.flush(syncs=False)
     case.barrier(syncs=False)
+    for index, pixel in enumerate(opened):
+        number = pixel_number(3, pixel)
+        assert case.core.pulse_open[number] and case.core.start[number] == (first + 48 + index) & 0xffff, \
+            (case.name, "held word does not open the pulse")
+    case.configure([read_pixel(pixel_number(3, pixel)) for pixel in (filler[0], opened[0], opened[15])],
+                   cycles=BARRIER_CYCLES)
 
-    # Close the backlog pulses, then saturate the charge of one pixel
+    # Saturate the current and the charge of one pixel while stream 3 is silent
+    case.configure([write_register(CHARGE, 16)])
     start = case.now + 8
-    case.sync(0, start)
-    for index, pixel in enumerate(backlog):
-        case.reset_word(0, pixel, start + 20 + 5 * index)
+    case.pixel_events(0, 200, [start, start + 16])
     case.barrier()
-    case.configure([read_pixel(pixel_number(0, pixel)) for pixel in backlog[:4]]
-                   + [write_register(CHARGE, 0xffff), write_register(MAX_DURATION, 0xffff)], cycles=BARRIER_CYCLES)
+    case.configure([write_register(CHARGE, 0xffff), write_register(MAX_DURATION, 0xffff)])
     start = case.now + 8
-    case.pixel_events(0, 200, times_from(start, [8192, 4096, 4096, 4096, 8192]))
+    case.pixel_events(0, 200, times_from(start, [2048, 2048]))
     case.barrier()
-    case.configure([write_register(CHARGE, 0x1000), write_register(MAX_DURATION, 0x1000)])
+    case.configure([write_register(CHARGE, 16), write_register(MAX_DURATION, 0x1000)])
+    case.pixel_events(0, 200, [case.now + 8])
+    case.barrier()
+    case.configure([write_register(CHARGE, 0x1000)])
 
-    # Streams 1 to 3 rejoin after more than 2^20 ticks of silence
-    rejoin = max(case.now + 8, silent_since + (1 << 20) + (1 << 12))
-    for stream in range(STREAMS):
-        case.sync(stream, rejoin, rule="any" if stream == 0 else "live")
+    # Stream 3 rejoins LEAD_TICKS ahead of the time base, more than 2^20 ticks after its
+    # last word, and closes every pulse by force
+    sched = case.now + 8
+    rejoin = sched + LEAD_TICKS
+    for index, pixel in enumerate(opened):
+        case.send(3, TYPE_RESET, pixel, rejoin + index, sched, "live" if index == 0 else "any")
     case.barrier()
-    case.configure([write_register(STREAM_ENABLE, 0xf)])
-    start = case.now + 8
-    case.heartbeat(range(STREAMS), start, start + 1800, 256)
-    case.pixel_events(1, 40, times_from(start + 10, [300, 300, 200, 200, 400]))
-    case.pixel_events(2, 60, times_from(start + 30, [300, 300, 300, 200, 200, 400]))
-    case.pixel_events(3, 70, times_from(start + 50, [300, 300, 200, 400]))
+    sched = case.now + 8
+    for index, pixel in enumerate(filler):
+        case.send(3, TYPE_RESET, pixel, rejoin + 100 + index, sched)
     case.barrier()
-    case.configure([read_pixel(pixel) for pixel in (0x228, 0x43c, 0x646, 0x0c8)]
+    case.configure([read_pixel(pixel) for pixel in (0x228, 0x43c, 0x0c8, pixel_number(3, opened[0]))]
                    + [read_register(LATE_COUNT), read_register(DROP_COUNT)], cycles=BARRIER_CYCLES)
     case.end()
     return case

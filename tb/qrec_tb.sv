@@ -10,8 +10,10 @@ module qrec_tb;
   localparam int EXPECT_DEPTH = 1 << 16;
   localparam int MOMENTS      = 6;
 
-  // Core cycles in which the time base moves 2^19 ticks
-  localparam longint BACKLOG_CYCLES = 64'd4 << 19;
+  // A word held at its port must be accepted this many ticks behind the
+  // bench's count of the time base, so that the nearest unwrap would miss it
+  // by a whole period. The count may run one tick ahead of the block.
+  localparam longint HELD_TICKS = (64'd1 << 19) + 2;
 
   // Port stall under a held hit_tready that shows the hit FIFO full
   localparam int FIFO_FULL_CYCLES = 2000;
@@ -202,11 +204,27 @@ module qrec_tb;
   bit cutting [4] = '{0, 0, 0, 0};
   event sync_changed;
 
-  // Port stalls, for the backlog run and the FIFO holds
+  // Port stalls, for the FIFO holds
   longint stream_stall_start [4] = '{0, 0, 0, 0};
   bit [3:0] stream_stalled = 4'b0;
   longint longest_stall = 0;
   int longest_stall_stream = 0;
+
+  // Bench count of the time base: loaded by the first reset or sync word
+  // after a core reset, one tick every fourth core cycle
+  bit base_loaded = 1'b0;
+  longint base_load_cycle = 0;
+  logic [19:0] base_load_stamp = '0;
+
+  // Cycle in which each stream's current word was first offered
+  bit offer_open [4] = '{0, 0, 0, 0};
+  longint offer_cycle [4] = '{0, 0, 0, 0};
+
+  // Word that was furthest behind the time base when accepted
+  longint deepest_behind = 0;
+  longint deepest_wait = 0;
+  int deepest_stream = 0;
+  logic [31:0] deepest_word = '0;
 
   // Count an accepted word
   function automatic void note_accepted(input int stream, input logic [31:0] word);
@@ -223,6 +241,42 @@ module qrec_tb;
       if (segment == measure_segment && segment_accepted[segment] == segment_resets[segment]) begin
         measure_end_ns = now_ns();
       end
+    end
+  endfunction
+
+  // Load the bench count of the time base, or measure how far behind it a
+  // word was accepted. The word's distance at the offer is taken as the
+  // nearest one, so a word offered too far behind never counts as held.
+  function automatic void note_timing(input int stream, input logic [31:0] word);
+    longint offered_ticks;
+    longint accepted_ticks;
+    logic [19:0] difference;
+    longint ahead;
+    longint behind;
+
+    if (word[31:29] > 3'd1) begin
+      return;
+    end
+    if (!base_loaded) begin
+      base_loaded = 1'b1;
+      base_load_cycle = core_cycle;
+      base_load_stamp = word[19:0];
+      return;
+    end
+    if (offer_cycle[stream] < base_load_cycle) begin
+      return;
+    end
+
+    offered_ticks = (offer_cycle[stream] - base_load_cycle) / 4;
+    accepted_ticks = (core_cycle - base_load_cycle) / 4;
+    difference = word[19:0] - (base_load_stamp + 20'(offered_ticks));
+    ahead = difference[19] ? longint'(difference) - (64'd1 << 20) : longint'(difference);
+    behind = accepted_ticks - offered_ticks - ahead;
+    if (behind > deepest_behind) begin
+      deepest_behind = behind;
+      deepest_wait = core_cycle - offer_cycle[stream];
+      deepest_stream = stream;
+      deepest_word = word;
     end
   endfunction
 
@@ -318,9 +372,20 @@ module qrec_tb;
 
     core_cycle++;
     silent = 1'b0;
+    if (!rst_core_n) begin
+      base_loaded = 1'b0;
+    end
     for (int s = 0; s < 4; s++) begin
+      if (ev_valid[s] && !offer_open[s]) begin
+        offer_open[s] = 1'b1;
+        offer_cycle[s] = core_cycle;
+      end
       if (ev_valid[s] && ev_ready[s]) begin
         note_accepted(s, ev_data[s]);
+        note_timing(s, ev_data[s]);
+      end
+      if (!ev_valid[s] || ev_ready[s]) begin
+        offer_open[s] = 1'b0;
       end
       if (ev_valid[s] && !ev_ready[s] && rst_core_n) begin
         if (!stream_stalled[s]) begin
@@ -957,12 +1022,14 @@ module qrec_tb;
              u_checks.link_checked);
 
     $display("summary: longest port stall %0d core cycles on stream %0d", longest_stall, longest_stall_stream);
+    $display("summary: word %h of stream %0d waited %0d core cycles and was accepted %0d ticks behind the time base",
+             deepest_word, deepest_stream, deepest_wait, deepest_behind);
     if (fifo_holds) begin
       $display("summary: hit FIFO %s", fifo_filled ? "filled under the hold" : "did not fill under the hold");
     end
-    if (backlog_run && longest_stall <= BACKLOG_CYCLES) begin
-      fail($sformatf("no word waited at a port while the time base moved 2^19 ticks (longest stall %0d cycles)",
-                     longest_stall));
+    if (backlog_run && deepest_behind < HELD_TICKS) begin
+      fail($sformatf("no word waited at its port until it was %0d ticks behind the time base (at most %0d)",
+                     HELD_TICKS, deepest_behind));
     end
 
     if (measure_rate && measure_segment >= 0) begin
