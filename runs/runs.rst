@@ -1,0 +1,16 @@
+Runs
+====
+
+Each row is a run that decided something. Slacks are at the slow corner for
+setup and at the fast corner for hold, in ns; area is the standard-cell area
+in um2 without the macros. A dash means that the stage did not produce the
+figure.
+
+===  =======  ==================  ===================  ======  ========  ========  ======  ========
+Run  Commit   Stage reached       Setup WNS core/link  TNS     Hold WNS  Overflow  DRC     Area
+===  =======  ==================  ===================  ======  ========  ========  ======  ========
+01   09d3433  synthesis           (ideal clocks only)  \-      \-        \-        \-      589,166
+02   e5be6a5  detailed placement  +0.914 / +1.776      0       \-        \-        \-      \-
+===  =======  ==================  ===================  ======  ========  ========  ======  ========
+
+Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``.
