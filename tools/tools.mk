@@ -103,3 +103,9 @@ sim:
 
 .PHONY: FORCE
 FORCE:
+
+# Bound the skew of the router's tree builder, which otherwise spends skew on timing
+export CTS_TOOL_ARGS = -max_skew 0.05
+
+# Estimate wires from the extraction rules at every stage
+export LAYER_PARASITICS_FILE = $(abspath tools/parasitics.tcl)
