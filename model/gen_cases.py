@@ -64,11 +64,21 @@ of LATE_COUNT are compared only in the runs config, late, leakage, wrap20 and
 wrap36, whose traffic is paced. There the generator replays the release rule
 with random delays of up to 64 cycles in front of every word and finds the
 same late events every time, and the window never holds more than 23 events.
+The other runs leave the flag masked, and so does the last section of run
+config, in which the bench holds the hit FIFO full. Peak and late of a pixel
+read-back are masked once the pixel has closed a pulse, because the interface
+leaves them undefined outside a pulse.
+
 In run late, stream 3 sends every word 3000 ticks after its time, so all of
-its 27 reset words are late and LATE_COUNT must read 27. The other runs leave
-the flag masked. Peak and late of a pixel read-back
-are masked once the pixel has closed a pulse, because the interface leaves
-them undefined outside a pulse.
+its 27 reset words are late and LATE_COUNT must read 27.
+
+Run config ends with a full hit FIFO. Its last section sends 320 register
+reads on stream 0 and 72 reset words on streams 1 to 3. The bench holds
+hit_tready low from the start of any section with more reads than the FIFO
+holds (256 records), until every event port has stalled for 2000 cycles, and
+fails unless at least 256 read-backs are then waiting in the block. It then
+keeps hit_tready high and fails unless the first 512 words leave at 0.95 words
+a link cycle or more. After the release every record must arrive in order.
 
 Run wrap20
 ----------
@@ -146,6 +156,8 @@ LAG_TICKS = (1 << 19) - 8192
 LEAD_TICKS = (1 << 19) - 6144
 LAG_SLACK = 1 << 12
 HOLD_CYCLES = 1 << 16
+FULL_FIFO_READS = 320
+FULL_FIFO_TICKS = 400
 
 
 class Word:
@@ -172,6 +184,7 @@ class Case:
     def __init__(self, name, check_late, seed):
         self.name = name
         self.check_late = check_late
+        self.window_timed = True
         self.random = random.Random(seed)
         self.core = Core()
         self.front = Front(self.core)
@@ -442,7 +455,7 @@ class Case:
         return copy
 
     def _check_late(self, words, start_window, late):
-        if not self.check_late:
+        if not (self.check_late and self.window_timed):
             return
         assert self.window.peak_occupancy < WINDOW_DEPTH_MIN, (self.name, "window may fill")
         for trial in range(PERTURBATIONS):
@@ -474,16 +487,17 @@ class Case:
 
     def _mask(self, core, record):
         mask = FULL_MASK
+        check_late = self.check_late and self.window_timed
         kind = (record >> 62) & 3
-        if kind == KIND_HIT and not self.check_late:
+        if kind == KIND_HIT and not check_late:
             mask &= ~(1 << LATE_BIT)
         elif kind == KIND_READ_PIXEL:
             pixel = (record >> 36) & 0x7ff
-            if not self.check_late:
+            if not check_late:
                 mask &= ~(1 << PIXEL_LATE_BIT)
             if core.closed[pixel] and not core.pulse_open[pixel]:
                 mask &= ~((0xffff << PIXEL_PEAK_SHIFT) | (1 << PIXEL_LATE_BIT))
-        elif kind == KIND_READ_REGISTER and (record >> 16) & 0xf == LATE_COUNT and not self.check_late:
+        elif kind == KIND_READ_REGISTER and (record >> 16) & 0xf == LATE_COUNT and not check_late:
             mask &= ~0xffff
         return mask
 
@@ -660,6 +674,23 @@ def run_config():
     case.barrier()
     case.configure([read_pixel(0x005), read_register(EPOCH), write_register(EPOCH, 0x0000),
                     read_pixel(0x005)], cycles=BARRIER_CYCLES)
+
+    # More register reads than the hit FIFO holds, with events on the other streams. The
+    # bench holds hit_tready low through this section, so issue waits, the window fills
+    # behind stream 0's watermark and every port stalls. The events come FULL_FIFO_TICKS
+    # after the reads, once the FIFO is full, because they would otherwise issue in the
+    # random gaps between the reads. The hold makes the release times
+    # unknown, so the late flag is not compared here, and no record depends on it.
+    case.window_timed = False
+    addresses = [address for address in range(16) if address not in (LATE_COUNT, DROP_COUNT)]
+    for index in range(FULL_FIFO_READS):
+        case.config(read_register(addresses[index % len(addresses)]))
+    start = case.now + FULL_FIFO_TICKS
+    for stream in (1, 2, 3):
+        for index in range(8):
+            pixel = 400 + 10 * stream + index
+            case.pixel_events(stream, pixel, [start + 4 * index + 40 * repeat for repeat in range(3)])
+    case.barrier()
     case.end()
     return case
 

@@ -17,6 +17,12 @@ module qrec_tb;
 
   // Port stall under a held hit_tready that shows the hit FIFO full
   localparam int FIFO_FULL_CYCLES = 2000;
+  localparam longint FIFO_FULL_LIMIT = 100000;
+
+  // Words counted as the full FIFO drains, with hit_tready high, and the
+  // share of link cycles that must carry one
+  localparam int DRAIN_WORDS = 2 * FIFO_RECORDS;
+  localparam real DRAIN_RATE = 0.95;
 
   // Records in the link output may still start to leave for three link
   // cycles after rst_core_n falls, and the monitor sees a new word one edge
@@ -103,6 +109,7 @@ module qrec_tb;
   bit backlog_run = 1'b0;
   bit fifo_holds = 1'b0;
   bit fifo_filled = 1'b0;
+  bit fifo_full_run = 1'b0;
   bit sweep_moments = 1'b0;
 
   // Random streams: 0 to 3 the event drivers, 4 the link sink, 5 the reset instants
@@ -138,8 +145,10 @@ module qrec_tb;
   longint barrier_total = 0;
   longint reset_total = 0;
 
-  // Reset words of each segment, for the rate
+  // Reset words and read requests of each segment, for the rate and the full FIFO
   int segment_resets [$];
+  int segment_reads [$];
+  int reads_accepted = 0;
   int segment_accepted [$];
   int measure_segment = -1;
   int measure_first = 0;
@@ -183,6 +192,8 @@ module qrec_tb;
 
   // Link sink controls
   bit link_hold = 1'b0;
+  int drain_words = DRAIN_WORDS;
+  int drain_cycles = 0;
   int release_force = 0;
   int script_state = 0;
   int script_edge = -1;
@@ -232,6 +243,9 @@ module qrec_tb;
     segment = stream_segment[stream];
     accepted[stream]++;
     last_progress_cycle = core_cycle;
+    if (stream == 0 && word[31:29] == 3'd2 && word[27]) begin
+      reads_accepted++;
+    end
     if (word[31:29] == 3'd0) begin
       reset_words_accepted++;
       segment_accepted[segment]++;
@@ -446,12 +460,21 @@ module qrec_tb;
         link_low_max = 24;
         fifo_holds = 1'b1;
       end
+      "config": begin
+        for (int s = 0; s < 4; s++) begin
+          gap_percent[s] = 25;
+          gap_max[s] = 8;
+        end
+        link_low_percent = 20;
+        link_low_max = 8;
+        fifo_full_run = 1'b1;
+      end
       "wrap20": begin
         backlog_run = 1'b1;
         link_low_percent = 10;
         link_low_max = 8;
       end
-      "config", "late", "wrap36", "leakage", "link_hold",
+      "late", "wrap36", "leakage", "link_hold",
       "reset_core", "reset_link", "reset_both": begin
         for (int s = 0; s < 4; s++) begin
           gap_percent[s] = 25;
@@ -472,6 +495,7 @@ module qrec_tb;
     logic [3:0] stream;
     logic [31:0] argument;
     int segment_words;
+    int read_words;
 
     for (int i = 0; i < STIM_DEPTH; i++) begin
       stim[i] = '1;
@@ -484,6 +508,7 @@ module qrec_tb;
     stim_count = int'(stim[0]);
 
     segment_words = 0;
+    read_words = 0;
     for (int i = 1; i <= stim_count; i++) begin
       command = stim[i][47:44];
       stream = stim[i][43:40];
@@ -504,6 +529,9 @@ module qrec_tb;
             if (argument[31:29] == 3'd0) begin
               segment_words++;
             end
+            if (stream == 0 && argument[31:29] == 3'd2 && argument[27]) begin
+              read_words++;
+            end
           end else begin
             gap_total += argument;
           end
@@ -514,8 +542,10 @@ module qrec_tb;
           end
           sync_command.push_back({command, argument});
           segment_resets.push_back(segment_words);
+          segment_reads.push_back(read_words);
           segment_accepted.push_back(0);
           segment_words = 0;
+          read_words = 0;
           if (command == CMD_RESET) begin
             reset_commands++;
             reset_total += argument[31:8];
@@ -853,7 +883,7 @@ module qrec_tb;
         3: next_ready = 1'b1;
         default: script_state = 0;
       endcase
-    end else if (quiet_wait) begin
+    end else if (quiet_wait || drain_words < DRAIN_WORDS) begin
       link_low_left = 0;
     end else if (link_low_left > 0) begin
       next_ready = 1'b0;
@@ -994,6 +1024,68 @@ module qrec_tb;
     end
   endtask
 
+  function automatic bit has_full_section();
+    foreach (segment_reads[g]) begin
+      if (segment_reads[g] > FIFO_RECORDS) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Hold hit_tready low through a section with more read requests than the
+  // hit FIFO holds, until every event port has stalled behind it
+  task automatic hold_full_fifo(input int segment);
+    longint hold_start;
+    bit full;
+    int pending;
+
+    hold_start = core_cycle;
+    note($sformatf("hit_tready held low for section %0d with %0d read requests", segment, segment_reads[segment]));
+    full = 1'b0;
+    while (!full && core_cycle - hold_start < FIFO_FULL_LIMIT) begin
+      #(100.0 * core_period_ns * 1ns);
+      full = 1'b1;
+      for (int s = 0; s < 4; s++) begin
+        full &= stream_stalled[s] && stream_stall_start[s] >= hold_start
+                && core_cycle - stream_stall_start[s] >= FIFO_FULL_CYCLES;
+      end
+    end
+    pending = reads_accepted - readbacks_seen;
+    drain_words = 0;
+    drain_cycles = 0;
+    link_hold = 1'b0;
+    fifo_filled = full;
+    if (!full) begin
+      fail($sformatf("ports %b were not all stalled for %0d cycles after %0d cycles of a held hit_tready",
+                     stream_stalled, FIFO_FULL_CYCLES, FIFO_FULL_LIMIT));
+    end else if (pending < FIFO_RECORDS) begin
+      fail($sformatf("every port stalled with only %0d read-backs in the block, fewer than the %0d records of the FIFO",
+                     pending, FIFO_RECORDS));
+    end else begin
+      note($sformatf("hit_tready released after %0d core cycles, with every port stalled and %0d read-backs in the block",
+                     core_cycle - hold_start, pending));
+    end
+
+    // Check that the stored records leave at one word a link cycle
+    wait (drain_words >= DRAIN_WORDS);
+    note($sformatf("hit FIFO drained %0d words in %0d link cycles", drain_words, drain_cycles));
+    if (real'(drain_words) < DRAIN_RATE * real'(drain_cycles)) begin
+      fail($sformatf("the full hit FIFO drained %0d words in %0d link cycles, below %.2f a cycle", drain_words,
+                     drain_cycles, DRAIN_RATE));
+    end
+  endtask
+
+  // Count the words of the drain from the first one sent
+  always @(posedge clk_link) begin
+    if (drain_words < DRAIN_WORDS && (drain_words > 0 || (hit_tvalid && hit_tready))) begin
+      drain_cycles++;
+      if (hit_tvalid && hit_tready) begin
+        drain_words++;
+      end
+    end
+  end
+
   // Final checks and summary
   function automatic void finish_run();
     int missing;
@@ -1024,8 +1116,12 @@ module qrec_tb;
     $display("summary: longest port stall %0d core cycles on stream %0d", longest_stall, longest_stall_stream);
     $display("summary: word %h of stream %0d waited %0d core cycles and was accepted %0d ticks behind the time base",
              deepest_word, deepest_stream, deepest_wait, deepest_behind);
-    if (fifo_holds) begin
-      $display("summary: hit FIFO %s", fifo_filled ? "filled under the hold" : "did not fill under the hold");
+    if (fifo_holds || fifo_full_run) begin
+      if (fifo_filled) begin
+        $display("summary: hit FIFO filled under the hold");
+      end else begin
+        $display("summary: hit FIFO did not fill under the hold");
+      end
     end
     if (backlog_run && deepest_behind < HELD_TICKS) begin
       fail($sformatf("no word waited at its port until it was %0d ticks behind the time base (at most %0d)",
@@ -1116,6 +1212,9 @@ module qrec_tb;
     if (measure_rate) begin
       choose_measure_window();
     end
+    if (fifo_full_run && !has_full_section()) begin
+      fail($sformatf("no section of %s has more than %0d read requests", stim_path, FIFO_RECORDS));
+    end
     if (fail_count > 0) begin
       finish_run();
     end
@@ -1131,6 +1230,9 @@ module qrec_tb;
                + 2.0 * real'(reset_total) * core_period_ns;
     if (fifo_holds) begin
       limit_ns += 200000.0 * core_period_ns;
+    end
+    if (fifo_full_run) begin
+      limit_ns += real'(FIFO_FULL_LIMIT) * core_period_ns;
     end
     fork
       begin : watchdog
@@ -1170,6 +1272,12 @@ module qrec_tb;
         CMD_BARRIER: begin
           wait_quiet(command[31:0]);
           note($sformatf("barrier %0d: quiet for %0d cycles, %0d records so far", k, command[31:0], records_seen));
+          if (fifo_full_run && segment_reads[k + 1] > FIFO_RECORDS) begin
+            link_hold = 1'b1;
+            fork
+              hold_full_fifo(k + 1);
+            join_none
+          end
           sync_granted = k + 1;
           -> sync_changed;
         end

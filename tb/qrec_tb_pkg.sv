@@ -28,6 +28,7 @@ package qrec_tb_pkg;
   localparam int SWEEP_CYCLES = 512;
   localparam int PIXELS       = 2048;
   localparam int MIN_RESET_SLOW_CYCLES = 16;
+  localparam int FIFO_RECORDS = 256;
 
   // Failure count
   int fail_count = 0;
