@@ -63,14 +63,18 @@ The late flag (hit word 0 bit 47, pixel read-back word 1 bit 45) and the value
 of LATE_COUNT are compared only in the runs config, late, leakage, wrap20 and
 wrap36, whose traffic is paced. There the generator replays the release rule
 with random delays of up to 64 cycles in front of every word and finds the
-same late events every time, and the window never holds more than 23 events.
-The other runs leave the flag masked, and so does the last section of run
-config, in which the bench holds the hit FIFO full. Peak and late of a pixel
-read-back are masked once the pixel has closed a pulse, because the interface
-leaves them undefined outside a pulse.
+same late events every time, and the window holds at most 23 events unless a
+run says otherwise. The other runs leave the flag masked, and so does the last
+section of run config, in which the bench holds the hit FIFO full. Peak and
+late of a pixel read-back are masked once the pixel has closed a pulse,
+because the interface leaves them undefined outside a pulse.
 
 In run late, stream 3 sends every word 3000 ticks after its time, so all of
-its 27 reset words are late and LATE_COUNT must read 27.
+its 27 reset words are late and LATE_COUNT must read 27. Its last section has
+stream 0 lag by 100 ticks, within the skew limit, while the window holds 29
+events of the other streams, one short of the depth of 31 that the
+specification sets. No event may be late there, so LATE_COUNT still reads 27
+and any early release shows.
 
 Run config ends with a full hit FIFO. Its last section sends 320 register
 reads on stream 0 and 72 reset words on streams 1 to 3. The bench holds
@@ -108,6 +112,12 @@ than 2^20 ticks after its previous one, so the forward unwrap would put it
 This reset word and the 15 after it close the open pulses by force, and a
 pixel read-back shows the time itself. The generator asserts for each of
 these words that the other rule gives another time.
+
+Streams 0 and 2 also send four words back to back across the 20-bit wrap, so
+the forward unwrap must carry into the upper bits. The run ends with a core
+reset after which stream 3 alone loads the time base, and its next word is
+sent 2^19 - 256 ticks ahead of it. A time base loaded 512 ticks or more below
+the stamp would put that word 2^20 ticks early.
 
 Run wrap20 has no random stalls on the event streams: a stream whose valid
 drops while nothing of it waits becomes live again, and a held word would
@@ -151,18 +161,20 @@ SLACK_LATE = 1 << 17
 PERTURBATIONS = 12
 PERTURBATION_TICKS = 16
 WINDOW_DEPTH_MIN = 24
+REORDER_DEPTH = 31
 
 LAG_TICKS = (1 << 19) - 8192
 LEAD_TICKS = (1 << 19) - 6144
 LAG_SLACK = 1 << 12
 HOLD_CYCLES = 1 << 16
 FULL_FIFO_READS = 320
+LOAD_STAMP = 0x5a7ff
 FULL_FIFO_TICKS = 400
 
 
 class Word:
     __slots__ = ("stream", "kind", "word", "time", "pixel", "sched", "rule", "sequence", "arrival", "hold",
-                 "resolved", "slack")
+                 "resolved", "slack", "early")
 
     def __init__(self, stream, kind, word, time, pixel, sched, rule, sequence):
         self.stream = stream
@@ -177,6 +189,7 @@ class Word:
         self.hold = None
         self.resolved = time
         self.slack = SLACK_LATE
+        self.early = SLACK_EARLY
 
 
 class Case:
@@ -393,7 +406,7 @@ class Case:
             previous = self.previous[word.stream]
             if self.front.load_value is not None:
                 near = [unwrap_nearest(timestamp, (word.arrival + offset) & TIME_MASK)
-                        for offset in (-SLACK_EARLY, 0, word.slack)]
+                        for offset in (-word.early, 0, word.slack)]
                 forward = unwrap_forward(timestamp, previous) if previous is not None else None
                 if word.rule == "any":
                     assert near == [expected] * 3, (self.name, "nearest unwrap", hex(word.time))
@@ -457,7 +470,7 @@ class Case:
     def _check_late(self, words, start_window, late):
         if not (self.check_late and self.window_timed):
             return
-        assert self.window.peak_occupancy < WINDOW_DEPTH_MIN, (self.name, "window may fill")
+        assert self.window.peak_occupancy < self.window.depth, (self.name, "window may fill")
         for trial in range(PERTURBATIONS):
             window = Window(start_window.depth)
             window.entries = list(start_window.entries)
@@ -466,7 +479,7 @@ class Case:
             window.last_released = start_window.last_released
             _, other = self._release(words, [0] * STREAMS, window)
             assert other == late, (self.name, "late flags depend on timing")
-            assert window.peak_occupancy < WINDOW_DEPTH_MIN, (self.name, "window may fill")
+            assert window.peak_occupancy < window.depth, (self.name, "window may fill")
 
     def _run(self, core, order, late):
         records = []
@@ -740,6 +753,23 @@ def run_late():
                 time += 300 if len(times) in (3, 4, 7) and index != 2 else 600
             case.pixel_events(stream, pixel, times, lags.get(stream, 0))
     case.barrier()
+
+    # Stream 0 lags within the skew limit, so the window must hold 29 events of the other
+    # streams and then stream 0's own one until its watermark comes, one short of the depth
+    # of 31 that the specification sets.
+    # Its watermark stays at a time whose bit 8 is clear while the held events have it set.
+    # Nothing may be released early, or stream 0's reset word comes late.
+    case.window.depth = REORDER_DEPTH
+    boundary = (case.now + 8 + 0x1ff) & ~0x1ff
+    quiet = boundary + 0xf0
+    held = boundary + 0x110
+    for stream in range(STREAMS):
+        case.sync(stream, quiet)
+    case.reset_word(0, 51, held, lag=100)
+    case.sync(0, held + 40, lag=100)
+    for index in range(29):
+        case.reset_word(1 + index % 3, 52 + index // 3, held + 1 + index)
+    case.barrier()
     case.configure([read_register(LATE_COUNT)] + [read_pixel(pixel_number(stream, 30 + stream))
                                                    for stream in range(STREAMS)], cycles=BARRIER_CYCLES)
     case.end()
@@ -830,12 +860,19 @@ def run_wrap20():
     # Stream 0 loads the time base just before the 20-bit wrap, stream 1 starts 400 ticks later
     start = case.start(0xfff00)
     late_start = start + 0x190
-    case.heartbeat((0, 2), start, start + 1600, 256)
+    case.sync(0, start)
+    case.heartbeat((0, 2), start + 128, start + 1600, 256)
     case.heartbeat((1,), late_start, start + 1600, 256)
     pulse = [300, 300, 200, 200, 400]
     case.pixel_events(0, 20, times_from(start, pulse))
     case.pixel_events(1, 40, times_from(late_start, pulse))
     case.pixel_events(2, 60, times_from(start + 100, [300, 300]))
+
+    # Send four words back to back across the 20-bit wrap on streams 0 and 2, so that the
+    # forward unwrap must carry into the upper bits
+    for stream, pixel in ((0, 21), (2, 61)):
+        for time in (0xffff8, 0xffffc, 0x100004, 0x100008):
+            case.reset_word(stream, pixel, time, lag=0xffff0 - time)
 
     # Teach stream 3's pixels, LAG_TICKS behind the time base
     for index in range(16):
@@ -890,8 +927,23 @@ def run_wrap20():
     for index, pixel in enumerate(filler):
         case.send(3, TYPE_RESET, pixel, rejoin + 100 + index, sched)
     case.barrier()
-    case.configure([read_pixel(pixel) for pixel in (0x228, 0x43c, 0x0c8, pixel_number(3, opened[0]))]
+    case.configure([read_pixel(pixel) for pixel in (0x228, 0x43c, 0x0c8, 0x015, 0x43d, pixel_number(3, opened[0]))]
                    + [read_register(LATE_COUNT), read_register(DROP_COUNT)], cycles=BARRIER_CYCLES)
+
+    # Load the time base from stream 3 alone after a core reset, then place its next word
+    # 256 ticks inside the nearest unwrap, so that a time base loaded with any of the
+    # stamp's set bits from bit 9 up cleared gives it another time
+    case.reset(core=True, link=False)
+    case.configure([write_register(STREAM_ENABLE, 0x8)])
+    start = case.start(LOAD_STAMP)
+    case.sync(3, start)
+    edge = start + 64 + (1 << 19) - 256
+    case.send(3, TYPE_RESET, 77, edge, start + 64)
+    case.send(3, TYPE_SYNC, 0, edge + 1, start + 64, "backlog")
+    for word in case.words[-2:]:
+        word.early = word.slack = 16
+    case.barrier(syncs=False)
+    case.configure([read_pixel(pixel_number(3, 77))], cycles=BARRIER_CYCLES)
     case.end()
     return case
 
