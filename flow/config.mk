@@ -54,16 +54,58 @@ export REMOVE_ABC_BUFFERS = 1
 export MACRO_PLACE_HALO = 0 0
 
 # Placement
-# Cells fill under a third of the free rows. A target density of 0.55 keeps
+# Cells fill under a third of the free rows. A target density of 0.45 keeps
 # the logic together in the spine and along the finger pins instead of
-# spreading it over every row.
-export PLACE_DENSITY = 0.55
+# spreading it over every row, and leaves the finger mouths room for the
+# wires that fan out of them (0.55 left two to three gcell edges over their
+# derated capacity there).
+export PLACE_DENSITY = 0.45
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/floorplan/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/place/scan_stitch.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
 export QREC_CORE_CHAINS = 7
 
-# Routing
+# Clock tree
+# The macro clock pins come off the tree before it is built and are hung back
+# about QREC_MACRO_CLOCK_OFFSET ns (slow corner) ahead of their pin registers,
+# because the SRAM inputs need about 0.9 ns of hold there. Where even the port
+# is not early enough, QREC_CLOCK_DELAY_CELL cells go ahead of the register
+# tree. Leaves stop at six sinks, two below the kit's fanout limit, to leave
+# room for later flops. Every tree net gets the non-default rule, which cut the
+# skew that routing adds by about 20 ps.
+export QREC_CLOCK_LEAF_SINKS = 6
+export QREC_CLOCK_MAX_FANOUT = 8
+export QREC_CLOCK_SKEW_LIMIT = 0.150
+export QREC_MACRO_CLOCK_OFFSET = 0.7
+export QREC_MACRO_CLOCK_BUFFER = sg13g2_buf_8
+export QREC_MACRO_CLOCK_REPEATER = 300
+export QREC_MACRO_CLOCK_TOLERANCE = 0.15
+export QREC_CLOCK_DELAY_CELL = sg13g2_dlygate4sd1_1
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size $(QREC_CLOCK_LEAF_SINKS) \
+  -repair_clock_nets -apply_ndr full $(CTS_TOOL_ARGS)
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts/detach_macro_clocks.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts/post_cts.tcl
+# The port budgets follow the tree, so repair waits for the constraints to be
+# read again in POST_CTS_TCL.
+export SKIP_CTS_REPAIR_TIMING = 1
+export QREC_SDC = $(FLOW_SDC)
+export QREC_SHIFT_SDC = $(abspath $(FLOW_DIR)/constraints/qrec_shift.sdc)
+export HOLD_SLACK_MARGIN = 0.1
+
+# Global route
+# Detailed routing starts only when setup and hold lie within
+# QREC_ROUTE_SLACK_LIMIT ns of met after global routing. Gcell edges left over
+# their derated capacity are counted in 5_1_grt_timing.rpt.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route/post_global_route.tcl
+export QREC_ROUTE_SLACK_LIMIT = 0.05
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -verbose
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# Detailed route
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+# Fill cells only, because the kit's decap cells break rule M1.b.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

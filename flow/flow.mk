@@ -4,6 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK := $(abspath $(BUILD)/flow)
 FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/qrec/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/qrec/base
+FLOW_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/qrec/base
 
 SYNTH_NETLIST ?= $(BUILD)/synth/qrec.v
 FLOW_SDC ?= flow/constraints/qrec_func.sdc
@@ -27,6 +28,8 @@ FLOORPLAN_INPUTS = flow/config.mk $(wildcard flow/floorplan/size.tcl flow/floorp
 MACRO_INPUTS = flow/floorplan/comb.tcl flow/floorplan/macros.tcl
 STITCH_INPUTS = flow/place/scan_stitch.tcl
 PINS_INPUTS = flow/floorplan/comb.tcl flow/floorplan/pins.tcl
+CTS_INPUTS = flow/floorplan/comb.tcl $(wildcard flow/cts/*.tcl) tools/tools.mk
+ROUTE_INPUTS = $(wildcard flow/route/*.tcl)
 
 # $(1) stage database, $(2) its inputs
 drop_if_stale = for input in $(2); do \
@@ -36,7 +39,8 @@ drop_if_stale = for input in $(2); do \
 	  fi; \
 	done
 
-.PHONY: floorplan place ci-flow flow-tool flow-stale flow-checks flow-layout-check flow-floorplan-check flow-clean
+.PHONY: floorplan place cts route gds ci-flow flow-tool flow-stale flow-checks flow-layout-check flow-floorplan-check \
+	flow-clean
 
 flow-tool:
 	@test -n "$(OPENROAD_EXE)" || { echo "flow: OPENROAD_EXE is not set (tools/tools.mk)"; exit 1; }
@@ -48,6 +52,8 @@ flow-stale: flow-tool
 	@$(call drop_if_stale,2_2_floorplan_macro,$(MACRO_INPUTS))
 	@$(call drop_if_stale,3_1_place_gp_skip_io,$(STITCH_INPUTS))
 	@$(call drop_if_stale,3_2_place_iop,$(PINS_INPUTS))
+	@$(call drop_if_stale,4_1_cts,$(CTS_INPUTS))
+	@$(call drop_if_stale,5_1_grt,$(ROUTE_INPUTS))
 
 # Take the netlist and constraints in as the synthesis results
 $(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
@@ -102,7 +108,7 @@ flow-layout-check:
 	exit $$status
 
 # Floorplan and scan targets of the placed design
-flow-floorplan-check:
+flow-floorplan-check: $(FLOW_RESULTS)/2_floorplan.def $(FLOW_RESULTS)/3_place.def
 	$(PYTHON) flow/check_floorplan.py --config flow/config.mk \
 	  --floorplan $(FLOW_RESULTS)/2_floorplan.def --placed $(FLOW_RESULTS)/3_place.def \
 	  --size $(FLOW_REPORTS)/2_floorplan_size.rpt --chains $(FLOW_REPORTS)/3_scan_chains.rpt
@@ -118,3 +124,100 @@ ci-flow: place
 
 flow-clean:
 	rm -rf $(FLOW_WORK)
+
+# Clock tree, routing and GDS
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow-stale
+	$(ORFS) cts
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb flow-stale
+	$(ORFS) route
+
+# The final stage writes the DEF, netlist and parasitics, then the GDS is
+# merged with the kit's cell and SRAM layouts
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb flow-stale
+	$(ORFS) finish
+
+$(FLOW_WORK)/final.def: $(FLOW_RESULTS)/6_final.gds
+	cp $(FLOW_RESULTS)/6_final.def $@
+
+$(FLOW_WORK)/final.gds: $(FLOW_RESULTS)/6_final.gds
+	cp $< $@
+
+$(FLOW_WORK)/routed.png: $(FLOW_WORK)/final.def flow/place/image.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  $(IMAGE_EXE) -no_init -exit flow/place/image.tcl
+
+cts: $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.def
+	@cat $(FLOW_REPORTS)/4_cts_clock.rpt
+
+route: $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.def
+	@cat $(FLOW_REPORTS)/5_1_grt_timing.rpt
+
+gds: $(FLOW_WORK)/final.def $(FLOW_WORK)/final.gds $(FLOW_WORK)/routed.png
+
+# Own checks of the final layout
+CLOCK_CORNERS ?= slow typ fast
+
+.PHONY: flow-clock-check flow-timing-report flow-overflow-check flow-tm2-check flow-final-checks
+
+# Clock skew and insertion delay, one corner at a time
+flow-clock-check: $(FLOW_RESULTS)/6_final.gds
+	@status=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/checks/clock_report.tcl) RUN_LOG_NAME_STEM=6_clock_$$corner \
+	    CORNERS=$$corner CHECK_SDC=$(abspath $(FLOW_SDC)) > /dev/null 2>&1 || status=1; \
+	  grep "^clock report\|^check " $(FLOW_LOGS)/6_clock_$$corner.log || status=1; \
+	done; \
+	exit $$status
+
+# Slack of the routed layout in each mode at the slow and fast corners, for the run records
+flow-timing-report: $(FLOW_RESULTS)/6_final.gds
+	@for corner in slow fast; do \
+	  for sdc in $(abspath $(MODE_SDCS)); do \
+	    $(ORFS) run RUN_SCRIPT=$(abspath flow/checks/final_timing.tcl) \
+	      RUN_LOG_NAME_STEM=6_timing_$$(basename $$sdc .sdc)_$$corner CORNERS=$$corner CHECK_SDC=$$sdc \
+	      > /dev/null 2>&1 || exit 1; \
+	    grep "^final timing" $(FLOW_LOGS)/6_timing_$$(basename $$sdc .sdc)_$$corner.log; \
+	  done; \
+	done
+
+# No gcell edge over its derated capacity after global routing
+flow-overflow-check: $(FLOW_RESULTS)/5_route.odb
+	@edges=$$(sed -n 's/^Gcell edges over their derated capacity: //p' $(FLOW_REPORTS)/5_1_grt_timing.rpt); \
+	if [ "$$edges" = "0" ]; then \
+	  echo "check grt_overflow: PASS no gcell edge over its derated capacity"; \
+	else \
+	  echo "check grt_overflow: FAIL $${edges:-unknown} gcell edges over their derated capacity"; exit 1; \
+	fi
+
+# TopMetal2 spacing of wide lines, the kit's TM2.bR
+flow-tm2-check: $(FLOW_WORK)/final.gds
+	$(PYTHON) flow/checks/tm2_spacing.py $< --report $(FLOW_REPORTS)/6_tm2_spacing.lyrdb
+
+flow-final-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory flow-clock-check || status=1; \
+	$(MAKE) --no-print-directory flow-overflow-check || status=1; \
+	$(MAKE) --no-print-directory flow-tm2-check || status=1; \
+	$(MAKE) --no-print-directory flow-floorplan-check || status=1; \
+	exit $$status
+
+# Sign-off from a clean build
+# The scan shift and four-state simulations are make targets of their own,
+# named in SIGNOFF_SIMS. Sign-off fails while either is missing.
+SIGNOFF_OUT ?= $(BUILD)/signoff/qrec
+SIGNOFF_SIMS ?= scan-check xcheck
+
+.PHONY: signoff
+signoff:
+	rm -rf $(SYNTH_DIR) $(FLOW_WORK)
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory gds
+	@status=0; \
+	signoff run signoff/qrec.toml --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
+	for target in $(SIGNOFF_SIMS); do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	$(MAKE) --no-print-directory flow-final-checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; else echo "signoff: PASS"; fi; \
+	exit $$status

@@ -1,0 +1,137 @@
+# Clock tree report
+
+source $::env(FLOW_SCRIPTS)/cts/clock_nets.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set roles [qrec_macro_roles]
+set report [open $::env(REPORTS_DIR)/4_cts_clock.rpt w]
+
+# Report each macro clock offset against its pin registers. Slow figures are
+# late arrivals at the slow corner, fast ones early arrivals at the fast corner.
+puts $report "Macro clock offsets (ns)\n"
+puts $report [format "%-10s %-5s %5s %10s %10s %8s %10s %10s %8s" macro pin regs \
+  slow_macro slow_regs offset fast_macro fast_regs offset]
+foreach role [lsort -dictionary [dict keys $roles]] {
+  set inst [dict get $roles $role]
+  foreach pin {A_CLK B_CLK} {
+    if { [$inst findITerm $pin] == "NULL" } {
+      continue
+    }
+    set side [string index $pin 0]
+    set registers [qrec_pin_registers $inst $side]
+    set macro_pin [get_pins "[$inst getName]/$pin"]
+    set slow_macro [get_property $macro_pin arrival_max_rise]
+    set fast_macro [get_property $macro_pin arrival_min_rise]
+    set slow_registers [qrec_mean_arrival $registers arrival_max_rise]
+    set fast_registers [qrec_mean_arrival $registers arrival_min_rise]
+    set slow_offset [expr { $slow_registers - $slow_macro }]
+    puts $report [format "%-10s %-5s %5d %10.3f %10.3f %8.3f %10.3f %10.3f %8.3f" $role $pin \
+      [llength $registers] $slow_macro $slow_registers $slow_offset $fast_macro $fast_registers \
+      [expr { $fast_registers - $fast_macro }]]
+  }
+}
+
+# Report hold slack on every SRAM input at each corner
+set inputs {}
+set macro_of [dict create]
+foreach role [dict keys $roles] {
+  set inst [dict get $roles $role]
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" && ![string match *CLK $pin]
+         && [qrec_driving_register $iterm] != "" } {
+      set name "[$inst getName]/$pin"
+      lappend inputs [get_pins $name]
+      dict set macro_of [get_full_name [get_pins $name]] $role
+    }
+  }
+}
+puts $report "\nHold slack on SRAM inputs driven by registers (ns)\n"
+puts $report [format "%-10s %6s %10s %8s %10s %8s" macro pins slow_worst slow_neg fast_worst fast_neg]
+foreach corner {slow fast} {
+  set paths [find_timing_paths -path_delay min -to $inputs -corner $corner \
+    -group_path_count [llength $inputs] -endpoint_path_count 1]
+  foreach path $paths {
+    set key [dict get $macro_of [get_full_name [$path pin]]],$corner
+    set slack [get_property $path slack]
+    if { ![info exists hold_worst($key)] || $slack < $hold_worst($key) } {
+      set hold_worst($key) $slack
+    }
+    incr hold_timed($key)
+    incr hold_negative($key) [expr { $slack < 0 }]
+  }
+}
+foreach role [lsort -dictionary [dict keys $roles]] {
+  if { ![info exists hold_timed($role,slow)] } {
+    continue
+  }
+  set line [format "%-10s %6d" $role $hold_timed($role,slow)]
+  foreach corner {slow fast} {
+    append line [format " %10.3f %8d" $hold_worst($role,$corner) $hold_negative($role,$corner)]
+  }
+  puts $report $line
+}
+
+# Find the leaves: clock nets that drive registers
+set leaves {}
+set largest_leaf 0
+foreach net [$block getNets] {
+  if { [$net getSigType] != "CLOCK" } {
+    continue
+  }
+  set driver [qrec_net_driver $net]
+  if { $driver == "NULL" || ![qrec_is_buffer [$driver getInst]] } {
+    continue
+  }
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] && [qrec_is_register [$iterm getInst]] } {
+      incr sinks
+    }
+  }
+  if { $sinks > 0 } {
+    lappend leaves [list $net [$driver getInst] $sinks [qrec_net_loads $net]]
+    set largest_leaf [expr { max($largest_leaf, $sinks) }]
+  }
+}
+
+# Report the free slots of the leaves whose driver stands in the channel in
+# front of each baseline macro, within the macro's width
+set leaf_size $::env(QREC_CLOCK_LEAF_SINKS)
+set limit $::env(QREC_CLOCK_MAX_FANOUT)
+set reach [expr { round($::env(QREC_FINGER_CHANNEL) * $dbu) }]
+puts $report "\nFree leaf slots in front of the baseline macros\n"
+puts $report "Leaves hold at most $leaf_size sinks, and the largest holds $largest_leaf."
+puts $report [format "\n%-10s %7s %6s %14s %14s" macro leaves sinks "below $leaf_size" "below $limit"]
+foreach role {baseline0 baseline1 baseline2 baseline3} {
+  set box [[dict get $roles $role] getBBox]
+  set orient [[dict get $roles $role] getOrient]
+  if { $orient == "MX" } {
+    set y1 [$box yMax]
+    set y2 [expr { [$box yMax] + $reach }]
+  } else {
+    set y1 [expr { [$box yMin] - $reach }]
+    set y2 [$box yMin]
+  }
+  set count 0
+  set sinks 0
+  set free 0
+  set free_limit 0
+  foreach leaf $leaves {
+    lassign $leaf net driver sink_count loads
+    lassign [$driver getLocation] x y
+    if { $x >= [$box xMin] && $x <= [$box xMax] && $y >= $y1 && $y <= $y2 } {
+      incr count
+      incr sinks $sink_count
+      incr free [expr { max(0, $leaf_size - $sink_count) }]
+      incr free_limit [expr { $limit - $loads }]
+    }
+  }
+  puts $report [format "%-10s %7d %6d %14d %14d" $role $count $sinks $free $free_limit]
+}
+close $report
+
+set handle [open $::env(REPORTS_DIR)/4_cts_clock.rpt]
+puts [read $handle]
+close $handle

@@ -1,0 +1,50 @@
+# Timing gate before detailed routing
+
+set limit $::env(QREC_ROUTE_SLACK_LIMIT)
+set report [open $::env(REPORTS_DIR)/5_1_grt_timing.rpt w]
+puts $report "Worst slack after global routing and repair (ns)\n"
+puts $report [format "%-6s %-6s %9s %11s %9s" corner check worst total failing]
+
+# Collect the worst slack of each check at each corner
+set failed {}
+foreach corner {slow fast} {
+  foreach {check delay} {setup max hold min} {
+    set worst ""
+    foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] {
+      set slack [get_property $path slack]
+      if { $worst == "" || $slack < $worst } {
+        set worst $slack
+      }
+    }
+    if { $worst == "" } {
+      utl::error FLW 962 "No $check path found at the $corner corner."
+    }
+    set paths [find_timing_paths -path_delay $delay -corner $corner -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max 0.0]
+    set total 0.0
+    foreach path $paths {
+      set total [expr { $total + [get_property $path slack] }]
+    }
+    puts $report [format "%-6s %-6s %9.3f %11.3f %9d" $corner $check $worst $total [llength $paths]]
+    if { $worst < -$limit } {
+      lappend failed "$check at $corner ($worst ns)"
+    }
+  }
+}
+
+# Count the gcell edges left over their derated capacity
+set congestion $::env(REPORTS_DIR)/congestion_post_recover_power.rpt
+set handle [open $congestion]
+set overflow [regexp -all {violation type} [read $handle]]
+close $handle
+puts $report "\nGcell edges over their derated capacity: $overflow"
+close $report
+
+set handle [open $::env(REPORTS_DIR)/5_1_grt_timing.rpt]
+puts [read $handle]
+close $handle
+
+# Stop before detailed routing if timing is still far off
+if { [llength $failed] > 0 } {
+  utl::error FLW 961 "Timing is more than $limit ns off after global routing: [join $failed {, }]."
+}
