@@ -169,6 +169,7 @@ LAG_SLACK = 1 << 12
 HOLD_CYCLES = 1 << 16
 FULL_FIFO_READS = 320
 LOAD_STAMP = 0x5a7ff
+SATURATING_RESETS = 260
 FULL_FIFO_TICKS = 400
 
 
@@ -730,6 +731,13 @@ def run_same_pixel():
     case.pixel_events(0, 5, times_from(start, [1, 2, 1, 0, 1, 4, 8, 1, 1, 16, 2, 2, 2, 1, 1]), paced=False)
     case.barrier()
     case.configure([read_pixel(0x005), read_register(MAX_DURATION)], cycles=BARRIER_CYCLES)
+
+    # Reset one pixel at the full-rate interval until its reset count saturates
+    start = case.now + 4
+    case.pixel_events(0, 7, [start + 8 * index for index in range(SATURATING_RESETS)])
+    case.barrier()
+    case.configure([read_pixel(0x007)], cycles=BARRIER_CYCLES)
+    assert case.core.resets[0x007] == 255, (case.name, "reset count does not saturate")
     case.end()
     return case
 
