@@ -102,8 +102,8 @@ and holds back every event until one of the other two conditions releases it.
 
 An event older than the newest time released from the window so far is
 *late*. It is still processed, the hit of a pulse that it opens or continues
-carries the late flag, and LATE_COUNT counts it. A full window holds DEPTH
-events and releases its head as the next one arrives. Because every stream keeps its own order, the results of one pixel never
+carries the late flag, and LATE_COUNT counts it. A full window holds 31
+events (the reorder depth) and releases its head as the next one arrives. Because every stream keeps its own order, the results of one pixel never
 depend on lateness. Only the late flag and the order of different pixels'
 hits do.
 
@@ -261,6 +261,9 @@ The block issues one operation every two clk_core cycles, 60 M per second at
 still in flight. For the full rate, a pixel must not reset twice within 16
 issue slots (32 clk_core cycles, or 8 front-end ticks). Sync words are not
 issued and cost no slot. Configuration words take one slot each.
+
+While records are waiting and hit_tready is high, the link output sends one
+word every clk_link cycle, so a record takes two cycles.
 
 Resets
 ------
