@@ -92,6 +92,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export QREC_SDC = $(FLOW_SDC)
 export QREC_SHIFT_SDC = $(abspath $(FLOW_DIR)/constraints/qrec_shift.sdc)
 export HOLD_SLACK_MARGIN = 0.1
+export QREC_SCAN_HOLD_CELL = sg13g2_dlygate4sd1_1
 
 # Global route
 # Detailed routing starts only when setup and hold lie within

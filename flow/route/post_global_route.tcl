@@ -1,5 +1,20 @@
 # Timing gate before detailed routing
 
+# Repair hold in shift mode on global-route parasitics, since the stock repair
+# sees only the functional constraints, which cut the paths from the scan
+# inputs. Then go back to the functional constraints.
+set ::clock_tree_built 1
+global_route -start_incremental
+read_sdc $::env(QREC_SHIFT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_recover_power.rpt
+read_sdc $::env(QREC_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+
 set limit $::env(QREC_ROUTE_SLACK_LIMIT)
 set report [open $::env(REPORTS_DIR)/5_1_grt_timing.rpt w]
 puts $report "Worst slack after global routing and repair (ns)\n"
