@@ -7,9 +7,31 @@ set dbu [$block getDbUnitsPerMicron]
 set roles [qrec_macro_roles]
 set report [open $::env(REPORTS_DIR)/4_cts_clock.rpt w]
 
+# Report the slack after repair
+puts $report "Slack after the tree and its repair, on placement estimates (ns)\n"
+puts $report [format "%-6s %-6s %9s %11s %9s" corner check worst total failing]
+foreach corner {slow fast} {
+  foreach {check delay} {setup max hold min} {
+    set worst ""
+    foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] {
+      set slack [get_property $path slack]
+      if { $worst == "" || $slack < $worst } {
+        set worst $slack
+      }
+    }
+    set total 0.0
+    set failing [find_timing_paths -path_delay $delay -corner $corner -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max 0.0]
+    foreach path $failing {
+      set total [expr { $total + [get_property $path slack] }]
+    }
+    puts $report [format "%-6s %-6s %9.3f %11.3f %9d" $corner $check $worst $total [llength $failing]]
+  }
+}
+
 # Report each macro clock offset against its pin registers. Slow figures are
 # late arrivals at the slow corner, fast ones early arrivals at the fast corner.
-puts $report "Macro clock offsets (ns)\n"
+puts $report "\nMacro clock offsets (ns)\n"
 puts $report [format "%-10s %-5s %5s %10s %10s %8s %10s %10s %8s" macro pin regs \
   slow_macro slow_regs offset fast_macro fast_regs offset]
 foreach role [lsort -dictionary [dict keys $roles]] {
