@@ -35,6 +35,6 @@ cases-check:
 	git diff --exit-code --stat -- tests/cases
 
 bench-check:
-	signoff run signoff/qrec.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-ci -j $(THREADS)
+	signoff run signoff/qrec.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci -j $(THREADS)
 
-ci: model-test cases-check bench-check ci-flow eqcheck early
+ci: model-test cases-check bench-check synth ci-flow eqcheck early
