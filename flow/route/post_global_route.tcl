@@ -47,11 +47,15 @@ foreach corner {slow fast} {
   }
 }
 
-# Count the gcell edges left over their derated capacity
+# Count the gcell edges left over their derated capacity. No report means
+# that the last route left none, since the pre-route hook removed the old ones.
 set congestion $::env(REPORTS_DIR)/congestion_post_recover_power.rpt
-set handle [open $congestion]
-set overflow [regexp -all {violation type} [read $handle]]
-close $handle
+set overflow 0
+if { [file exists $congestion] } {
+  set handle [open $congestion]
+  set overflow [regexp -all {violation type} [read $handle]]
+  close $handle
+}
 puts $report "\nGcell edges over their derated capacity: $overflow"
 close $report
 

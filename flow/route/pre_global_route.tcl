@@ -25,3 +25,10 @@ foreach west $macros {
   }
 }
 puts "Macro gaps: $gaps blocked on Metal2 to Metal4"
+
+# Remove the congestion reports of an earlier run
+# The router writes a congestion report only while gcell edges are over their
+# capacity, so a report left from an earlier run would be counted again.
+foreach report [glob -nocomplain $::env(REPORTS_DIR)/congestion*.rpt] {
+  file delete $report
+}
