@@ -40,6 +40,12 @@ export QREC_CORE_MARGIN = 11.52 11.34
 # the other edges only keep the supply straps clear of the rows.
 export QREC_HALO_PIN = 8
 export QREC_HALO_SIDE = 4
+# Cells in the spine are held to 25% density within 43.2 um (six gcells) of
+# the inner edge and 21.6 um (three gcells) of the pin edge of each finger,
+# where its channel wires turn along the spine.
+export QREC_MOUTH_DEPTH = 43.2
+export QREC_MOUTH_REACH = 21.6
+export QREC_MOUTH_DENSITY = 0.25
 
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan/size.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan/post_floorplan.tcl
@@ -60,6 +66,10 @@ export MACRO_PLACE_HALO = 0 0
 # wires that fan out of them (0.55 left two to three gcell edges over their
 # derated capacity there).
 export PLACE_DENSITY = 0.45
+# The placer's routing estimate lacks the clock tree and the repair buffers.
+# It rated its fullest 1% of gcells at 0.81 of capacity, and global routing
+# then overfilled edges at the finger mouths, so cells swell from 80%.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/floorplan/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/place/scan_stitch.tcl
 export IO_PLACER_H = Metal3
@@ -72,8 +82,9 @@ export QREC_CORE_CHAINS = 7
 # because the SRAM inputs need about 0.9 ns of hold there. Where even the port
 # is not early enough, QREC_CLOCK_DELAY_CELL cells go ahead of the register
 # tree. Leaves stop at six sinks, two below the kit's fanout limit, to leave
-# room for later flops. Every tree net gets the non-default rule, which cut the
-# skew that routing adds by about 20 ps.
+# room for later flops. The upper half of the tree levels gets the non-default
+# rule. With every level on it, the trunks into the strip behind record 2 took
+# the last tracks at the west stack's edge.
 export QREC_CLOCK_LEAF_SINKS = 6
 export QREC_CLOCK_MAX_FANOUT = 8
 export QREC_CLOCK_SKEW_LIMIT = 0.150
@@ -83,7 +94,7 @@ export QREC_MACRO_CLOCK_REPEATER = 300
 export QREC_MACRO_CLOCK_TOLERANCE = 0.15
 export QREC_CLOCK_DELAY_CELL = sg13g2_dlygate4sd1_1
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size $(QREC_CLOCK_LEAF_SINKS) \
-  -repair_clock_nets -apply_ndr full $(CTS_TOOL_ARGS)
+  -repair_clock_nets -apply_ndr half $(CTS_TOOL_ARGS)
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts/detach_macro_clocks.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts/post_cts.tcl
 # The port budgets follow the tree, so repair waits for the constraints to be

@@ -25,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Scripts that each stage reads beyond those the stock flow tracks
 FLOORPLAN_INPUTS = flow/config.mk $(wildcard flow/floorplan/size.tcl flow/floorplan/post_floorplan.tcl \
 	flow/floorplan/keepout.tcl flow/floorplan/scan_swap.tcl flow/floorplan/tracks.tcl flow/floorplan/fastroute.tcl)
-MACRO_INPUTS = flow/floorplan/comb.tcl flow/floorplan/macros.tcl
+MACRO_INPUTS = flow/floorplan/comb.tcl flow/floorplan/macros.tcl flow/floorplan/mouths.tcl
 STITCH_INPUTS = flow/place/scan_stitch.tcl
 PINS_INPUTS = flow/floorplan/comb.tcl flow/floorplan/pins.tcl
 CTS_INPUTS = flow/floorplan/comb.tcl $(wildcard flow/cts/*.tcl) tools/tools.mk

@@ -95,3 +95,5 @@ foreach role [lsort -dictionary [dict keys $roles]] {
   puts [format "Macro %-10s %9.3f %9.3f %-3s %s" $role [expr { [$box xMin] / double($dbu) }] \
     [expr { [$box yMin] / double($dbu) }] [$inst getOrient] [$inst getName]]
 }
+
+source $::env(FLOW_SCRIPTS)/floorplan/mouths.tcl
