@@ -12,6 +12,8 @@ Run  Commit   Stage reached       Setup WNS core/link  TNS     Hold WNS  Overflo
 01   09d3433  synthesis           (ideal clocks only)  \-      \-        \-        \-      589,166
 02   e5be6a5  detailed placement  +0.914 / +1.776      0       \-        \-        \-      \-
 03   1340d1e  GDS                 +1.134 / +2.719      0       +0.056    3         0       797,113
+04   afec928  GDS                 +0.893 / +2.634      0       +0.099    0         0       798,978
 ===  =======  ==================  ===================  ======  ========  ========  ======  ========
 
-Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``, ``03_first_route.rst``.
+Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``, ``03_first_route.rst``,
+``04_overflow.rst``.
