@@ -90,7 +90,7 @@ set_input_delay {*}$link_edge -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$link_edge -max 4.5 [get_ports {scan_out[7]}]
 set_output_delay {*}$link_edge -min 0.0 [get_ports {scan_out[7]}]
 
-# With scan_en low the chain inputs select nothing and the chain outputs carry no functional
-# data, so neither is timed against the functional clocks.
-set_false_path -from [get_ports scan_in*]
+# With scan_en low the chain outputs carry no functional data, so they are not timed against
+# the functional clocks. The chain inputs keep their budgets, because the scan data pin of the
+# first flop of each chain is still checked against its clock.
 set_false_path -to [get_ports scan_out*]
