@@ -1,8 +1,8 @@
 # Timing gate before detailed routing
 
 # Repair hold in shift mode on global-route parasitics, since the stock repair
-# sees only the functional constraints, which cut the paths from the scan
-# inputs. Then go back to the functional constraints.
+# sees only the functional constraints, which hold scan_en low and so never
+# time the shift paths. Then go back to the functional constraints.
 set ::clock_tree_built 1
 global_route -start_incremental
 read_sdc $::env(QREC_SHIFT_SDC)
