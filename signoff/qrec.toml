@@ -45,6 +45,12 @@ name = ["hit_*", "rst_link_n", "scan_out*"]
 driver = "sg13g2_buf_4"
 load_ff = 90
 
+# Chain inputs in functional mode, timed as the event ports beside them
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 3.3]
+
 # Port budgets in shift mode
 [[timing.port]]
 name = ["ev*"]
