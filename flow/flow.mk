@@ -216,7 +216,7 @@ signoff:
 	@status=0; \
 	signoff run signoff/qrec.toml --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
 	for target in $(SIGNOFF_SIMS); do \
-	  $(MAKE) --no-print-directory $$target || status=1; \
+	  $(MAKE) --no-print-directory $$target GATE_NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
 	done; \
 	$(MAKE) --no-print-directory flow-final-checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; else echo "signoff: PASS"; fi; \

@@ -92,3 +92,18 @@ scheme = "other"
 from = ["rst_core_n", "rst_link_n"]
 modes = ["shift"]
 reason = "in scan test the reset synchronizers are bypassed, so the pins drive the domains directly and are held static while shifting"
+
+# Planted faults of the project's own layout checks
+[[fault]]
+name = "floorplan_flipped_macro"
+build = "python3 tests/faults/floorplan_fault.py"
+command = "python3 flow/check_floorplan.py --config flow/config.mk --floorplan build/flow/results/ihp-sg13g2/qrec/base/2_floorplan.def --placed build/flow/results/ihp-sg13g2/qrec/base/3_place.def --size build/flow/reports/ihp-sg13g2/qrec/base/2_floorplan_size.rpt --chains build/flow/reports/ihp-sg13g2/qrec/base/3_scan_chains.rpt"
+says = "check macro_comb: FAIL"
+needs = ["build/flow/results/ihp-sg13g2/qrec/base/2_floorplan.def", "build/flow/results/ihp-sg13g2/qrec/base/3_place.def", "build/flow/reports/ihp-sg13g2/qrec/base/2_floorplan_size.rpt", "build/flow/reports/ihp-sg13g2/qrec/base/3_scan_chains.rpt"]
+
+[[fault]]
+name = "tm2_wide_line_beside_strap"
+build = "python3 tests/faults/tm2_fault.py --output build/flow/final.gds"
+command = "python3 flow/checks/tm2_spacing.py build/flow/final.gds"
+says = "check tm2_spacing: FAIL"
+needs = ["build/flow/final.gds"]
