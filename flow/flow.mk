@@ -207,6 +207,7 @@ flow-final-checks:
 # named in SIGNOFF_SIMS. Sign-off fails while either is missing.
 SIGNOFF_OUT ?= $(BUILD)/signoff/qrec
 SIGNOFF_SIMS ?= scan-check xcheck
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff:
@@ -214,7 +215,7 @@ signoff:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory gds
 	@status=0; \
-	signoff run signoff/qrec.toml --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
+	signoff run signoff/qrec.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	for target in $(SIGNOFF_SIMS); do \
 	  $(MAKE) --no-print-directory $$target GATE_NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
 	done; \
