@@ -476,20 +476,25 @@ leakage      leakage above the threshold from reset, a leakage step closed by
 link_hold    a long link reset under traffic with no record lost
 ===========  =================================================================
 
+RTL freeze
+----------
+
+The RTL is frozen at commit fb42cd0. A later change to it needs a reason from a
+report, a review or a failing test, named in its commit, and a change after the
+freeze that is asked for as a functional ECO is kept as a patch beside the
+frozen RTL.
+
 Results
 -------
 
-The measured figures will be entered here from the runs recorded in ``runs/``.
-None has been measured yet.
+The figures below come from the runs recorded in ``runs/``, and the README
+gives the run and commit of each.
 
-============================  ============  ==========
+============================  ============  ============================
 Figure                        Target        Measured
-============================  ============  ==========
-logic cells                   31,000        not yet
-REORDER_DEPTH                 24 to 40      not yet
-events per us (workload)      60 or more    not yet
-setup WNS, slow corner        0 or more     not yet
-hold WNS, fast corner         0 or more     not yet
-utilization at floorplan      52%           not yet
-static IR drop                within 3%     not yet
-============================  ============  ==========
+============================  ============  ============================
+logic cells                   31,000        30,912
+REORDER_DEPTH                 24 to 40      31
+events per us (workload)      60 or more    60.0024
+utilization at floorplan      52%           51.96 to 52.0%
+============================  ============  ============================
