@@ -121,3 +121,14 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # Fill cells only, because the kit's decap cells break rule M1.b.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Post-route repair
+# Sign-off extracts up to 12% more slew than the platform rules on long nets,
+# so pins within 10% of a slew or load limit are mended too.
+export QREC_ECO_SLEW_MARGIN = 10
+export QREC_ECO_CAP_MARGIN = 10
+export QREC_ECO_MAX_FANOUT = 8
+export QREC_ECO_BUFFER = sg13g2_buf_4
+# Fill cells are taken out this far (um) around each changed cell, so that
+# the legalizer has room beside it.
+export QREC_ECO_FILL_REACH = 10

@@ -137,10 +137,34 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb flow-stale
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb flow-stale
 	$(ORFS) finish
 
-$(FLOW_WORK)/final.def: $(FLOW_RESULTS)/6_final.gds
-	cp $(FLOW_RESULTS)/6_final.def $@
+# Post-route repair
+# The repaired layout is the fill stage of a variant of its own, which the
+# stock final stage then reports and merges. The repair runs again after each
+# sign-off run, since it reads sign-off's slow-corner parasitics where they
+# were extracted from this layout.
+ECO_VARIANT = eco
+FLOW_FINAL := $(FLOW_WORK)/results/ihp-sg13g2/qrec/$(ECO_VARIANT)
+FINAL_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/qrec/$(ECO_VARIANT)
+SIGNOFF_OUT ?= $(BUILD)/signoff/qrec
+ECO_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+ECO_INPUTS = flow/eco/post_route_repair.tcl flow/config.mk
 
-$(FLOW_WORK)/final.gds: $(FLOW_RESULTS)/6_final.gds
+# The stock final stage merges the GDS again on every call, so the repair
+# waits for the database, which changes only with the layout.
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.gds
+	@test -e $@
+
+$(FLOW_FINAL)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(ECO_INPUTS) $(wildcard $(ECO_SPEF))
+	$(ORFS) run FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(abspath flow/eco/post_route_repair.tcl) \
+	  RUN_LOG_NAME_STEM=7_post_route_repair QREC_ECO_SOURCE=$(FLOW_RESULTS) QREC_ECO_SPEF=$(abspath $(ECO_SPEF))
+
+$(FLOW_FINAL)/6_final.gds: $(FLOW_FINAL)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+
+$(FLOW_WORK)/final.def: $(FLOW_FINAL)/6_final.gds
+	cp $(FLOW_FINAL)/6_final.def $@
+
+$(FLOW_WORK)/final.gds: $(FLOW_FINAL)/6_final.gds
 	cp $< $@
 
 $(FLOW_WORK)/routed.png: $(FLOW_WORK)/final.def flow/place/image.tcl
@@ -161,23 +185,24 @@ CLOCK_CORNERS ?= slow typ fast
 .PHONY: flow-clock-check flow-timing-report flow-overflow-check flow-tm2-check flow-final-checks
 
 # Clock skew and insertion delay, one corner at a time
-flow-clock-check: $(FLOW_RESULTS)/6_final.gds
+flow-clock-check: $(FLOW_FINAL)/6_final.gds
 	@status=0; \
 	for corner in $(CLOCK_CORNERS); do \
-	  $(ORFS) run RUN_SCRIPT=$(abspath flow/checks/clock_report.tcl) RUN_LOG_NAME_STEM=6_clock_$$corner \
-	    CORNERS=$$corner CHECK_SDC=$(abspath $(FLOW_SDC)) > /dev/null 2>&1 || status=1; \
-	  grep "^clock report\|^check " $(FLOW_LOGS)/6_clock_$$corner.log || status=1; \
+	  $(ORFS) run FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(abspath flow/checks/clock_report.tcl) \
+	    RUN_LOG_NAME_STEM=6_clock_$$corner CORNERS=$$corner CHECK_SDC=$(abspath $(FLOW_SDC)) > /dev/null 2>&1 \
+	    || status=1; \
+	  grep "^clock report\|^check " $(FINAL_LOGS)/6_clock_$$corner.log || status=1; \
 	done; \
 	exit $$status
 
 # Slack of the routed layout in each mode at the slow and fast corners, for the run records
-flow-timing-report: $(FLOW_RESULTS)/6_final.gds
+flow-timing-report: $(FLOW_FINAL)/6_final.gds
 	@for corner in slow fast; do \
 	  for sdc in $(abspath $(MODE_SDCS)); do \
-	    $(ORFS) run RUN_SCRIPT=$(abspath flow/checks/final_timing.tcl) \
+	    $(ORFS) run FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(abspath flow/checks/final_timing.tcl) \
 	      RUN_LOG_NAME_STEM=6_timing_$$(basename $$sdc .sdc)_$$corner CORNERS=$$corner CHECK_SDC=$$sdc \
 	      > /dev/null 2>&1 || exit 1; \
-	    grep "^final timing" $(FLOW_LOGS)/6_timing_$$(basename $$sdc .sdc)_$$corner.log; \
+	    grep "^final timing" $(FINAL_LOGS)/6_timing_$$(basename $$sdc .sdc)_$$corner.log; \
 	  done; \
 	done
 
@@ -205,7 +230,6 @@ flow-final-checks:
 # Sign-off from a clean build
 # The scan shift and four-state simulations are make targets of their own,
 # named in SIGNOFF_SIMS. Sign-off fails while either is missing.
-SIGNOFF_OUT ?= $(BUILD)/signoff/qrec
 SIGNOFF_SIMS ?= scan-check xcheck
 SIGNOFF_FLAGS ?=
 
@@ -217,7 +241,7 @@ signoff:
 	@status=0; \
 	signoff run signoff/qrec.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	for target in $(SIGNOFF_SIMS); do \
-	  $(MAKE) --no-print-directory $$target GATE_NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
+	  $(MAKE) --no-print-directory $$target GATE_NETLIST=$(FLOW_FINAL)/6_final.v || status=1; \
 	done; \
 	$(MAKE) --no-print-directory flow-final-checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; else echo "signoff: PASS"; fi; \
