@@ -13,7 +13,8 @@ Run  Commit   Stage reached       Setup WNS core/link  TNS     Hold WNS  Overflo
 02   e5be6a5  detailed placement  +0.914 / +1.776      0       \-        \-        \-      \-
 03   1340d1e  GDS                 +1.134 / +2.719      0       +0.056    3         0       797,113
 04   afec928  GDS                 +0.893 / +2.634      0       +0.099    0         0       798,978
+05   b1ced09  post-route repair   +1.286 / +2.661      0       +0.086    1         0       795,847
 ===  =======  ==================  ===================  ======  ========  ========  ======  ========
 
 Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``, ``03_first_route.rst``,
-``04_overflow.rst``.
+``04_overflow.rst``, ``05_post_route_repair.rst``.
