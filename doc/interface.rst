@@ -9,25 +9,25 @@ block from them. The internal structure is in the specification.
 Ports
 -----
 
-=================  =====  =====  ========  ==============================================
-Port               Dir    Width  Clock     Use
-=================  =====  =====  ========  ==============================================
-clk_core           in     1                core clock, 120 MHz
-clk_link           in     1                link clock, 100 MHz, asynchronous to clk_core
-rst_core_n         in     1      async     core reset, active low
-rst_link_n         in     1      async     link reset, active low
-ev0_data..ev3_data in     32     clk_core  event word of stream 0 to 3
-ev0_valid..        in     1      clk_core  event word valid
-ev0_ready..        out    1      clk_core  event word accepted, from a flip-flop
-hit_tdata          out    64     clk_link  record word, low word first
-hit_tvalid         out    1      clk_link  record word valid
-hit_tlast          out    1      clk_link  high when the second word of a record is offered
-hit_tready         in     1      clk_link  record word accepted
-scan_en            in     1                scan shift enable, 0 in functional mode
-scan_mode          in     1                scan test mode, 0 in functional mode
-scan_in            in     8                chain inputs, chains 0 to 6 on clk_core, 7 on clk_link
-scan_out           out    8                chain outputs
-=================  =====  =====  ========  ==============================================
+====================  =====  =====  ========  ==============================================
+Port                  Dir    Width  Clock     Use
+====================  =====  =====  ========  ==============================================
+clk_core              in     1                core clock, 120 MHz
+clk_link              in     1                link clock, 100 MHz, asynchronous to clk_core
+rst_core_n            in     1      async     core reset, active low
+rst_link_n            in     1      async     link reset, active low
+ev0_data..ev3_data    in     32     clk_core  event word of stream 0 to 3
+ev0_valid..ev3_valid  in     1      clk_core  event word valid
+ev0_ready..ev3_ready  out    1      clk_core  event word accepted, from a flip-flop
+hit_tdata             out    64     clk_link  record word, low word first
+hit_tvalid            out    1      clk_link  record word valid
+hit_tlast             out    1      clk_link  high when the second word of a record is offered
+hit_tready            in     1      clk_link  record word accepted
+scan_en               in     1                scan shift enable, 0 in functional mode
+scan_mode             in     1                scan test mode, 0 in functional mode
+scan_in               in     8                chain inputs, chains 0 to 6 on clk_core, 7 on clk_link
+scan_out              out    8                chain outputs
+====================  =====  =====  ========  ==============================================
 
 Every stream follows the valid/ready rule. A word is transferred on a rising
 clock edge at which valid and ready are both high. Once valid is high, the

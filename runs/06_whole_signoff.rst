@@ -36,17 +36,17 @@ records the post-route repair stage that buffers this net. The timing and
 layout groups pass on the repaired layout, but a whole run on it has not been
 made.
 
-==================================  ================  ================
-Figure                              First run         Second run
-==================================  ================  ================
-setup WNS, slow (ns)                +1.249            +1.317
-hold WNS, fast (ns)                 +0.054            +0.073
-clk_core register skew (ns)         0.149             see run 05
-logic cells                         30,912            30,912
-die (um)                            2591.04 x 1727.46 2591.04 x 1727.46
-static IR drop VDD / VSS            0.11% / 0.07%     0.11% / 0.07%
-slew misses                         0                 2
-==================================  ================  ================
+==================================  =================  =================
+Figure                              First run          Second run
+==================================  =================  =================
+setup WNS, slow (ns)                +1.249             +1.317
+hold WNS, fast (ns)                 +0.054             +0.073
+clk_core register skew (ns)         0.149              see run 05
+logic cells                         30,912             30,912
+die (um)                            2591.04 x 1727.46  2591.04 x 1727.46
+static IR drop VDD / VSS            0.11% / 0.07%      0.11% / 0.07%
+slew misses                         0                  2
+==================================  =================  =================
 
 The IR drop is taken with the supply ideal at every TopMetal2 pin shape of the
 block, which are its supply pins. A chip top adds its own drop on top of this

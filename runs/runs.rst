@@ -14,7 +14,10 @@ Run  Commit   Stage reached       Setup WNS core/link  TNS     Hold WNS  Overflo
 03   1340d1e  GDS                 +1.134 / +2.719      0       +0.056    3         0       797,113
 04   afec928  GDS                 +0.893 / +2.634      0       +0.099    0         0       798,978
 05   b1ced09  post-route repair   +1.286 / +2.661      0       +0.086    1         0       795,847
+06   27ad770  whole sign-off      +1.317 / \-          0       +0.073    1         open    \-
 ===  =======  ==================  ===================  ======  ========  ========  ======  ========
 
-Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``, ``03_first_route.rst``,
-``04_overflow.rst``, ``05_post_route_repair.rst``.
+The records are, by run: 01 first synthesis and the reorder depth; 02 first
+placement on the comb floorplan; 03 first routed layout and layout sign-off;
+04 global-route overflow at the finger mouths; 05 post-route repair; 06 whole
+sign-off runs.
