@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in it.
+The plan was reviewed before any design work.
 Each finding was shown with a failing case, and the plan was fixed before the RTL
 was written. Rows L1 to L4 are cases found later in the plan, which were handled
 in the same way. The runs named below are the testbench runs of the same names.
