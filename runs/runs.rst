@@ -15,9 +15,10 @@ Run  Commit   Stage reached       Setup WNS core/link  TNS     Hold WNS  Overflo
 04   afec928  GDS                 +0.893 / +2.634      0       +0.099    0         0       798,978
 05   b1ced09  post-route repair   +1.286 / +2.661      0       +0.086    1         0       795,847
 06   27ad770  whole sign-off      +1.317 / \-          0       +0.073    1         open    \-
+07   d069f32  repaired layout     +1.317 / \-          0       +0.073    1         open    795,847
 ===  =======  ==================  ===================  ======  ========  ========  ======  ========
 
 The records are, by run: 01 first synthesis and the reorder depth; 02 first
 placement on the comb floorplan; 03 first routed layout and layout sign-off;
 04 global-route overflow at the finger mouths; 05 post-route repair; 06 whole
-sign-off runs.
+sign-off runs; 07 the repaired layout in the build folder.
