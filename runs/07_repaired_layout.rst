@@ -42,6 +42,16 @@ IR drop, worst rail         0.11%     0.13%
 cell area (um2)             \-        795,847
 ==========================  ========  ========
 
-Not run on this layout: DRC with the kit's extra rules, gatesim, and the
-whole run in one piece. DRC with the main rules and LVS were started on it
-(see the table of runs for their result).
+DRC with the kit's main rules and LVS were then run on the repaired GDS, with
+the extra rules left out as at a release, since they had not finished after
+more than 100 minutes in the whole runs:
+
+::
+
+   PASS  lvs          12 of 12 items passed, 774 s
+   PASS  drc          3 of 3 items passed, 873 s
+     note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+     note: density was not checked
+
+Not run on this layout: the kit's extra DRC rules and its density rules,
+gatesim, and the whole run in one piece.

@@ -15,7 +15,7 @@ Run  Commit   Stage reached       Setup WNS core/link  TNS     Hold WNS  Overflo
 04   afec928  GDS                 +0.893 / +2.634      0       +0.099    0         0       798,978
 05   b1ced09  post-route repair   +1.286 / +2.661      0       +0.086    1         0       795,847
 06   27ad770  whole sign-off      +1.317 / \-          0       +0.073    1         open    \-
-07   d069f32  repaired layout     +1.317 / \-          0       +0.073    1         open    795,847
+07   d069f32  repaired layout     +1.317 / \-          0       +0.073    1         0       795,847
 ===  =======  ==================  ===================  ======  ========  ========  ======  ========
 
 The records are, by run: 01 first synthesis and the reorder depth; 02 first
