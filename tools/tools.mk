@@ -1,6 +1,6 @@
 # Tool commands for synthesis, simulation, equivalence and layout
 
-.PHONY: synth eqcheck sim
+.PHONY: synth equivalence sim
 
 PDK_ROOT ?= /opt/pdk
 BUILD ?= build
@@ -60,7 +60,7 @@ EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_DIR ?= $(BUILD)/eq
 EQ_WALL_S ?= 3600
 
-eqcheck: $(SYNTH_NETLIST)
+equivalence: $(SYNTH_NETLIST)
 	@test -f $(EQ_NETLIST) || { echo "eqcheck: $(EQ_NETLIST) is missing"; exit 1; }
 	@rm -rf $(EQ_DIR)
 	@mkdir -p $(EQ_DIR)/in
