@@ -37,4 +37,4 @@ cases-check:
 bench-check:
 	signoff run signoff/qrec.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci -j $(THREADS)
 
-ci: model-test cases-check bench-check synth ci-flow eqcheck early
+ci: model-test cases-check bench-check synth ci-flow equivalence early

@@ -83,7 +83,7 @@ EARLY_DESIGN ?= $(FLOW_RESULTS)/3_place.def
 
 # Equivalence is proved on the placed netlist, chains included
 EQ_NETLIST := $(FLOW_RESULTS)/3_place.v
-eqcheck: $(FLOW_RESULTS)/3_place.v
+equivalence: $(FLOW_RESULTS)/3_place.v
 
 $(FLOW_RESULTS)/3_place.v: $(FLOW_RESULTS)/3_place.odb flow/place/write_verilog.tcl
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/place/write_verilog.tcl) RUN_LOG_NAME_STEM=3_verilog
