@@ -496,5 +496,9 @@ Figure                        Target        Measured
 logic cells                   31,000        30,912
 REORDER_DEPTH                 24 to 40      31
 events per us (workload)      60 or more    60.0024
-utilization at floorplan      52%           51.96 to 52.0%
+utilization at floorplan      52%           51.96 to 52.08%
+setup WNS, slow corner        0 or more     +1.317 ns
+hold WNS, fast corner         0 or more     +0.073 ns
+clk_core register skew        150 ps        135 ps
+static IR drop                3%            0.13%
 ============================  ============  ============================
