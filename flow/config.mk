@@ -94,7 +94,7 @@ export QREC_MACRO_CLOCK_REPEATER = 300
 export QREC_MACRO_CLOCK_TOLERANCE = 0.15
 export QREC_CLOCK_DELAY_CELL = sg13g2_dlygate4sd1_1
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size $(QREC_CLOCK_LEAF_SINKS) \
-  -repair_clock_nets -apply_ndr half $(CTS_TOOL_ARGS)
+  -repair_clock_nets -apply_ndr root_only $(CTS_TOOL_ARGS)
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts/detach_macro_clocks.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts/post_cts.tcl
 # The port budgets follow the tree, so repair waits for the constraints to be
