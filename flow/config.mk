@@ -132,3 +132,13 @@ export QREC_ECO_BUFFER = sg13g2_buf_4
 # Fill cells are taken out this far (um) around each changed cell, so that
 # the legalizer has room beside it.
 export QREC_ECO_FILL_REACH = 10
+# Post-route clock leaf trim: the tree is balanced on placement estimates, and
+# routing spreads its registers wider. Leaves of clk_core more than the aim
+# from its earliest or latest register get a stronger or weaker driver, which
+# keeps a margin below the 150 ps target (QREC_CLOCK_SKEW_LIMIT). The slew
+# bound at the slow corner keeps the typical corner's clock pins well under
+# sign-off's 150 ps. Each round reroutes and extracts again.
+export QREC_BALANCE_CLOCKS = clk_core
+export QREC_BALANCE_ROUNDS = 3
+export QREC_BALANCE_AIM = 0.135
+export QREC_BALANCE_MAX_SLEW = 0.180

@@ -147,7 +147,7 @@ FLOW_FINAL := $(FLOW_WORK)/results/ihp-sg13g2/qrec/$(ECO_VARIANT)
 FINAL_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/qrec/$(ECO_VARIANT)
 SIGNOFF_OUT ?= $(BUILD)/signoff/qrec
 ECO_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
-ECO_INPUTS = flow/eco/post_route_repair.tcl flow/config.mk
+ECO_INPUTS = flow/eco/post_route_repair.tcl flow/eco/clock_balance.tcl flow/config.mk
 
 # The stock final stage merges the GDS again on every call, so the repair
 # waits for the database, which changes only with the layout.

@@ -51,6 +51,110 @@ if { [string match $::env(RESULTS_DIR)/* $source_spef] } {
 }
 puts "post route repair: slow corner parasitics from $source_spef"
 
+# Extract the layout as it stands with the platform rules, and time with it
+proc qrec_eco_extract { name } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  read_spef $::env(RESULTS_DIR)/$name.spef
+}
+
+# Legalize and reroute a change
+# Takes out the fill cells around the changed cells, legalizes these alone,
+# reroutes every net on their pins and fills the gaps again. Call it after
+# global_route -start_incremental and the edits.
+proc qrec_eco_reroute { changed report } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+
+  # Collect the nets of every changed cell
+  set touched {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] && [lsearch -exact $touched $net] < 0 } {
+        lappend touched $net
+      }
+    }
+  }
+
+  if { [llength $changed] > 0 } {
+    # Remove the fill cells around each change
+    set reach [expr { round($::env(QREC_ECO_FILL_REACH) * $dbu) }]
+    set windows {}
+    foreach inst $changed {
+      set box [$inst getBBox]
+      lappend windows [list [expr { [$box xMin] - $reach }] [expr { [$box yMin] - $reach }] \
+        [expr { [$box xMax] + $reach }] [expr { [$box yMax] + $reach }]]
+    }
+    set removed 0
+    foreach inst [$block getInsts] {
+      if { [lsearch -exact $::env(FILL_CELLS) [[$inst getMaster] getName]] < 0 } {
+        continue
+      }
+      set box [$inst getBBox]
+      foreach window $windows {
+        lassign $window x0 y0 x1 y1
+        if { [$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1 } {
+          odb::dbInst_destroy $inst
+          incr removed
+          break
+        }
+      }
+    }
+    puts "post route repair: $removed fill cells removed around the changes"
+
+    # Legalize the changed cells alone
+    # Every other placed cell is locked for the legalizer and unlocked after it,
+    # so that no routed neighbour moves.
+    set locked {}
+    foreach inst [$block getInsts] {
+      if { [$inst getPlacementStatus] == "PLACED" && [lsearch -exact $changed $inst] < 0 } {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+      -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    foreach inst $changed {
+      lassign [$inst getLocation] x y
+      puts $report [format "placed %s (%s) at %.2f %.2f" [$inst getName] [[$inst getMaster] getName] \
+        [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
+    }
+
+    # Reroute the touched nets
+    foreach net $touched {
+      set wire [$net getWire]
+      if { $wire != "NULL" } {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/7_congestion.rpt
+
+  if { [llength $changed] > 0 } {
+    set route_args [list -output_drc $::env(REPORTS_DIR)/7_route_drc.rpt \
+      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+    detailed_route {*}$route_args
+
+    # Repair antennas as the detailed route stage does
+    set rounds 0
+    while { [check_antennas] > 0 && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
+      repair_antennas
+      detailed_route {*}$route_args
+      incr rounds
+    }
+
+    # Fill the gaps again
+    filler_placement $::env(FILL_CELLS)
+  }
+  return $touched
+}
+
 set slew_margin [expr { $::env(QREC_ECO_SLEW_MARGIN) / 100.0 }]
 set cap_margin [expr { $::env(QREC_ECO_CAP_MARGIN) / 100.0 }]
 set max_fanout $::env(QREC_ECO_MAX_FANOUT)
@@ -130,9 +234,37 @@ proc worst_slacks { } {
   return $values
 }
 
+set slacks_before [worst_slacks]
+
+# Balance the clock trees on the extracted parasitics
+source $::env(FLOW_SCRIPTS)/eco/clock_balance.tcl
+set balance_aim $::env(QREC_BALANCE_AIM)
+set balance_slew $::env(QREC_BALANCE_MAX_SLEW)
+set balanced {}
+set balance_rows {}
+foreach clock $::env(QREC_BALANCE_CLOCKS) {
+  set skew_before [qrec_cb_skew $clock]
+  for { set round 1 } { $round <= $::env(QREC_BALANCE_ROUNDS) } { incr round } {
+    global_route -start_incremental
+    lassign [qrec_cb_round $clock $balance_aim $balance_slew] skew added
+    if { [llength $added] == 0 } {
+      global_route -end_incremental
+      break
+    }
+    qrec_eco_reroute $added $report
+    qrec_eco_extract 7_balance_${clock}_$round
+    lappend balanced {*}$added
+  }
+  lappend balance_rows [list $clock $skew_before [qrec_cb_skew $clock]]
+}
+puts $report "Clock balance: aim $balance_aim ns, [llength $balanced] tree cells resized"
+foreach row $balance_rows {
+  puts $report [format "  %s register skew %.3f ns before, %.3f ns after" {*}$row]
+}
+puts $report ""
+
 # Find the pins over or near their limits
 set found [near_limits]
-set slacks_before [worst_slacks]
 puts $report [format "%-16s %-52s %8s %8s" check pin limit value]
 foreach row $found {
   puts $report [format "%-16s %-52s %8s %8s" {*}$row]
@@ -230,100 +362,13 @@ foreach net $nets {
 }
 puts "post route repair: [llength $added] buffers added, [llength $resized] cells resized"
 
-# Collect the nets of every changed cell
-set touched {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && ![$net isSpecial] && [lsearch -exact $touched $net] < 0 } {
-      lappend touched $net
-    }
-  }
-}
-
-if { [llength $changed] > 0 } {
-  # Remove the fill cells around each change
-  set reach [expr { round($::env(QREC_ECO_FILL_REACH) * $dbu) }]
-  set windows {}
-  foreach inst $changed {
-    set box [$inst getBBox]
-    lappend windows [list [expr { [$box xMin] - $reach }] [expr { [$box yMin] - $reach }] \
-      [expr { [$box xMax] + $reach }] [expr { [$box yMax] + $reach }]]
-  }
-  set removed 0
-  foreach inst [$block getInsts] {
-    if { [lsearch -exact $::env(FILL_CELLS) [[$inst getMaster] getName]] < 0 } {
-      continue
-    }
-    set box [$inst getBBox]
-    foreach window $windows {
-      lassign $window x0 y0 x1 y1
-      if { [$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1 } {
-        odb::dbInst_destroy $inst
-        incr removed
-        break
-      }
-    }
-  }
-  puts "post route repair: $removed fill cells removed around the changes"
-
-  # Legalize the changed cells alone
-  # Every other placed cell is locked for the legalizer and unlocked after it,
-  # so that no routed neighbour moves.
-  set locked {}
-  foreach inst [$block getInsts] {
-    if { [$inst getPlacementStatus] == "PLACED" && [lsearch -exact $changed $inst] < 0 } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  foreach inst $changed {
-    lassign [$inst getLocation] x y
-    puts $report [format "placed %s (%s) at %.2f %.2f" [$inst getName] [[$inst getMaster] getName] \
-      [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
-  }
-
-  # Reroute the touched nets
-  foreach net $touched {
-    set wire [$net getWire]
-    if { $wire != "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-  }
-}
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/7_congestion.rpt
-
-if { [llength $changed] > 0 } {
-  set route_args [list -output_drc $::env(REPORTS_DIR)/7_route_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-  detailed_route {*}$route_args
-
-  # Repair antennas as the detailed route stage does
-  set rounds 0
-  while { [check_antennas] > 0 && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
-    repair_antennas
-    detailed_route {*}$route_args
-    incr rounds
-  }
-
-  # Fill the gaps again
-  filler_placement $::env(FILL_CELLS)
-}
+set touched [qrec_eco_reroute $changed $report]
 global_connect
 check_placement
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/7_antennas.log]
 
 # Judge the result on a fresh extraction with the platform rules
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/7_after.spef
-read_spef $::env(RESULTS_DIR)/7_after.spef
+qrec_eco_extract 7_after
 set left [near_limits]
 set over {}
 foreach row $left {
@@ -374,7 +419,8 @@ set handle [open $::env(REPORTS_DIR)/7_post_route_repair.rpt]
 puts [read $handle]
 close $handle
 
-if { [llength $over] > 0 || $drc > 0 || $antennas > 0 } {
+set failing [llength [lmap value $slacks_after { expr { $value < 0 ? $value : [continue] } }]]
+if { [llength $over] > 0 || $drc > 0 || $antennas > 0 || $failing > 0 } {
   utl::error FLW 971 "Post-route repair left [llength $over] pins over a limit, $drc router\
-    violations and $antennas antenna violations."
+    violations, $antennas antenna violations and $failing negative worst slacks."
 }
