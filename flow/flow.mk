@@ -9,7 +9,8 @@ FLOW_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/qrec/base
 SYNTH_NETLIST ?= $(BUILD)/synth/qrec.v
 FLOW_SDC ?= flow/constraints/qrec_func.sdc
 MODE_SDCS ?= $(wildcard flow/constraints/qrec_*.sdc)
-FLOW_CORES ?= 8
+# The thread count is pinned, so that runs repeat exactly
+FLOW_CORES ?= 4
 IMAGE_EXE ?= openroad
 PYTHON ?= python3
 
@@ -32,12 +33,16 @@ CTS_INPUTS = flow/floorplan/comb.tcl $(wildcard flow/cts/*.tcl) tools/tools.mk
 ROUTE_INPUTS = $(wildcard flow/route/*.tcl)
 
 # $(1) stage database, $(2) its inputs
-drop_if_stale = for input in $(2); do \
-	  if [ -e $(FLOW_RESULTS)/$(1).odb ] && [ $$input -nt $(FLOW_RESULTS)/$(1).odb ]; then \
-	    echo "flow: $$input is newer than $(1), running again from there"; \
-	    rm -f $(FLOW_RESULTS)/$(1).odb; \
-	  fi; \
-	done
+# A stage is dropped, and so run again with every stage after it, when the
+# content of its inputs differs from that of its last run, whatever their
+# dates. Each stage keeps the digest of its inputs beside its database.
+drop_if_stale = digest=$$(cat $(2) | sha256sum | cut -d' ' -f1); \
+	stamp=$(FLOW_RESULTS)/$(1).inputs; \
+	if [ -e $(FLOW_RESULTS)/$(1).odb ] && [ "$$(cat $$stamp 2>/dev/null)" != "$$digest" ]; then \
+	  echo "flow: the inputs of $(1) changed, running again from there"; \
+	  rm -f $(FLOW_RESULTS)/$(1).odb; \
+	fi; \
+	mkdir -p $(FLOW_RESULTS); echo $$digest > $$stamp
 
 .PHONY: floorplan place cts route gds ci-flow flow-tool flow-stale flow-checks flow-layout-check flow-floorplan-check \
 	flow-clean
@@ -56,13 +61,15 @@ flow-stale: flow-tool
 	@$(call drop_if_stale,5_1_grt,$(ROUTE_INPUTS))
 
 # Take the netlist and constraints in as the synthesis results
+# A copy is made only when the content differs, so that an equal netlist
+# keeps the date that the stock flow compares.
 $(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
 	mkdir -p $(FLOW_RESULTS)
-	cp $< $@
+	cmp -s $< $@ || cp $< $@
 
 $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 	mkdir -p $(FLOW_RESULTS)
-	cp $< $@
+	cmp -s $< $@ || cp $< $@
 
 # The stock flow decides which stages are out of date, so both stage targets
 # always call it
@@ -154,7 +161,12 @@ ECO_INPUTS = flow/eco/post_route_repair.tcl flow/eco/clock_balance.tcl flow/conf
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.gds
 	@test -e $@
 
-$(FLOW_FINAL)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(ECO_INPUTS) $(wildcard $(ECO_SPEF))
+# The digest of the stage's scripts changes only with their content
+$(FLOW_WORK)/eco.inputs: FORCE
+	@mkdir -p $(FLOW_WORK); digest=$$(cat $(ECO_INPUTS) | sha256sum | cut -d' ' -f1); \
+	[ "$$(cat $@ 2>/dev/null)" = "$$digest" ] || echo $$digest > $@
+
+$(FLOW_FINAL)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_WORK)/eco.inputs $(wildcard $(ECO_SPEF))
 	$(ORFS) run FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(abspath flow/eco/post_route_repair.tcl) \
 	  RUN_LOG_NAME_STEM=7_post_route_repair QREC_ECO_SOURCE=$(FLOW_RESULTS) QREC_ECO_SPEF=$(abspath $(ECO_SPEF))
 
