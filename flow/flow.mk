@@ -189,7 +189,10 @@ cts: $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.def
 route: $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.def
 	@cat $(FLOW_REPORTS)/5_1_grt_timing.rpt
 
-gds: $(FLOW_WORK)/final.def $(FLOW_WORK)/final.gds $(FLOW_WORK)/routed.png
+# The floorplan and placement DEFs are written too, since the floorplan check
+# and its planted fault read them.
+gds: $(FLOW_WORK)/final.def $(FLOW_WORK)/final.gds $(FLOW_WORK)/routed.png \
+	$(FLOW_RESULTS)/2_floorplan.def $(FLOW_RESULTS)/3_place.def
 
 # Own checks of the final layout
 CLOCK_CORNERS ?= slow typ fast
