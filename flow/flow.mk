@@ -146,14 +146,16 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb flow-stale
 
 # Post-route repair
 # The repaired layout is the fill stage of a variant of its own, which the
-# stock final stage then reports and merges. The repair runs again after each
-# sign-off run, since it reads sign-off's slow-corner parasitics where they
-# were extracted from this layout.
+# stock final stage then reports and merges. The repair extracts the routed
+# layout itself, so that the repaired layout follows from committed files
+# alone, and the checks that follow a sign-off run read the layout that was
+# signed off. ECO_SPEF, given on the command line, has it read sign-off's
+# slow-corner parasitics of the routed layout before its repair instead.
 ECO_VARIANT = eco
 FLOW_FINAL := $(FLOW_WORK)/results/ihp-sg13g2/qrec/$(ECO_VARIANT)
 FINAL_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/qrec/$(ECO_VARIANT)
 SIGNOFF_OUT ?= $(BUILD)/signoff/qrec
-ECO_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+ECO_SPEF ?=
 ECO_INPUTS = flow/eco/post_route_repair.tcl flow/eco/clock_balance.tcl flow/config.mk
 
 # The stock final stage merges the GDS again on every call, so the repair
@@ -168,7 +170,8 @@ $(FLOW_WORK)/eco.inputs: FORCE
 
 $(FLOW_FINAL)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_WORK)/eco.inputs $(wildcard $(ECO_SPEF))
 	$(ORFS) run FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(abspath flow/eco/post_route_repair.tcl) \
-	  RUN_LOG_NAME_STEM=7_post_route_repair QREC_ECO_SOURCE=$(FLOW_RESULTS) QREC_ECO_SPEF=$(abspath $(ECO_SPEF))
+	  RUN_LOG_NAME_STEM=7_post_route_repair QREC_ECO_SOURCE=$(FLOW_RESULTS) \
+	  QREC_ECO_SPEF=$(if $(ECO_SPEF),$(abspath $(ECO_SPEF)))
 
 $(FLOW_FINAL)/6_final.gds: $(FLOW_FINAL)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
