@@ -403,8 +403,11 @@ Clock tree
 clk_core enters at the middle of the south edge of the spine and runs a trunk up
 the spine with a branch into each finger. The target is 150 ps of skew over
 clk_core's registers at the slow corner, macros aside, measured by the project's
-own script. clk_link enters at the north edge and serves the FIFO read port and
-the link output.
+own script. The tree is balanced on placement estimates, and routing spreads
+the registers further, so the post-route repair stage trims the drivers of the
+outermost leaves on the extracted layout, in up to three rounds aiming at
+135 ps. clk_link enters at the north edge and serves the FIFO read port and the
+link output.
 
 The macros' input hold times are long (about 0.9 ns at the slow corner and 0.35 ns
 at the fast) against a clock-to-output of about 0.3 ns and 0.15 ns of the pin
@@ -476,6 +479,11 @@ leakage      leakage above the threshold from reset, a leakage step closed by
 link_hold    a long link reset under traffic with no record lost
 ===========  =================================================================
 
+The runs check the ports only. A change that keeps a macro enabled while idle
+shows at no port and is therefore not caught: sign-off's mutant draw leaves
+one such survivor, the record macro's enable held on in ``qrec_bank``, which
+changes only the macro's pins between accesses.
+
 RTL freeze
 ----------
 
@@ -497,8 +505,8 @@ logic cells                   31,000        30,912
 REORDER_DEPTH                 24 to 40      31
 events per us (workload)      60 or more    60.0024
 utilization at floorplan      52%           51.96 to 52.08%
-setup WNS, slow corner        0 or more     +1.317 ns
-hold WNS, fast corner         0 or more     +0.073 ns
-clk_core register skew        150 ps        135 ps
+setup WNS, slow corner        0 or more     +0.931 ns
+hold WNS, fast corner         0 or more     +0.068 ns
+clk_core register skew        150 ps        143 ps
 static IR drop                3%            0.13%
 ============================  ============  ============================
