@@ -16,9 +16,13 @@ Run  Commit   Stage reached       Setup WNS core/link  TNS     Hold WNS  Overflo
 05   b1ced09  post-route repair   +1.286 / +2.661      0       +0.086    1         0       795,847
 06   27ad770  whole sign-off      +1.317 / \-          0       +0.073    1         open    \-
 07   d069f32  repaired layout     +1.317 / \-          0       +0.073    1         0       795,847
+08a  98be1cf  whole sign-off      +1.317 / \-          0       +0.073    1         0       795,847
+08b  04d4131  whole sign-off      +0.931 / +2.596      0       +0.068    0         0       794,778
 ===  =======  ==================  ===================  ======  ========  ========  ======  ========
 
 The records are, by run: 01 first synthesis and the reorder depth; 02 first
 placement on the comb floorplan; 03 first routed layout and layout sign-off;
 04 global-route overflow at the finger mouths; 05 post-route repair; 06 whole
-sign-off runs; 07 the repaired layout in the build folder.
+sign-off runs; 07 the repaired layout in the build folder; 08 the last overflow
+edge, the clock leaf trim and the first whole run that passed (08b, SIGNOFF
+PASS).
