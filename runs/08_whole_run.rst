@@ -7,7 +7,8 @@ repository with its own build folder, on 8 sign-off cores and 4 flow threads:
 - run 08a at commit 98be1cf, the layout of run 07 rebuilt from clean;
 - run 08b at commit 04d4131, with the two flow changes below.
 
-Run 08b is the one that the README's figures come from.
+Run 08b is the one that the README's figures come from. A third run, 08c,
+repeated ``make signoff`` at commit bbbdfc7 with every check but DRC.
 
 The last overflow edge
 ----------------------
@@ -244,3 +245,25 @@ The two failures were of the project's making, not of the layout:
 
 The project's own checks at the end of run 08a passed, except
 ``grt_overflow`` (1 edge), as on run 07.
+
+Run 08c
+-------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS="--only ..."`` in a clean clone of
+commit bbbdfc7, naming every check but drc, rebuilt the layout from the RTL
+and gave a ``final.def`` byte-identical to the one that run 08b signed off.
+The 30 checks run passed, faults and record among them, and so did every
+own check at the end of ``make signoff``, on that same layout this time:
+
+::
+
+   PASS  lvs          12 of 12 items passed, 854 s
+   PASS  faults       2 of 2 items passed, 24 s
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PARTIAL qrec (not signed off): 30 passed; not applicable: frozen, rebuilt, levels; not run: drc
+   scan: PASS, 8 chains
+   xcheck: PASS
+   check clock_skew_clk_core_slow: PASS skew 0.14258599999999966 ns within 0.150 ns
+   check grt_overflow: PASS no gcell edge over its derated capacity
+   check tm2_spacing: PASS no wide TopMetal2 line closer than 5.0 um over 50.0 um
+   signoff: PASS

@@ -18,6 +18,7 @@ Run  Commit   Stage reached       Setup WNS core/link  TNS     Hold WNS  Overflo
 07   d069f32  repaired layout     +1.317 / \-          0       +0.073    1         0       795,847
 08a  98be1cf  whole sign-off      +1.317 / \-          0       +0.073    1         0       795,847
 08b  04d4131  whole sign-off      +0.931 / +2.596      0       +0.068    0         0       794,778
+08c  bbbdfc7  sign-off but DRC    +0.931 / \-          0       +0.068    0         \-      794,778
 ===  =======  ==================  ===================  ======  ========  ========  ======  ========
 
 The records are, by run: 01 first synthesis and the reorder depth; 02 first
