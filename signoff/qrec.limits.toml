@@ -48,3 +48,9 @@ output_ns = [0.0, 4.5]
 [[goal]]
 figure = "bench_events_per_us"
 min = 60.0
+
+# Outline at 52% starting utilization (3:2, keep-out inside the core), fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+min = 4430000
+max = 4476000
