@@ -30,6 +30,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after placement"
 
+# Design rules that the constraints set on data nets
+[timing]
+max_slew_ns = 1.38
+
 # Port drivers and loads, as the constraints set them
 [[timing.port]]
 name = ["clk_core", "clk_link"]

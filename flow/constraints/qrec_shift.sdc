@@ -16,6 +16,13 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# Design rules
+# Data transitions stay within a sixth of the clk_core period, well inside the library's 2.507 ns,
+# and no net carries more load than an sg13g2_buf_2 drives within that transition at the slow
+# corner, so a strong driver cannot hide a long wire. The specification derives both.
+set_max_transition 1.38 [current_design]
+set_max_capacitance 0.44 [current_design]
+
 # Test controls
 # Hold both scan controls high for shift: scan_en selects the chain into every scan flop and
 # opens every clock gate, and scan_mode hands the registers' resets to the reset pins.

@@ -38,6 +38,10 @@ read_sdc $::env(QREC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Repair slew and load on the data nets that the tree's buffers moved
+repair_design_helper
+estimate_parasitics -placement
+
 # Repair setup and hold at both corners
 repair_timing_helper
 
