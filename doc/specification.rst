@@ -54,10 +54,29 @@ link output           link   500                read port, prefetch, output regi
 
 The cells are counted as synthesized logic cells without buffers and ties. The
 first-cut sum is about 29,000 at a depth of 32 against an estimate of 31,000 for
-the block. Each reorder entry costs about 280 cells, so ``REORDER_DEPTH`` is set
+the block. Each reorder entry costs about 280 cells, so ``REORDER_DEPTH`` was set
 once, after the first synthesis, to the value in 24 to 40 that brings the count
-nearest 31,000. If the count is still off with the depth at a bound, the estimate
-is corrected here. No logic is added or removed to reach it.
+nearest 31,000. No logic is added or removed to reach it.
+
+Synthesis keeps the borders of three units only, so the measured counts are
+given for those. They come from the synthesis report (``cells_by_unit.txt``) at
+``REORDER_DEPTH`` 31, the netlist of run 08b and of every later run.
+
+===========  ==============================================  =========  ===========
+Unit         Units of the table above                        First cut  Synthesized
+===========  ==============================================  =========  ===========
+u_front      ingress (4), reorder window, time base          11,450     14,456
+u_pipeline   issue, configuration, bank interface (4),        16,200     14,459
+             interval and divider, baseline, pulse, context
+u_hit_path   hit writer and FIFO, link output                1,400      1,955
+top          reset synchronizers                             ..         42
+total                                                        29,050     30,912
+===========  ==============================================  =========  ===========
+
+The total is held to three figures. The estimate is 31,000 cells. The measured
+count is 30,912 at a depth of 31. The specification's ceiling for the size check
+is 62,000, twice the estimate, because synthesis settings alone can move a count
+by half.
 
 Clocks and modes
 ----------------
@@ -403,8 +422,13 @@ Clock tree
 clk_core enters at the middle of the south edge of the spine and runs a trunk up
 the spine with a branch into each finger. The target is 150 ps of skew over
 clk_core's registers at the slow corner, macros aside, measured by the project's
-own script. The tree is balanced on placement estimates, and routing spreads
-the registers further, so the post-route repair stage trims the drivers of the
+own script. Sign-off holds the registers on port paths within 2% of the period
+of the mean clock arrival, 167 ps for clk_core. A bound of 150 ps on every
+register keeps the port registers inside that without a tree of their own, and
+costs a register-to-register path at most 0.15 ns of its 6.5 ns logic budget,
+which the 0.25 ns setup uncertainty does not cover. The tree is balanced on
+placement estimates, and routing spreads the registers further, so the
+post-route repair stage trims the drivers of the
 outermost leaves on the extracted layout, in up to three rounds aiming at
 135 ps. clk_link enters at the north edge and serves the FIFO read port and the
 link output.
@@ -450,6 +474,24 @@ within about 50 um of the pin.
 
 The block is one flat level, so the sign-off timing is the flat timing of the
 whole design, and no budget is shared between levels.
+
+Design rules
+------------
+
+Data nets are held to a maximum transition of 1.38 ns, a sixth of the clk_core
+period rounded down, against the library's 2.507 ns. At the slow corner a
+1.26 ns input transition makes a small gate about 0.35 ns slower than a 0.17 ns
+one, and a 2.5 ns transition about 0.55 ns, besides leaving the net longer open
+to noise and drawing more short-circuit current. Every net
+is also held to 0.44 pF, the load at which an sg13g2_buf_2 reaches 1.38 ns at
+the slow corner from a 0.17 ns input (the library's table gives 1.14 ns at
+0.36 pF and 1.88 ns at 0.6 pF). The load limit keeps a strong driver from
+hiding a long wire, which would gather coupling and current density. The clock
+nets stay below it as built (0.36 pF at most in run 08b). Both limits are set in
+the constraints of both modes. The flow repairs slew and load against them
+after placement, after the clock tree and after global routing, and the
+post-route repair mends every pin within 10% of either limit on the extracted
+layout, because routed nets extract up to 12% more slew than the estimates.
 
 Verification
 ------------
