@@ -10,6 +10,7 @@ all: ci
 # Tool commands and flow stages
 -include tools/tools.mk
 -include flow/flow.mk
+-include flow/handoff.mk
 
 # Generate test cases from the reference model
 cases:

@@ -256,6 +256,7 @@ signoff:
 	rm -rf $(SYNTH_DIR) $(FLOW_WORK)
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory gds
+	$(MAKE) --no-print-directory handoff-base
 	@status=0; \
 	signoff run signoff/qrec.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	for target in $(SIGNOFF_SIMS); do \

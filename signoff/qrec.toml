@@ -111,3 +111,8 @@ build = "python3 tests/faults/tm2_fault.py --output build/flow/final.gds"
 command = "python3 flow/checks/tm2_spacing.py build/flow/final.gds"
 says = "check tm2_spacing: FAIL"
 needs = ["build/flow/final.gds"]
+
+# Pin order of the hand-off views, committed for the chip's floorplan
+[[rebuilt]]
+committed = "flow/handoff/qrec_pins.csv"
+built = "build/handoff/base/qrec_pins.csv"

@@ -1,0 +1,257 @@
+Integrating the charge reconstructor
+====================================
+
+``qrec`` is delivered as one hardened block of the flange readout chip, in IHP
+SG13G2, with its 14 SRAM macros inside. You place it as a macro, join its supply
+straps from above, drive its two clocks from the chip's clock tree and wire its
+ports to the link receivers on the south and to the serializer on the north. This
+note gives what you need for that. What the block does at its ports is in the
+interface specification, and how it is built in the specification.
+
+Figures come from run 08b in ``runs/``, the run that the README's table gives,
+unless another run is named.
+
+Views
+-----
+
+``make handoff`` builds the views of both revisions from their final layouts into
+``build/handoff/base`` and ``build/handoff/holdoff``. ``make handoff-base`` and
+``make handoff-holdoff`` build one revision. Every revision holds the same files:
+
+==========================  ==========================================================
+File                        Contents
+==========================  ==========================================================
+``qrec.gds``                layout, with the kit's cell and SRAM layouts merged in
+``qrec.lef``                abstract: outline, pins, supply straps, obstructions
+``qrec_slow.lib``           timing view at 1.08 V, 125 C
+``qrec_typ.lib``            timing view at 1.20 V, 25 C
+``qrec_fast.lib``           timing view at 1.32 V, -40 C (SRAMs at -55 C)
+``qrec.v``                  final netlist, with scan chains, clock tree and repair cells
+``qrec_slow.spef``          parasitics of the routed block at the slow corner
+``qrec_typ.spef``           parasitics at the typical corner
+``qrec_fast.spef``          parasitics at the fast corner
+``qrec_func.sdc``           functional constraints, written from the final layout
+``qrec_shift.sdc``          scan shift constraints, written from the final layout
+``qrec_pins.csv``           pin order: pin, direction, edge, order along the edge,
+                            layer and centre in um
+==========================  ==========================================================
+
+The pin order of the base revision is also kept in the repository as
+``flow/handoff/qrec_pins.csv``, and sign-off holds it equal to the one built.
+
+The target fails when the two revisions' abstracts (comment lines aside) or pin
+orders differ. It also reads every view back with the tool that uses it. The
+abstract and each timing view are read by the router, which checks the macro's
+name, class, size against the die and pins against the pin order, and the pins
+and directions of each view's cell against the abstract. The GDS is read by the
+layout viewer, whose top cell must carry the abstract's name and bounding box.
+The longest clock-to-output arc must fall from the slow view to the typical and
+the fast one.
+
+Outline and origin
+------------------
+
+The block is a 2591.04 by 1727.46 um rectangle (4.476 mm2), wider than tall. Its
+origin is the south-west corner of the die, with ``ORIGIN 0 0`` in the abstract and
+the GDS's bounding box from (0, 0). Every figure in this note is in the block's
+own coordinates.
+
+Keep-out
+--------
+
+The south-east corner, from x = 2072.64 um to the east edge and from the south
+edge to y = 434.70 um (about a fifth of the width by a quarter of the height), is
+kept empty on every layer. It is reserved for the chip's process and temperature
+monitor, which sits beside its bias pad. The block has no cell, wire, strap or pin
+there.
+
+The abstract leaves that corner out of its obstructions on every layer, so that
+you can place the monitor inside the block's outline and route to it. Your placer
+must allow the monitor to overlap the block's outline there, for example with a
+placement of its own or a region that the block's outline does not claim.
+*Not confirmed: the abstract has not been tried in the chip's own placer.*
+
+Pins
+----
+
+Every signal pin is on Metal2, 0.20 um wide and 0.72 um deep, at the south or the
+north edge. There are no pins on the east or west edge. ``qrec_pins.csv`` gives
+each pin's place.
+
+==========  ================================================  =======================
+Edge        Pins, from west to east                           Span (x, um)
+==========  ================================================  =======================
+south       ``ev0_*``, ``ev1_*``, ``clk_core``,               1034.40 to 1723.68
+            ``rst_core_n``, ``scan_en``, ``scan_mode``,
+            ``scan_in[7:0]``, ``ev2_*``, ``ev3_*``
+north       ``scan_out[7:0]`` with ``clk_link`` and           863.52 to 1883.04
+            ``rst_link_n`` among them, then ``hit_*``
+==========  ================================================  =======================
+
+The south pins (148) sit between the west macro stack and the keep-out and face
+the link receivers across a channel. The constraints assume about 100 um of wire
+to them (20 fF) and a driver as strong as sg13g2_buf_4. The north pins (77) face
+the serializer across the die. The constraints assume 90 fF on each, so the chip
+must repeat those nets within 500 um of the edge.
+
+Supply
+------
+
+The block has one supply, VDD, and one ground, VSS, at 1.2 V nominal. Its supply
+pins are its top straps, over the whole die except the keep-out:
+
+==========  ===========  =====  ========  ====================================
+Layer       Direction    Width  Pitch     Shapes in the abstract (VDD and VSS)
+==========  ===========  =====  ========  ====================================
+TopMetal1   vertical     4 um   100 um    70
+TopMetal2   horizontal   6 um   100 um    47
+==========  ===========  =====  ========  ====================================
+
+VDD and VSS alternate, 50 um apart. Connect the chip's grid to the TopMetal2
+straps, or to both layers, by vias along their whole length, and keep every
+TopMetal2 line of your own that is wider than 5 um at least 5 um from the block's
+straps where they run side by side for more than 50 um (the kit's TM2.bR).
+
+The specification allows 3% static IR drop on each rail. The block's own drop,
+fed over its TopMetal2 straps, was 0.13% on the worst rail at the
+workload's 56.5 mW. Your grid's drop up to the straps adds to the block's, so the
+chip's share of the 3% is what is left after the block's 0.13%.
+*Not confirmed: the specification does not split the 3% between chip and block,
+and no chip-level drop analysis has been made with this block.*
+
+Clocks and resets
+-----------------
+
+==========  ==========  ========  ==========================================
+Clock       Functional  Shift     Insertion delay to the registers, run 08b
+==========  ==========  ========  ==========================================
+clk_core    120 MHz     25 MHz    2.25 to 2.40 ns slow, 1.45 to 1.55 ns typ,
+                                  0.99 to 1.07 ns fast
+clk_link    100 MHz     25 MHz    not recorded
+==========  ==========  ========  ==========================================
+
+The clocks are asynchronous to each other. clk_core must be exactly four times
+the front ends' 30 MHz timestamp clock in frequency, though not in phase. The
+constraints assume each clock port is driven by the last stage of the chip's tree,
+as strong as sg13g2_buf_8. The timing views count the block's own tree inside
+their arcs, so balance the chip's tree to the clock pin of the view, not to the
+registers. The clk_core figures are from the own checks of run 08b, made on the
+same layout rebuilt at commit 0f632b7.
+
+Both resets are active low, asserted asynchronously and released inside the block
+through a two-flop synchronizer on their own clock. Hold each reset low for at
+least 16 cycles of the slower clock, which is 160 ns at the functional
+frequencies, so that the other clock domain sees it. The reset pins are timed to
+reach their synchronizers within one period of their clock (8.333 ns and 10.0 ns).
+
+Scan
+----
+
+Every flip-flop is a scan flop, in eight chains: chains 0 to 6 on clk_core,
+running from the south of the die to the north, and chain 7 on clk_link. In run
+08b the chains held 7,612 flops.
+
+=====  =======  =========  ========================================================
+Mode   scan_en  scan_mode  Use
+=====  =======  =========  ========================================================
+func   0        0          normal operation, both clocks at speed
+shift  1        1          chains shift at 25 MHz on both clock ports
+=====  =======  =========  ========================================================
+
+Tie or drive ``scan_en`` and ``scan_mode`` low in normal operation. With
+``scan_mode`` high the reset synchronizers are bypassed, so hold both reset pins
+high while you shift. ``qrec_shift.sdc`` gives the tester and the chip's test
+wiring 10 ns on each side of the 40 ns shift period.
+
+Timing views
+------------
+
+Each Liberty view is written in a session that has only its own corner loaded,
+from the functional constraints without the port environment (driving cells and
+loads, ``build/handoff/qrec_views.sdc``), because the writer would otherwise count the clock port's driving cell
+into every arc. The chip's own drivers and loads apply to the views' tables as to
+any cell. The views leave out the block's exceptions that name ``-through`` or
+``-to``, such as the false path to ``scan_out``, so a few of their arcs are
+tighter than the block's own constraints.
+
+The platform has only one set of extraction rules, at nominal. Each corner's SPEF
+is extracted with them, and its capacitance is scaled through the unit line
+(``*C_UNIT 1.12 PF`` at slow, ``1 PF`` at typical, ``0.88 PF`` at fast), as
+sign-off does for its slow and fast corners. Resistance is not scaled. Note that
+a reader that ignores the unit line gets the nominal figures at every corner.
+
+At the block level, with those parasitics and 5% derate on cells and nets, run
+08b measured these slacks:
+
+=======================  ========  =============
+Check                    Corner    Slack
+=======================  ========  =============
+clk_core setup           slow      +0.931 ns
+clk_link setup           slow      +2.596 ns
+hold, both modes         fast      +0.068 ns
+=======================  ========  =============
+
+The port budgets that the block meets are 3.3 ns of input and output delay on the
+event streams and 4.5 ns on the hit stream, counted from the mean clock arrival
+at the block's registers. The chip must keep its own side of each path within the
+rest of the period.
+
+Revisions
+---------
+
+Two revisions are delivered. They have the same ports, pins, outline, supply
+straps and abstract, and ``make handoff`` fails where their abstracts or pin orders
+differ. You can therefore place and wire the block once and take either layout.
+
+============  ==================================================================
+Revision      Function
+============  ==================================================================
+base          as the interface specification gives it; HOLDOFF (address 6)
+              reads as zero, and bits [31:28] of the baseline word stay zero
+holdoff       adds the HOLDOFF register at address 6 and a per-pixel remaining
+              count in bits [31:28] of the baseline word: after a pulse closes,
+              the pixel's baseline stays frozen for its next 0 to 15 resets
+============  ==================================================================
+
+The holdoff revision waits for the detector group's approval of the pulse-tail
+data. Until then the base is the revision to tape out. To take the other, use the
+views from ``build/handoff/holdoff`` in place of those from ``build/handoff/base``.
+Their GDS, netlist, timing views, parasitics and SDC differ, and must all be
+taken from one revision.
+*Not confirmed: the holdoff revision's layout, sign-off and views are not built
+yet, and its register is specified in the interface specification once that
+revision is in.*
+
+What the chip provides
+----------------------
+
+The block is delivered without metal fill. The chip must fill it together with
+the rest of the die and run the kit's density rules on the whole chip, since no
+density check was made at block level. The chip also provides:
+
+- the monitor and its bias pad in the keep-out,
+- the supply grid down to TopMetal2 and its share of the IR-drop budget,
+- the clock trees that drive ``clk_core`` and ``clk_link``, and both resets,
+- repeaters on the hit stream within 500 um of the north edge,
+- the scan controls, held low in normal operation,
+- seal ring, pads and the chip's own LVS and DRC with the block in place.
+
+What was checked at block level
+-------------------------------
+
+The whole sign-off passed on the base revision in run 08b: equivalence of the
+synthesized and final netlists with the RTL, gate-level simulation, the clock
+crossings, slack in both modes at every corner, clocks, electrical limits, power,
+IR drop, placement, routing and antennas, LVS, and DRC on the kit's main and extra
+rules. The project's own checks passed on the same layout: scan shift through
+every chain, the four-state reset check, clock skew, global-route overflow,
+TopMetal2 spacing, and the floorplan and scan targets.
+
+These were not checked at block level:
+
+- the kit's density rules, since the block has no metal fill,
+- a release run of the sign-off (``--release``),
+- the holdoff revision, whose sign-off is not yet run,
+- timing of the block inside the chip, flat or from the views, and the views
+  against the block's flat timing,
+- the abstract in the chip's placer and router, and the keep-out overlap.
