@@ -95,3 +95,41 @@ in the same way. The runs named below are the testbench runs of the same names.
      - serious
      - A synchronized core reset discards an incomplete record and any read in flight in the link output.
      - runs reset_core and reset_both
+
+Baseline holdoff
+----------------
+
+The specification of the baseline holdoff change was reviewed in the same way
+before its RTL patch was written, against the requirements and the change's
+specification only. No serious fault was found. The rules were fixed in the
+specification and the interface specification as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Number
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - H1
+     - HOLDOFF is written 5, a pixel closes a pulse, HOLDOFF is written 0 and reads back 0, and four reset words follow. The text said that HOLDOFF at 0 gives the base's records, but the running count still freezes the baseline (16777 four times against the base's 16681 to 16428).
+     - minor
+     - The text says that the records equal the base's only until a value other than 0 is written after a core reset, and that a running count ends within 15 reset words of its pixel.
+     - case holdoff_edges (HOLDOFF written 2 over counts running from 6)
+   * - H2
+     - With HOLDOFF = 3 and a forced close, the interface's register row read as three frozen words, while the specification reloads the baseline on the next word. Two benches written from the two documents disagree on every later hit of the pixel.
+     - moderate
+     - The interface specification's pixel processing gives the whole rule (hold while the count is not 0; reload HOLDOFF on a normal close, 0 on a forced close, else count down), and the register row says a normal close.
+     - cases holdoff_basic and holdoff_edges (forced close with a running count)
+   * - H3
+     - The capture leaves nearest bits [31:28] hold six sinks each, so the four capture flops of a macro cannot all join a leaf within 50 um of their pins, and the spine flops were left out of the leaf plan.
+     - minor
+     - The specification lets the capture flops take the seventh and eighth load of the two nearest capture leaves, up to about 100 um from the pins, and the spine flops the stage leaves of cycles 8 to 15. The ECO stage reports each leaf that it loads.
+     - the ECO stage's leaf report, and the revision's fanout and clock checks
+   * - H4
+     - The change named each flop's clock and place but not its cell or chain, so 60 flops outside every chain would still pass the scan shift check, which walks the existing chains.
+     - minor
+     - Every new flop is a scan flop stitched into the nearest clk_core chain, and the chain report that the scan shift check reads includes them.
+     - scan shift check on the revision's layout

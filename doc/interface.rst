@@ -145,7 +145,9 @@ Address  Name            Access  Reset    Use
 3        SKEW_LIMIT      rw      0x0400   ticks, release by the newest time seen
 4        MAX_DURATION    rw      0x1000   ticks, longest pulse before a forced close
 5        BASELINE_SHIFT  rw      0x0004   bits [2:0], averaging weight of the baseline
-6        HOLDOFF         r       0x0000   reserved, reads as zero
+6        HOLDOFF         rw      0x0000   holdoff revision: bits [3:0], reset words after
+                                          a normal close for which the baseline stays frozen
+\                        r       0x0000   base revision: reserved, reads as zero
 7        LATE_COUNT      r       0x0000   late events, saturates at 0xffff
 8        DROP_COUNT      r       0x0000   dropped words, saturates at 0xffff
 =======  ==============  ======  =======  ==============================================
@@ -162,8 +164,9 @@ Pixel processing
 ----------------
 
 Each pixel has a record, a baseline word and a pulse word. A core reset clears
-every record, sets every baseline to 0 and every threshold to 64, and clears
-every pulse word, in an init sweep of 512 clk_core cycles. The event ports are
+every record, sets every baseline to 0, every threshold to 64 and every
+holdoff count to 0, and clears every pulse word, in an init sweep of 512
+clk_core cycles. The event ports are
 not ready until the sweep has ended.
 
 =========  ============  =================================================
@@ -176,6 +179,7 @@ late       1             an event of the open pulse was late
 peak       16            highest current of the open pulse
 baseline   16            averaged current outside pulses
 threshold  12            pulse threshold above the baseline
+remaining  4             remaining holdoff count, holdoff revision only
 start      16            bits [15:0] of the time at which the pulse opened
 charge     16            charge of the open pulse, saturates at 0xffff
 =========  ============  =================================================
@@ -215,6 +219,27 @@ Here contribution = min(0xffff, (current - baseline) * interval / 4096), and
 charge saturates at 0xffff. The baseline does not change during a pulse, at
 its opening or at its close.
 
+In the holdoff revision, let h be the remaining count that the word reads.
+While h is not 0, the learning load of step 4 and the baseline update of step 6
+are skipped, and a pulse still opens, goes on and closes against the frozen
+baseline. The word then writes back the count: HOLDOFF if step 5 closed the
+pulse normally, 0 if it closed it by force, and otherwise h - 1, or 0 when h is
+already 0. HOLDOFF is the value in force when the word is issued. A threshold
+write and a pixel read leave the count unchanged. In the base revision the
+count is always 0. The specification, section Baseline holdoff, gives the
+reasons and a worked example.
+
+The baseline word of a pixel, as a pixel read returns it:
+
+=========  ==========  ==================================================
+Bits       Field       Meaning
+=========  ==========  ==================================================
+[15:0]     baseline    averaged current outside pulses
+[27:16]    threshold   pulse threshold above the baseline
+[31:28]    remaining   holdoff revision: remaining holdoff count, 0 to 15;
+                       base revision: zero
+=========  ==========  ==================================================
+
 Hit and read-back records
 -------------------------
 
@@ -242,8 +267,8 @@ Register read-back, kind 1: w0[15:0] is the value, w0[19:16] the address,
 w0[63:62] is 1 and every other bit is zero. The value is the one in force when
 the read is issued, so a read after a write shows the write.
 
-Pixel read-back, kind 2: w0[31:0] is the baseline word (baseline in [15:0],
-threshold in [27:16], zero in [31:28]), w0[46:36] the pixel number, w0[63:62]
+Pixel read-back, kind 2: w0[31:0] is the baseline word (see Pixel
+processing), w0[46:36] the pixel number, w0[63:62]
 is 2 and the rest zero. w1 is the record word: last in [35:0] with the EPOCH
 offset, resets in [43:36], open in [44], late in [45], zero in [47:46] and
 peak in [63:48]. Until the time base has been loaded, E0 reads as zero.
@@ -311,6 +336,8 @@ threshold write and reset word, one pixel       issue order; each sees the other
 pixel read and reset word, one pixel            issue order, as above
 configuration against events in the window      free; send a sync on every stream first
 register write and a read of it                 issue order; the read shows the write
+HOLDOFF write and running holdoff counts        running counts keep their value; closes issued
+                                                after the write load the new value
 read-back records against hits                  issue order
 two streams in the cycle that loads the time    stream with the lower number loads it
 base

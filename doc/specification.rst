@@ -343,9 +343,10 @@ Registers
 
 The register map, reset values and access rules are in the interface
 specification, section Registers. All registers are in the configuration unit on
-clk_core. A write takes effect for every operation issued after it, and a read
-returns the value in force at its issue. HOLDOFF (address 6) is reserved for the
-baseline holdoff change and reads as zero in the base revision.
+clk_core, except HOLDOFF of the holdoff revision (section Baseline holdoff). A
+write takes effect for every operation issued after it, and a read returns the
+value in force at its issue. In the base revision HOLDOFF (address 6) is
+reserved and reads as zero.
 
 Floorplan
 ---------
@@ -492,6 +493,197 @@ the constraints of both modes. The flow repairs slew and load against them
 after placement, after the clock tree and after global routing, and the
 post-route repair mends every pin within 10% of either limit on the extracted
 layout, because routed nets extract up to 12% more slew than the estimates.
+
+Baseline holdoff
+----------------
+
+The block is delivered in two revisions. The *base* revision is the design
+described above. The *holdoff* revision adds one function, after netlist
+freeze: once a pulse closes, the pixel's baseline stays frozen for its next N
+reset words, where N is the HOLDOFF register (0 to 15). This keeps the tail of
+a pulse, whose current is still above the leakage, out of the baseline
+average. Ports, record formats, pipeline timing, macros, floorplan and clock
+tree are the same in both revisions. Until a value other than 0 is written to
+HOLDOFF after a core reset, the holdoff revision gives the same records as the
+base for any traffic. After such a write, the read-back of address 6 differs,
+and a pixel's records can differ from the base's until its running count has
+run out, which takes at most 15 of its reset words after HOLDOFF is 0 again.
+
+Remaining count
+~~~~~~~~~~~~~~~
+
+Each pixel keeps its remaining count in bits [31:28] of its baseline word, the
+spare bits whose pins the base ties off. The count is read with the rest of the
+baseline word (cycle 5) and written back with it (cycle 16). Let h be the count
+that a reset word reads. The word is processed as in the interface
+specification, section Pixel processing, with two additions:
+
+1. While h is not zero, the word does not change the baseline. The learning
+   load (step 4) and the tracking update (step 6) are skipped. The comparison
+   with baseline plus threshold, and the opening, extending and closing of a
+   pulse, go on as in the base against the frozen baseline.
+2. The word writes back this count:
+
+   - HOLDOFF, if it closes a pulse normally,
+   - 0, if it closes a pulse by force,
+   - otherwise h - 1, or 0 when h is already 0.
+
+HOLDOFF is the value in force when the word is issued. With HOLDOFF = N, the N
+reset words after a normal close leave the baseline as it is, and the next word
+can move it again. The table shows N = 2 with currents below the pulse limit
+after the close.
+
+========  ==================  ===============  ==========================
+Word      Does                Count after it   Baseline
+========  ==================  ===============  ==========================
+k         closes the pulse    2                unchanged, as in the base
+k + 1     below the limit     1                frozen
+k + 2     below the limit     0                frozen
+k + 3     below the limit     0                moves towards the current
+========  ==================  ===============  ==========================
+
+A threshold write changes only the threshold field and leaves the count alone.
+A pixel read returns the whole baseline word, so bits [31:28] of its word 0
+show the count, which the read does not change.
+
+Where the holdoff meets the existing rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========================  ===================================================
+Case                       Outcome
+=========================  ===================================================
+close on a word that       The close wins. The count is loaded with HOLDOFF,
+would decrement            not decremented, and the closing word is not one
+                           of the N.
+forced close               The count is set to 0, whatever h and HOLDOFF are.
+                           The pixel returns to learning with its reset count
+                           at 1, and its next reset word loads the baseline.
+HOLDOFF write while        Running counts keep counting down from the value
+counts run                 they were loaded with. Every normal close issued
+                           after the write loads the new value.
+pixel in learning          Its count is always 0, so its learning load is
+                           never held. HOLDOFF has no effect on a pixel until
+                           its first normal close.
+pulse opening during a     Allowed. It opens against the frozen baseline, and
+holdoff                    the count goes down by one on every word of it.
+threshold write            The count is unchanged.
+init sweep                 Writes 0 to bits [31:28] of every baseline word.
+core reset                 HOLDOFF returns to 0 and the sweep clears every
+                           count. No holdoff outlives a core reset.
+link reset                 Counts and HOLDOFF are kept. Operations already
+                           issued still write their words.
+same pixel back to back    The in-flight rule already orders a pixel's
+                           baseline word from its read to its write, so every
+                           word sees the count written by the one before.
+=========================  ===================================================
+
+A close that lands inside a holdoff begins a new tail, so it starts the full
+count again. Decrementing instead would end the holdoff early on exactly the
+pixels that pulse often.
+
+The forced close is exempt because it exists to relearn the baseline after a
+step in the leakage (section Learning and forced close). Were the relearning
+load held, the pixel would keep its old baseline and send a forced hit every
+MAX_DURATION ticks. Only the sweep and a forced close put a pixel into
+learning, and both write a count of 0, which is why a learning pixel never has
+a count.
+
+A HOLDOFF write does not touch running counts, because they are held in the
+2,048 baseline words. Changing them would take a sweep of the four macros and
+a stop of traffic, and the outcome would depend on where the sweep stood. As
+specified, a pixel's holdoff depends only on the value in force at its own
+close, which you can compute from the issue order. A write of 0 therefore does
+not end the holdoffs that are running. Each ends after at most 15 further
+reset words of its pixel, or at a core reset.
+
+The sweep writes the spare bits with their mask set, so that every count
+starts at 0 whatever the macro held at power-up. Without it, a gate-level
+simulation from all ones would start every pixel at a count of 15.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The change stays on the baseline macros' data path, in the write decision of
+cycle 14 and in one 4-bit register. Every new flop takes the clock of the
+registers beside it (the bank's capture or pin clock, or the stage clock of its
+cycle), so no clock gate is added.
+
+=================================================  =====  ============================
+Part                                               Flops  Place
+=================================================  =====  ============================
+capture of bits [31:28] of each baseline macro     16     bank interface, at the pins
+count of the operation's front end                 4      cycle 8, with the baseline
+carry to the decision                              12     cycles 10, 12 and 14
+count to write                                     4      cycle 15, with the others
+write data pins [31:28] of each baseline macro     16     bank interface, at the pins
+spare mask pin of each baseline macro              4      bank interface, at the pins
+HOLDOFF                                            4      beside the write stage
+total                                              60
+=================================================  =====  ============================
+
+The count is carried in registers at every second stage only. Operations issue
+every second cycle, so a stage register keeps its operation's value for two
+cycles, and the register two stages on still takes the right one.
+
+At cycle 14 the decision forms the count to write from h, HOLDOFF and the two
+close conditions with a 4-bit decrement, a zero test and two selects. The
+baseline field's mask bit is the base's condition (learning load or tracking)
+with h = 0 added. The spare mask is set for every reset word and during the
+sweep, and clear for a threshold write. The holdoff revision therefore writes
+the baseline macro on every reset word, where the base writes it for learning
+loads and tracking only. The sweep loads zero data into the spare pin
+registers. The base's tie cells on the spare data and mask pins are removed.
+
+HOLDOFF is kept once, beside the write stage. It is loaded when a write to
+address 6 passes cycle 14, and a read of address 6 takes its value at the same
+point into the read-back record. Every operation passes cycle 14 in issue
+order, so each close and each read sees exactly the writes issued before it,
+and no second copy at issue is needed. For a pixel read the
+count register of cycle 15 takes h unchanged, and it drives word 0 bits
+[31:28] of the read-back record.
+
+Together with about 32 hold buffers on the taken-over macro inputs (section
+Clock tree gives the macros' hold times), the change comes to about 150 to 180
+cells against the ECO limit of 250: the 60 flops, about 60 to 80 gates for the
+select, the decision, the pin register inputs and the read-back, and the hold
+buffers.
+
+Every new flop is a scan flop (sg13g2_sdfrbpq_1, as in the base), joins an
+existing leaf of the gated clock that it needs, and is stitched into the
+clk_core scan chain that passes nearest it. No leaf may exceed the kit's fanout
+of eight. The capture leaves of each bank hold six sinks, so the four capture
+flops of a baseline macro take the seventh and eighth load of the two capture
+leaves nearest bits [31:28], and can stand up to about 100 um from their pins
+instead of 50 um. The pin-register clock of each bank and the stage clocks of
+cycles 8 to 15 have free loads within 50 um. The ECO stage reports the leaf that
+each new flop joins with its load count, and the chains with the new flops in
+them, which the scan shift check of the revision reads.
+
+Cases of the holdoff revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reference model takes the revision as an argument and gives the base
+behaviour unless told otherwise. ``python3 model/gen_cases.py`` also writes the
+holdoff revision's cases, whose files say on their second line that they apply
+to that revision only.
+
+===============  ==============================================================
+Case             Shows
+===============  ==============================================================
+holdoff_config   run config on the holdoff revision, where address 6 is HOLDOFF
+                 and reads back the written bits [3:0]
+holdoff_basic    HOLDOFF reset value, ignored bits and read-back, counts of 0
+                 after the sweep, and holdoffs of 0, 1, 15 and 3 with 0 to N + 2
+                 resets between a close and the next pulse
+holdoff_edges    closes on a running count, forced closes with and without a
+                 running count and a leakage step, a HOLDOFF write while counts
+                 run, learning pixels, a threshold write during a holdoff, a
+                 link reset and a core reset with counts running
+===============  ==============================================================
+
+The baseline in each hit shows how many of the preceding resets moved it, and
+pixel reads show the counts themselves. The base runs other than config give
+the same records on both revisions, because they leave HOLDOFF at 0.
 
 Verification
 ------------

@@ -60,8 +60,8 @@ listed again after the break, still optional, because operations that wait in
 the block when the reset comes are issued after it.
 
 The late flag (hit word 0 bit 47, pixel read-back word 1 bit 45) and the value
-of LATE_COUNT are compared only in the runs config, late, leakage, wrap20 and
-wrap36, whose traffic is paced. There the generator replays the release rule
+of LATE_COUNT are compared only in the runs config, late, leakage, wrap20,
+wrap36 and the holdoff runs, whose traffic is paced. There the generator replays the release rule
 with random delays of up to 64 cycles in front of every word and finds the
 same late events every time, and the window holds at most 23 events unless a
 run says otherwise. The other runs leave the flag masked, and so does the last
@@ -122,6 +122,24 @@ the stamp would put that word 2^20 ticks early.
 Run wrap20 has no random stalls on the event streams: a stream whose valid
 drops while nothing of it waits becomes live again, and a held word would
 then be unwrapped against the time base.
+
+Holdoff runs
+------------
+Runs holdoff_config, holdoff_basic and holdoff_edges are for the holdoff
+revision only, and both of their files say so on their second line. The
+other runs give the same records on both revisions. Run config writes
+address 6, which is HOLDOFF in the holdoff revision, so holdoff_config is
+the same stimulus with the records of that revision.
+
+Runs holdoff_basic and holdoff_edges are paced like run leakage and compare
+the late flag. Their pixels learn, open a short pulse and close it, and then
+see a chosen number of resets below the pulse limit before the next pulse,
+so the baseline of each hit shows how many of those resets moved it. Pixel
+reads show the remaining count in word 0 bits [31:28]. Each HOLDOFF write is
+placed in a configuration section of its own, because a write inside traffic
+would meet the closes in a free order. Run holdoff_edges ends with a link
+reset and then a core reset, each after a barrier, so no record is in flight
+when they come.
 """
 
 import random
@@ -136,7 +154,7 @@ from qrec_model import (  # noqa: E402
     KIND_READ_REGISTER,
     LATE_BIT, LATE_COUNT, MAX_DURATION, OP_READ_PIXEL, OP_READ_REGISTER, OP_WRITE_REGISTER,
     OP_WRITE_THRESHOLD, PIXEL_LATE_BIT, PIXEL_PEAK_SHIFT, SKEW_LIMIT, STREAM_ENABLE, STREAMS,
-    TIME_MASK, TIMESTAMP_MASK, TYPE_RESET, TYPE_SYNC, Window, config_word, event_word,
+    TIME_MASK, TIMESTAMP_MASK, TYPE_RESET, TYPE_SYNC, Window, config_word, decode_record, event_word,
     pixel_number, unwrap_forward, unwrap_nearest)
 
 FULL_MASK = (1 << 128) - 1
@@ -195,12 +213,13 @@ class Word:
 
 class Case:
 
-    def __init__(self, name, check_late, seed):
+    def __init__(self, name, check_late, seed, revision="base"):
         self.name = name
         self.check_late = check_late
+        self.revision = revision
         self.window_timed = True
         self.random = random.Random(seed)
-        self.core = Core()
+        self.core = Core(revision)
         self.front = Front(self.core)
         self.window = Window(WINDOW_DEPTH_MIN)
         self.stim = []
@@ -533,12 +552,16 @@ class Case:
         folder.mkdir(parents=True, exist_ok=True)
         with open(folder / "stim.hex", "w") as stim:
             stim.write(HEADER + "\n")
+            if self.revision != "base":
+                stim.write(f"// {self.revision} revision only\n")
             stim.write(f"// run {self.name}: {len(self.stim)} commands, about {self.cycles} clk_core cycles\n")
             stim.write(f"{len(self.stim):012x}\n")
             for command, stream, argument in self.stim:
                 stim.write(f"{command:01x}{stream:01x}00{argument & 0xffffffff:08x}\n")
         with open(folder / "expect.hex", "w") as expect:
             expect.write(HEADER + "\n")
+            if self.revision != "base":
+                expect.write(f"// {self.revision} revision only\n")
             late = "compared" if self.check_late else "masked"
             required = sum(1 for entry in self.expect if entry[0] == TAG_REQUIRED)
             optional = sum(1 for entry in self.expect if entry[0] == TAG_OPTIONAL)
@@ -642,8 +665,8 @@ def run_stalls():
     return case
 
 
-def run_config():
-    case = Case("config", check_late=True, seed=3)
+def run_config(name="config", revision="base"):
+    case = Case(name, check_late=True, seed=3, revision=revision)
 
     # Reset values, unused addresses and the swept pixels
     case.configure([read_register(address) for address in range(16)]
@@ -1023,6 +1046,175 @@ def run_link_hold():
     return case
 
 
+
+# Holdoff revision runs
+
+LEARN_TICKS = 400
+HIGH_TICKS = 200
+BELOW_TICKS = 480
+
+
+def holdoff_trail(case, stream, pixel, start, pattern):
+    """Learn a pixel, then reset it once for each letter of the pattern: H after a short
+    interval whose current is far above the baseline, B after one a little below it.
+    Returns the time of the last reset."""
+    times = [start, start + LEARN_TICKS, start + 2 * LEARN_TICKS]
+    for letter in pattern:
+        times.append(times[-1] + (HIGH_TICKS if letter == "H" else BELOW_TICKS))
+    case.pixel_events(stream, pixel, times)
+    return times[-1]
+
+
+def holdoff_continue(case, stream, pixel, start, pattern):
+    """Go on with a pixel's pattern, its first reset no earlier than start and a whole
+    interval after the pixel's last one."""
+    steps = [HIGH_TICKS if letter == "H" else BELOW_TICKS for letter in pattern]
+    first = max(start, case.core.last[pixel_number(stream, pixel)] + steps[0])
+    case.pixel_events(stream, pixel, times_from(first, steps[1:]))
+    return first + sum(steps[1:])
+
+
+def holdoff_section(case, trails, offset=16):
+    """One paced traffic section of trails, each (stream, pixel, pattern), with heartbeats."""
+    start = case.now + 8
+    ends = [holdoff_trail(case, stream, pixel, start + offset + 23 * index, pattern)
+            for index, (stream, pixel, pattern) in enumerate(trails)]
+    case.heartbeat(range(STREAMS), start, max(ends) + 100, 256)
+    case.barrier()
+
+
+def holdoff_expect(case, pixel, remaining):
+    """Check a count chosen by hand, so that a change of the traffic that loses the case fails here."""
+    assert case.core.remaining[pixel] == remaining, \
+        (case.name, hex(pixel), case.core.remaining[pixel], remaining)
+
+
+def run_holdoff_basic():
+    case = Case("holdoff_basic", check_late=True, seed=13, revision="holdoff")
+
+    # Reset value, ignored bits and the swept counts
+    case.configure([read_register(HOLDOFF)] + [read_pixel(pixel) for pixel in (0x000, 0x155, 0x2aa, 0x7ff)]
+                   + [write_register(HOLDOFF, 0xfff1), read_register(HOLDOFF),
+                      write_register(HOLDOFF, 0x0010), read_register(HOLDOFF),
+                      write_register(HOLDOFF, 0x000f), read_register(HOLDOFF),
+                      write_register(HOLDOFF, 0x0000), read_register(HOLDOFF)], cycles=BARRIER_CYCLES)
+    case.start(0x30000)
+
+    # For each count, pixels that see 0 to count + 2 resets between a close and the next
+    # pulse, so that the baseline in the second hit shows how many of them moved it, and
+    # some trailing resets after the second close for the pixel reads
+    for number, count in enumerate((0, 1, 15, 3)):
+        case.configure([write_register(HOLDOFF, count), read_register(HOLDOFF)])
+        between = sorted({0, 1, max(0, count - 1), count, count + 1, count + 2})
+        trails = []
+        for index, resets in enumerate(between):
+            stream = index % STREAMS
+            pixel = 40 * number + 3 * index + 1
+            trailing = index % 3
+            trails.append((stream, pixel, "HB" + "B" * resets + "HHB" + "B" * trailing))
+        holdoff_section(case, trails)
+        reads = []
+        for index, (stream, pixel, pattern) in enumerate(trails):
+            number_of_pixel = pixel_number(stream, pixel)
+            holdoff_expect(case, number_of_pixel, max(0, count - index % 3))
+            reads.append(read_pixel(number_of_pixel))
+        case.configure(reads + [read_register(HOLDOFF)], cycles=BARRIER_CYCLES)
+    case.end()
+    return case
+
+
+def run_holdoff_edges():
+    case = Case("holdoff_edges", check_late=True, seed=14, revision="holdoff")
+    case.start(0x38000)
+
+    # A close on a reset that finds a running count reloads it
+    case.configure([write_register(HOLDOFF, 4)])
+    reload_trails = [(0, 101, "HB" + "B" + "HHB"), (1, 102, "HB" + "HB"), (2, 103, "HB" + "BBB" + "HB" + "BB"),
+                     (3, 104, "HB" + "BBBB" + "HB" + "B"), (0, 105, "HB" + "BB" + "HB" + "BBBBB" + "HB")]
+    holdoff_section(case, reload_trails)
+    for stream, pixel, remaining in ((0, 101, 4), (1, 102, 4), (2, 103, 2), (3, 104, 3), (0, 105, 4)):
+        holdoff_expect(case, pixel_number(stream, pixel), remaining)
+    case.configure([read_pixel(pixel_number(stream, pixel)) for stream, pixel, _ in reload_trails],
+                   cycles=BARRIER_CYCLES)
+
+    # Forced closes clear the count, and the return to learning loads the baseline at once.
+    # Pixel 112 steps its leakage up during a running count and is forced only once.
+    case.configure([write_register(HOLDOFF, 15), write_register(MAX_DURATION, 1200)])
+    forced_trails = [(1, 110, "HB" + "H" * 8 + "B"), (2, 111, "H" * 8 + "BB"),
+                     (3, 112, "HB" + "B" + "H" * 14)]
+    holdoff_section(case, forced_trails)
+    forced = [decode_record(record) for _, _, record in case.expect
+              if (record >> 62) & 3 == KIND_HIT and decode_record(record)["forced"]]
+    expected = [pixel_number(stream, pixel) for stream, pixel, _ in forced_trails]
+    assert sorted(hit["pixel"] for hit in forced) == expected, \
+        (case.name, "forced closes", [hex(hit["pixel"]) for hit in forced])
+    for stream, pixel, _ in forced_trails:
+        holdoff_expect(case, pixel_number(stream, pixel), 0)
+    case.configure([read_pixel(pixel_number(stream, pixel)) for stream, pixel, _ in forced_trails]
+                   + [write_register(MAX_DURATION, 0x1000)], cycles=BARRIER_CYCLES)
+
+    # A HOLDOFF write leaves running counts alone and applies to the next closes
+    case.configure([write_register(HOLDOFF, 6)])
+    running = [(0, 120, "HB" + "BB"), (1, 121, "HB"), (2, 122, "HB" + "B" * 5)]
+    holdoff_section(case, running)
+    case.configure([write_register(HOLDOFF, 2), read_register(HOLDOFF)]
+                   + [read_pixel(pixel_number(stream, pixel)) for stream, pixel, _ in running], cycles=BARRIER_CYCLES)
+    start = case.now + 8
+    ends = [holdoff_continue(case, stream, pixel, start + 16 + 23 * index, "B" * resets)
+            for index, (stream, pixel, resets) in enumerate([(0, 120, 1), (1, 121, 3), (2, 122, 2)])]
+    ends.append(holdoff_trail(case, 3, 123, start + 100, "HB" + "B"))
+    case.heartbeat(range(STREAMS), start, max(ends) + 100, 256)
+    case.barrier()
+    for stream, pixel, remaining in ((0, 120, 3), (1, 121, 3), (2, 122, 0), (3, 123, 1)):
+        holdoff_expect(case, pixel_number(stream, pixel), remaining)
+    followed = ((0, 120), (1, 121), (2, 122), (3, 123))
+    case.configure([read_pixel(pixel_number(stream, pixel)) for stream, pixel in followed]
+                   + [write_register(HOLDOFF, 0), read_register(HOLDOFF)], cycles=BARRIER_CYCLES)
+
+    # Second pulses show which resets moved the baseline, and a close now loads zero
+    start = case.now + 8
+    ends = [holdoff_continue(case, stream, pixel, start + 16 + 23 * index, "BHBB")
+            for index, (stream, pixel) in enumerate(followed)]
+    case.heartbeat(range(STREAMS), start, max(ends) + 100, 256)
+    case.barrier()
+    case.configure([read_pixel(pixel_number(3, 123))], cycles=BARRIER_CYCLES)
+
+    # A learning pixel loads its baseline whatever HOLDOFF is, and a threshold write
+    # leaves a running count alone
+    case.configure([write_register(HOLDOFF, 15)])
+    start = case.now + 8
+    case.pixel_events(0, 130, [start + 16])
+    case.pixel_events(1, 131, [start + 16, start + 16 + LEARN_TICKS])
+    ends = [holdoff_trail(case, 2, 132, start + 40, "HB"), holdoff_trail(case, 3, 133, start + 64, "HB")]
+    case.heartbeat(range(STREAMS), start, max(ends) + 100, 256)
+    case.barrier()
+    case.configure([read_pixel(0x082), read_pixel(0x283), write_threshold(0x484, 0x123), read_pixel(0x484)],
+                   cycles=BARRIER_CYCLES)
+    start = case.now + 8
+    ends = [holdoff_continue(case, stream, pixel, start + 16 + 23 * stream, "B")
+            for stream, pixel in ((0, 130), (1, 131), (2, 132))]
+    case.heartbeat(range(STREAMS), start, max(ends) + 100, 256)
+    case.barrier()
+    holdoff_expect(case, pixel_number(2, 132), 14)
+    case.configure([read_pixel(0x082), read_pixel(0x283), read_pixel(0x484)], cycles=BARRIER_CYCLES)
+
+    # A link reset keeps the counts and the register
+    case.reset(core=False, link=True)
+    holdoff_expect(case, pixel_number(3, 133), 15)
+    case.configure([read_register(HOLDOFF), read_pixel(0x484), read_pixel(0x685)], cycles=BARRIER_CYCLES)
+
+    # A core reset clears the register and sweeps every count to zero
+    case.reset(core=True, link=False)
+    case.configure([read_register(HOLDOFF)] + [read_pixel(pixel) for pixel in (0x484, 0x685, 0x670, 0x000)],
+                   cycles=BARRIER_CYCLES)
+    case.start((case.now + 16) & TIMESTAMP_MASK)
+    holdoff_section(case, [(2, 132, "HB" + "BB" + "HB"), (3, 112, "HB" + "B")])
+    holdoff_expect(case, pixel_number(2, 132), 0)
+    case.configure([read_pixel(0x484), read_pixel(0x670), read_register(HOLDOFF)], cycles=BARRIER_CYCLES)
+    case.end()
+    return case
+
+
 RUNS = [
     run_workload,
     run_stalls,
@@ -1036,6 +1228,9 @@ RUNS = [
     lambda: reset_run("reset_both", True, True, 11),
     run_leakage,
     run_link_hold,
+    lambda: run_config("holdoff_config", "holdoff"),
+    run_holdoff_basic,
+    run_holdoff_edges,
 ]
 
 

@@ -2,6 +2,7 @@
 """Charge reconstructor reference model"""
 
 import argparse
+import random
 import sys
 
 TIME_MASK = (1 << 36) - 1
@@ -52,6 +53,11 @@ RESET_VALUES = {
 }
 
 SWEEP_THRESHOLD = 64
+
+# Revisions and the holdoff revision's additions
+REVISIONS = ("base", "holdoff")
+HOLDOFF_BITS = 0x000f
+HOLDOFF_SHIFT = 28
 
 # Record kinds
 KIND_HIT = 0
@@ -108,8 +114,8 @@ def register_record(address, value):
     return value | (address << 16) | (KIND_READ_REGISTER << 62)
 
 
-def pixel_record(pixel, baseline, threshold, last, resets, pulse_open, late, peak):
-    word0 = baseline | (threshold << 16) | (pixel << 36) | (KIND_READ_PIXEL << 62)
+def pixel_record(pixel, baseline, threshold, last, resets, pulse_open, late, peak, remaining=0):
+    word0 = baseline | (threshold << 16) | (remaining << HOLDOFF_SHIFT) | (pixel << 36) | (KIND_READ_PIXEL << 62)
     word1 = last | (resets << 36) | (int(pulse_open) << 44) | (int(late) << 45) | (peak << 48)
     return word0 | (word1 << 64)
 
@@ -137,6 +143,7 @@ def decode_record(record):
         "pixel": (word0 >> 36) & 0x7ff,
         "baseline": word0 & 0xffff,
         "threshold": (word0 >> 16) & 0xfff,
+        "remaining": (word0 >> HOLDOFF_SHIFT) & 0xf,
         "last": word1 & TIME_MASK,
         "resets": (word1 >> 36) & 0xff,
         "open": (word1 >> 44) & 1,
@@ -148,12 +155,20 @@ def decode_record(record):
 class Core:
     """Registers, counters and pixel state, driven in issue order."""
 
-    def __init__(self):
+    def __init__(self, revision="base"):
+        if revision not in REVISIONS:
+            raise ValueError(f"unknown revision {revision!r}")
+        self.revision = revision
+        self.writable = dict(WRITABLE_BITS)
+        if revision == "holdoff":
+            self.writable[HOLDOFF] = HOLDOFF_BITS
         self.reset_core()
 
     # Restart everything a core reset clears
     def reset_core(self):
         self.registers = dict(RESET_VALUES)
+        if self.revision == "holdoff":
+            self.registers[HOLDOFF] = 0
         self.late_count = 0
         self.drop_count = 0
         self.base_epoch = None
@@ -167,6 +182,7 @@ class Core:
         self.start = [0] * PIXELS
         self.charge = [0] * PIXELS
         self.closed = [False] * PIXELS
+        self.remaining = [0] * PIXELS
 
     # A link reset loses records only
     def reset_link(self):
@@ -174,12 +190,14 @@ class Core:
 
     def snapshot(self):
         copy = Core.__new__(Core)
+        copy.revision = self.revision
+        copy.writable = dict(self.writable)
         copy.registers = dict(self.registers)
         copy.late_count = self.late_count
         copy.drop_count = self.drop_count
         copy.base_epoch = self.base_epoch
         for name in ("last", "resets", "pulse_open", "pulse_late", "peak", "baseline",
-                     "threshold", "start", "charge", "closed"):
+                     "threshold", "start", "charge", "closed", "remaining"):
             setattr(copy, name, list(getattr(self, name)))
         return copy
 
@@ -204,7 +222,7 @@ class Core:
         self.drop_count = min(0xffff, self.drop_count + 1)
 
     def read_register(self, address):
-        if address in WRITABLE_BITS:
+        if address in self.writable:
             return self.registers[address]
         if address == LATE_COUNT:
             return self.late_count
@@ -220,8 +238,8 @@ class Core:
         data = word & 0xffff
 
         if op == OP_WRITE_REGISTER:
-            if address in WRITABLE_BITS:
-                self.registers[address] = data & WRITABLE_BITS[address]
+            if address in self.writable:
+                self.registers[address] = data & self.writable[address]
             return None
 
         if op == OP_READ_REGISTER:
@@ -233,7 +251,8 @@ class Core:
 
         return pixel_record(pixel, self.baseline[pixel], self.threshold[pixel],
                             self.reported(self.last[pixel]), self.resets[pixel],
-                            self.pulse_open[pixel], self.pulse_late[pixel], self.peak[pixel])
+                            self.pulse_open[pixel], self.pulse_late[pixel], self.peak[pixel],
+                            self.remaining[pixel])
 
     # Reset word of one pixel
     def issue_event(self, time, pixel, late=False):
@@ -242,6 +261,11 @@ class Core:
         last = self.last[pixel]
         count = self.resets[pixel]
         baseline = self.baseline[pixel]
+
+        # The base revision never loads a count, so its counts stay at zero
+        remaining = self.remaining[pixel]
+        held = remaining != 0
+        new_remaining = max(0, remaining - 1)
 
         interval = (time - last) & TIME_MASK
         interval = max(1, min(INTERVAL_MAX, interval))
@@ -253,7 +277,8 @@ class Core:
             pass
 
         elif count == 1:
-            self.baseline[pixel] = current
+            if not held:
+                self.baseline[pixel] = current
 
         elif self.pulse_open[pixel]:
             elapsed = (last - self.start[pixel]) & 0xffff
@@ -261,6 +286,7 @@ class Core:
             if duration >= registers[MAX_DURATION]:
                 record = self._close(pixel, last, elapsed, min(duration, 0xffff), True)
                 new_count = 1
+                new_remaining = 0
             elif current > baseline + self.threshold[pixel]:
                 contribution = min(0xffff, (current - baseline) * interval // 4096)
                 self.charge[pixel] = min(0xffff, self.charge[pixel] + contribution)
@@ -268,6 +294,7 @@ class Core:
                 self.pulse_late[pixel] |= int(late)
             else:
                 record = self._close(pixel, last, elapsed, duration, False)
+                new_remaining = registers.get(HOLDOFF, 0)
 
         elif current > baseline + self.threshold[pixel]:
             self.pulse_open[pixel] = 1
@@ -276,12 +303,13 @@ class Core:
             self.peak[pixel] = current
             self.pulse_late[pixel] = int(late)
 
-        else:
+        elif not held:
             # Python's >> on a negative number rounds towards minus infinity, as the block must
             self.baseline[pixel] = baseline + ((current - baseline) >> registers[BASELINE_SHIFT])
 
         self.last[pixel] = time
         self.resets[pixel] = new_count
+        self.remaining[pixel] = new_remaining
         return record
 
     def _close(self, pixel, last, elapsed, duration, forced):
@@ -405,6 +433,102 @@ def learn(core, pixel, times):
         assert core.issue_event(time, pixel) is None
 
 
+def holdoff_pixel(core, pixel, holdoff):
+    """Learn a pixel at a baseline of 16777 and close one pulse with HOLDOFF at holdoff."""
+    core.issue_config(config_word(OP_WRITE_REGISTER, address=HOLDOFF, data=holdoff))
+    learn(core, pixel, [1000, 2000, 3000])
+    assert core.issue_event(3500, pixel) is None
+    assert decode_record(core.issue_event(4500, pixel))["forced"] == 0
+    return 4500
+
+
+def holdoff_self_test():
+    results = []
+
+    # Register in each revision
+    for revision, value in (("base", 0), ("holdoff", 0xf)):
+        core = Core(revision)
+        core.issue_config(config_word(OP_WRITE_REGISTER, address=HOLDOFF, data=0xbeef))
+        record = core.issue_config(config_word(OP_READ_REGISTER, address=HOLDOFF))
+        results.append(check(f"HOLDOFF read-back, {revision}", record, (1 << 62) | (HOLDOFF << 16) | value))
+
+    # Two frozen resets after a close, then the baseline moves by floor(-1525 / 16)
+    core = Core("holdoff")
+    pixel = pixel_number(3, 21)
+    time = holdoff_pixel(core, pixel, 2)
+    seen = []
+    for step in range(3):
+        time += 1100
+        core.issue_event(time, pixel)
+        seen.append((core.baseline[pixel], core.remaining[pixel]))
+    results.append(check("holdoff of two", seen, [(16777, 1), (16777, 0), (16681, 0)]))
+    record = decode_record(core.issue_config(config_word(OP_READ_PIXEL, pixel=pixel)))
+    results.append(check("count in the pixel read-back", (record["remaining"], record["baseline"]), (0, 16681)))
+
+    # A close on a reset that finds a running count reloads it in full
+    core = Core("holdoff")
+    pixel = 30
+    time = holdoff_pixel(core, pixel, 3)
+    counts = []
+    for interval in (500, 1000, 1100):
+        time += interval
+        core.issue_event(time, pixel)
+        counts.append(core.remaining[pixel])
+    results.append(check("close during a holdoff reloads", counts, [2, 3, 2]))
+
+    # A forced close clears the count, and the next reset loads the baseline
+    core = Core("holdoff")
+    pixel = 31
+    time = holdoff_pixel(core, pixel, 15)
+    core.registers[MAX_DURATION] = 1500
+    forced = None
+    for step in range(4):
+        time += 500
+        forced = core.issue_event(time, pixel) or forced
+    results.append(check("forced close during a holdoff", (decode_record(forced)["forced"], core.remaining[pixel],
+                                                           core.resets[pixel]), (1, 0, 1)))
+    core.issue_event(time + 2000, pixel)
+    results.append(check("relearned at once", (core.baseline[pixel], core.remaining[pixel]), (8388, 0)))
+
+    # A HOLDOFF write leaves a running count and sets the next reload
+    core = Core("holdoff")
+    pixel = 32
+    time = holdoff_pixel(core, pixel, 5)
+    core.issue_config(config_word(OP_WRITE_REGISTER, address=HOLDOFF, data=1))
+    core.issue_config(config_word(OP_WRITE_THRESHOLD, pixel=pixel, data=100))
+    core.issue_event(time + 1000, pixel)
+    running = core.remaining[pixel]
+    core.issue_event(time + 1500, pixel)
+    core.issue_event(time + 2500, pixel)
+    results.append(check("HOLDOFF write while counting", (running, core.remaining[pixel]), (4, 1)))
+
+    # Learning ignores HOLDOFF, and a core reset sweeps every count
+    core = Core("holdoff")
+    core.issue_config(config_word(OP_WRITE_REGISTER, address=HOLDOFF, data=15))
+    learn(core, 33, [0, 1000])
+    results.append(check("learning not held", (core.baseline[33], core.remaining[33]), (16777, 0)))
+    holdoff_pixel(core, 34, 9)
+    core.reset_core()
+    results.append(check("sweep clears the counts", (max(core.remaining), core.read_register(HOLDOFF)), (0, 0)))
+
+    # With HOLDOFF at zero both revisions agree on any traffic, and with a count they do not
+    generator = random.Random(1)
+    traffic = []
+    time = 0
+    for step in range(3000):
+        time += generator.choice((150, 300, 400, 450, 500, 900))
+        traffic.append((time, generator.randrange(4)))
+    outcomes = []
+    for revision, holdoff in (("base", 0), ("holdoff", 0), ("holdoff", 7)):
+        core = Core(revision)
+        core.registers[MAX_DURATION] = 2000
+        core.issue_config(config_word(OP_WRITE_REGISTER, address=HOLDOFF, data=holdoff))
+        outcomes.append([core.issue_event(time, pixel) for time, pixel in traffic])
+    results.append(check("holdoff of zero is the base", outcomes[1] == outcomes[0], True))
+    results.append(check("holdoff of seven differs", outcomes[2] != outcomes[0], True))
+    return results
+
+
 def self_test():
     results = []
 
@@ -506,6 +630,8 @@ def self_test():
     record = core.issue_config(config_word(OP_READ_PIXEL, pixel=0x7ff))
     results.append(check("pixel read-back", record,
                          (2 << 62) | (0x7ff << 36) | (0x123 << 16)))
+
+    results.extend(holdoff_self_test())
 
     # Release order
     order = release_order([[(5, "a"), (7, "b")], [(5, "c")], [(4, "d")], []])
