@@ -61,6 +61,8 @@
     "files": [
       "tb/qrec_tb_pkg.sv",
       "tb/qrec_port_checks.sv",
+      "tb/qrec_macro_models.sv",
+      "tb/qrec_macro_checks.sv",
       "tb/qrec_tb.sv"
     ],
     "inc": [],

@@ -324,6 +324,48 @@ nothing else in that stage, and every address, enable, write-data and mask pin i
 driven straight from a register there. The long wires to the spine run between
 registers.
 
+Macro access
+~~~~~~~~~~~~
+
+Every bank macro is enabled only for the accesses below, and its enable is low
+in every other cycle, reset included. Cycles are those of the pixel pipeline,
+counted from the issue decision, and an access takes place at the rising edge
+that ends its cycle.
+
+================  =========================  =========  =================  ==================================
+Access            Macros of the bank         Cycle      Address            Write mask
+================  =========================  =========  =================  ==================================
+init sweep        all three, written         each of    0 to 511 in order  record and pulse all bits,
+                                             512                           baseline [27:0]
+record read       record, read               1          pixel field        none
+side read         baseline and pulse, read   5          pixel field        none
+write-back        record, written            16         pixel field        all bits
+baseline update   baseline, written          16         pixel field        [15:0]
+pulse update      pulse, written             16         pixel field        [15:0], and [31:16] when the pulse
+                                                                           opens
+threshold write   baseline, written          16         pixel field        [27:16]
+================  =========================  =========  =================  ==================================
+
+A reset word and a pixel read cause the record read and the side read. Only a
+reset word writes back, and the baseline and pulse updates happen only beside
+its record write. A threshold write reads nothing. A register access does not
+touch the macros. In the base revision the spare bits [31:28] of the baseline
+macro keep their data and mask pins low in every access (the holdoff revision
+writes them, section Baseline holdoff).
+
+The first write of the init sweep takes place at the fourth rising edge of
+clk_core after rst_core_n is released. Two edges go to the reset synchronizer,
+one loads the pin registers and one writes. Because issue uses every second
+cycle, reads and writes fall on opposite phases. Counted from the first sweep
+write, reads come an even number of cycles later and writes an odd number.
+
+The two hit FIFO macros show identical pins on each port, and their BIST
+enables stay low. Port A writes word 0 of a record at address 2r and word 1 at
+2r + 1 on the next edge. The index r follows the previous record, or starts at
+0 again after a reset. Port B reads addresses in order and starts at 0 again
+after a core reset. Port A is idle while rst_core_n is asserted, and port B
+while rst_link_n is asserted.
+
 Hit FIFO and link output
 ------------------------
 
@@ -713,10 +755,21 @@ leakage      leakage above the threshold from reset, a leakage step closed by
 link_hold    a long link reset under traffic with no record lost
 ===========  =================================================================
 
-The runs check the ports only. A change that keeps a macro enabled while idle
-shows at no port and is therefore not caught: sign-off's mutant draw leaves
-one such survivor, the record macro's enable held on in ``qrec_bank``, which
-changes only the macro's pins between accesses.
+The runs check the ports, and every macro's pins against section Macro
+access. The testbench supplies its own models of the three SRAM macros, which
+make the pins visible to that check without reaching into the design, so every
+simulation of the bench (RTL, netlists and mutants) runs on them rather than on
+the kit's models. The check also counts the words accepted at the event ports
+since the last core reset. A run fails on any of these:
+
+* a macro enabled outside the accesses of section Macro access;
+* a record read of a pixel with no reset word or pixel read waiting;
+* a record write with no reset word waiting;
+* a baseline write on its own with no threshold write waiting.
+
+The counts are upper bounds, since words dropped or lost in a reset leave
+spare counts, so the check does not prove that every accepted word reaches the
+macros. The record comparison at the hit port covers that.
 
 RTL freeze
 ----------

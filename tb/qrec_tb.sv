@@ -96,6 +96,16 @@ module qrec_tb;
     .scan_out   (scan_out)
   );
 
+  qrec_macro_checks u_macro_checks (
+    .clk_core   (clk_core),
+    .clk_link   (clk_link),
+    .rst_core_n (rst_core_n),
+    .rst_link_n (rst_link_n),
+    .ev_data    (ev_data),
+    .ev_valid   (ev_valid),
+    .ev_ready   (ev_ready)
+  );
+
   // Run settings
   string test_name = "";
   int unsigned seed = 1;
@@ -1112,6 +1122,7 @@ module qrec_tb;
              moments_seen[4], moments_seen[5], records_split);
     $display("summary: %0d core and %0d link cycles checked at the ports", u_checks.core_checked,
              u_checks.link_checked);
+    u_macro_checks.finish();
 
     $display("summary: longest port stall %0d core cycles on stream %0d", longest_stall, longest_stall_stream);
     $display("summary: word %h of stream %0d waited %0d core cycles and was accepted %0d ticks behind the time base",
