@@ -782,18 +782,20 @@ frozen RTL.
 Results
 -------
 
-The figures below come from the runs recorded in ``runs/``, and the README
-gives the run and commit of each.
+The figures below come from the release run 09c of the base revision
+(commit 35999e2), recorded in ``runs/``, except the first synthesis's
+utilization range.
 
 ============================  ============  ============================
 Figure                        Target        Measured
 ============================  ============  ============================
-logic cells                   31,000        30,912
+logic cells                   31,000        30,912 (ceiling 62,000)
 REORDER_DEPTH                 24 to 40      31
-events per us (workload)      60 or more    60.0024
+events per us (workload)      60 or more    60.002
 utilization at floorplan      52%           51.96 to 52.08%
-setup WNS, slow corner        0 or more     +0.931 ns
-hold WNS, fast corner         0 or more     +0.068 ns
-clk_core register skew        150 ps        143 ps
-static IR drop                3%            0.13%
+setup WNS, slow corner        0 or more     +1.412 ns
+hold WNS, fast corner         0 or more     +0.067 ns
+clk_core register skew        150 ps        140 ps
+data transition, slow         1.38 ns       1.184 ns worst
+static IR drop                3%            0.11%
 ============================  ============  ============================

@@ -19,6 +19,9 @@ Run  Commit   Stage reached       Setup WNS core/link  TNS     Hold WNS  Overflo
 08a  98be1cf  whole sign-off      +1.317 / \-          0       +0.073    1         0       795,847
 08b  04d4131  whole sign-off      +0.931 / +2.596      0       +0.068    0         0       794,778
 08c  bbbdfc7  sign-off but DRC    +0.931 / \-          0       +0.068    0         \-      794,778
+09a  \-       post-route repair   +1.428 / \-          0       +0.097    1         0       \-
+09b  d0bdf20  sign-off but DRC    +1.412 / +2.625      0       +0.067    0         \-      800,889
+09c  35999e2  release sign-off    +1.412 / \-          0       +0.067    0         0       800,889
 ===  =======  ==================  ===================  ======  ========  ========  ======  ========
 
 The records are, by run: 01 first synthesis and the reorder depth; 02 first
@@ -26,4 +29,5 @@ placement on the comb floorplan; 03 first routed layout and layout sign-off;
 04 global-route overflow at the finger mouths; 05 post-route repair; 06 whole
 sign-off runs; 07 the repaired layout in the build folder; 08 the last overflow
 edge, the clock leaf trim and the first whole run that passed (08b, SIGNOFF
-PASS).
+PASS); 09 the design rules on data nets and the release run (09c, SIGNOFF
+PASS with --release).
