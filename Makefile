@@ -11,6 +11,7 @@ all: ci
 -include tools/tools.mk
 -include flow/flow.mk
 -include flow/handoff.mk
+-include eco/eco.mk
 
 # Generate test cases from the reference model
 cases:
@@ -39,3 +40,39 @@ bench-check:
 	signoff run signoff/qrec.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci -j $(THREADS)
 
 ci: model-test cases-check bench-check synth ci-flow equivalence early
+
+# Sign-off of both revisions from a clean build
+# The holdoff revision is made from the base's final database. Both sign-off
+# runs go side by side, each with THREADS jobs, and the project's own checks
+# follow on both layouts. The scan shift and four-state simulations are make
+# targets of their own, named in SIGNOFF_SIMS, so sign-off fails while either
+# is missing.
+SIGNOFF_SIMS ?= scan-check xcheck
+SIGNOFF_FLAGS ?=
+HOLDOFF_SIGNOFF_OUT ?= $(BUILD)/signoff/qrec-holdoff
+
+.PHONY: signoff
+signoff:
+	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(HOLDOFF_DIR) $(HANDOFF_DIR) $(BUILD)/signoff
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory gds
+	$(MAKE) --no-print-directory holdoff-gds
+	$(MAKE) --no-print-directory handoff
+	@mkdir -p $(BUILD)/signoff; status=0; \
+	signoff run signoff/qrec.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) \
+	  > $(BUILD)/signoff/qrec.log 2>&1 & base=$$!; \
+	signoff run signoff/qrec_holdoff.toml --out $(HOLDOFF_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) \
+	  > $(BUILD)/signoff/qrec-holdoff.log 2>&1 & revision=$$!; \
+	wait $$base || status=1; \
+	wait $$revision || status=1; \
+	cat $(BUILD)/signoff/qrec.log $(BUILD)/signoff/qrec-holdoff.log; \
+	echo "signoff: own checks of the base revision"; \
+	for target in $(SIGNOFF_SIMS); do \
+	  $(MAKE) --no-print-directory $$target GATE_NETLIST=$(FLOW_FINAL)/6_final.v || status=1; \
+	done; \
+	$(MAKE) --no-print-directory flow-final-checks || status=1; \
+	echo "signoff: own checks of the holdoff revision"; \
+	$(MAKE) --no-print-directory holdoff-gate-checks || status=1; \
+	$(MAKE) --no-print-directory holdoff-final-checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; else echo "signoff: PASS"; fi; \
+	exit $$status

@@ -387,6 +387,7 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--floorplan", required=True, help="DEF after the scan swap, before placement")
     parser.add_argument("--placed", required=True, help="DEF after detailed placement")
+    parser.add_argument("--blockages", help="DEF whose blockages hold the keep-out; default the placed one")
     parser.add_argument("--size", required=True, help="figures of the floorplan sizing")
     parser.add_argument("--chains", required=True, help="chain list of the stitch step")
     parser.add_argument("--lef", nargs="*", help="LEF files; default the platform's and the SRAMs'")
@@ -407,6 +408,7 @@ def main():
     layers = routing_layers(tech_lef)
     floorplan = read_def(arguments.floorplan)
     placed = read_def(arguments.placed)
+    blockages = read_def(arguments.blockages)["blockages"] if arguments.blockages else placed["blockages"]
     for design, path in ((floorplan, arguments.floorplan), (placed, arguments.placed)):
         with open(path) as handle:
             text = handle.read()
@@ -449,10 +451,10 @@ def main():
     # Keep-out
     keepout = (die[2] - float(settings["QREC_KEEPOUT_WIDTH"]) * width, die[1],
                die[2], die[1] + float(settings["QREC_KEEPOUT_HEIGHT"]) * height)
-    placement_blocked = any(kind == "placement" and contains(box, keepout) for kind, _layer, box in placed["blockages"])
+    placement_blocked = any(kind == "placement" and contains(box, keepout) for kind, _layer, box in blockages)
     unblocked = [layer for layer in layers
                  if not any(kind == "layer" and name == layer and contains(box, keepout)
-                            for kind, name, box in placed["blockages"])]
+                            for kind, name, box in blockages)]
     check.report("keepout_blockages", placement_blocked and not unblocked,
                  f"{keepout[2] - keepout[0]:.2f} x {keepout[3] - keepout[1]:.2f} um at the south-east corner, "
                  f"placement {'blocked' if placement_blocked else 'open'}, "

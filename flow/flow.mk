@@ -244,24 +244,3 @@ flow-final-checks:
 	$(MAKE) --no-print-directory flow-tm2-check || status=1; \
 	$(MAKE) --no-print-directory flow-floorplan-check || status=1; \
 	exit $$status
-
-# Sign-off from a clean build
-# The scan shift and four-state simulations are make targets of their own,
-# named in SIGNOFF_SIMS. Sign-off fails while either is missing.
-SIGNOFF_SIMS ?= scan-check xcheck
-SIGNOFF_FLAGS ?=
-
-.PHONY: signoff
-signoff:
-	rm -rf $(SYNTH_DIR) $(FLOW_WORK)
-	$(MAKE) --no-print-directory synth
-	$(MAKE) --no-print-directory gds
-	$(MAKE) --no-print-directory handoff-base
-	@status=0; \
-	signoff run signoff/qrec.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	for target in $(SIGNOFF_SIMS); do \
-	  $(MAKE) --no-print-directory $$target GATE_NETLIST=$(FLOW_FINAL)/6_final.v || status=1; \
-	done; \
-	$(MAKE) --no-print-directory flow-final-checks || status=1; \
-	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; else echo "signoff: PASS"; fi; \
-	exit $$status

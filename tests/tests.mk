@@ -21,9 +21,6 @@ endif
 
 gate-checks: scan-check xcheck
 
-# Run both in sign-off
-SIGNOFF_SIMS += scan-check xcheck
-
 # Scan shift through every chain
 SCAN_DIR = $(GATE_DIR)/scan
 

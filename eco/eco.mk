@@ -1,0 +1,151 @@
+# Baseline holdoff revision
+
+HOLDOFF_DIR = $(BUILD)/holdoff
+HOLDOFF_SRC = $(HOLDOFF_DIR)/src
+HOLDOFF_SYNTH_DIR = $(HOLDOFF_DIR)/synth
+HOLDOFF_NETLIST = $(HOLDOFF_SYNTH_DIR)/qrec.v
+HOLDOFF_VARIANT = holdoff
+HOLDOFF_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/qrec/$(HOLDOFF_VARIANT)
+HOLDOFF_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/qrec/$(HOLDOFF_VARIANT)
+HOLDOFF_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/qrec/$(HOLDOFF_VARIANT)
+HOLDOFF_PATCHES = $(wildcard eco/holdoff_rtl.patch eco/holdoff_bench.patch)
+HOLDOFF_SCRIPTS = $(sort $(wildcard eco/layout/*.tcl)) flow/config.mk
+
+.PHONY: holdoff-src holdoff-synth holdoff-layout holdoff-gds
+
+# Copy the base sources and apply the patches
+# The copy's design description names the copy's files, so that synthesis,
+# simulation and sign-off read the patched sources.
+# Each step is redone when the content of its inputs changes, whatever their
+# dates: a digest of them is kept beside the step's output.
+HOLDOFF_SOURCES = design.json $(HOLDOFF_PATCHES) $(sort $(shell find rtl tb tests -type f))
+
+$(HOLDOFF_DIR)/src.inputs: FORCE
+	@mkdir -p $(@D); digest=$$(cat $(HOLDOFF_SOURCES) | sha256sum | cut -d' ' -f1); \
+	[ "$$(cat $@ 2>/dev/null)" = "$$digest" ] || echo $$digest > $@
+
+$(HOLDOFF_SRC)/design.json: $(HOLDOFF_DIR)/src.inputs
+	rm -rf $(HOLDOFF_SRC)
+	mkdir -p $(HOLDOFF_SRC)
+	cp -r rtl tb tests $(HOLDOFF_SRC)/
+	for patch in $(HOLDOFF_PATCHES); do \
+	  echo "holdoff: applying $$patch"; \
+	  patch -p1 --no-backup-if-mismatch -d $(HOLDOFF_SRC) < $$patch || exit 1; \
+	done
+	python3 -c 'import json, sys; \
+	  source, copy = sys.argv[1], sys.argv[2]; \
+	  design = json.load(open(source)); \
+	  move = lambda paths: [copy + "/" + path for path in paths]; \
+	  design["files"] = move(design["files"]); \
+	  design["inc"] = move(design["inc"]); \
+	  design["bench"]["files"] = move(design["bench"]["files"]); \
+	  design["bench"]["inc"] = move(design["bench"]["inc"]); \
+	  design["bench"]["data"] = move(design["bench"]["data"]); \
+	  json.dump(design, open(copy + "/design.json", "w"), indent=2)' design.json $(HOLDOFF_SRC)
+
+holdoff-src: $(HOLDOFF_SRC)/design.json
+
+# Synthesize the patched sources
+HOLDOFF_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(HOLDOFF_SRC)/design.json"))["files"]))' 2>/dev/null)
+
+# The synthesis target owns the netlist's own rule, so this one keeps a stamp.
+$(HOLDOFF_SYNTH_DIR)/synth.stamp: $(HOLDOFF_SRC)/design.json
+	$(MAKE) --no-print-directory synth DESIGN_JSON=$(HOLDOFF_SRC)/design.json \
+	  RTL_FILES="$(HOLDOFF_RTL_FILES)" SYNTH_DIR=$(HOLDOFF_SYNTH_DIR) SYNTH_NETLIST=$(HOLDOFF_NETLIST)
+	touch $@
+
+holdoff-synth: $(HOLDOFF_SYNTH_DIR)/synth.stamp
+
+# Change the routed base layout
+# Registers whose next state the change rewrites, besides the new ones that
+# the netlist brings. Their fan-in cones are taken from the patched netlist.
+export QREC_HOLDOFF_CHANGED = u_pipeline.u_pulse.baseline_write* u_pipeline.u_pulse.baseline_fields?0? \
+  u_pipeline.u_pulse.record_low?[0-3]? u_hit_path.u_writer.write_data?2[89]? u_hit_path.u_writer.write_data?3[01]?
+# New cells are placed beside their pins and only they are legalized. Fill is
+# taken out this far (um) around each, so that the legalizer finds room.
+export QREC_HOLDOFF_FILL_REACH = 40
+# A new flop joins a leaf of its clock within this reach (um) of its place,
+# the earliest leaf that has no new load yet, so that the added loads do not
+# make the latest leaf later. The capture flops need about 100 um.
+export QREC_HOLDOFF_LEAF_REACH = 120
+export QREC_HOLDOFF_MAX_CELLS = 250
+export QREC_HOLDOFF_HOLD_MARGIN = 0.1
+export QREC_HOLDOFF_SETUP_MARGIN = 0.1
+# The stage writes the fill stage of its own variant, which the stock final
+# stage then reports and streams.
+# The stage's digest covers its scripts, the flow settings and its own settings.
+$(FLOW_WORK)/holdoff.inputs: FORCE
+	@mkdir -p $(@D); digest=$$({ cat $(HOLDOFF_SCRIPTS); env | grep '^QREC_HOLDOFF_' | sort; } \
+	  | sha256sum | cut -d' ' -f1); \
+	[ "$$(cat $@ 2>/dev/null)" = "$$digest" ] || echo $$digest > $@
+
+$(HOLDOFF_RESULTS)/6_1_fill.odb: $(FLOW_FINAL)/6_final.gds $(HOLDOFF_SYNTH_DIR)/synth.stamp $(FLOW_WORK)/holdoff.inputs
+	rm -f $(HOLDOFF_RESULTS)/6_final.* $(HOLDOFF_REPORTS)/8_congestion.rpt
+	$(ORFS) run FLOW_VARIANT=$(HOLDOFF_VARIANT) RUN_SCRIPT=$(abspath eco/layout/holdoff.tcl) \
+	  RUN_LOG_NAME_STEM=8_holdoff QREC_HOLDOFF_SOURCE=$(FLOW_FINAL) \
+	  QREC_HOLDOFF_NETLIST=$(abspath $(HOLDOFF_NETLIST)) \
+	  QREC_HOLDOFF_CHAINS=$(FLOW_REPORTS)/3_scan_chains.rpt
+
+$(HOLDOFF_RESULTS)/6_final.gds: $(HOLDOFF_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=$(HOLDOFF_VARIANT) do-6_report do-gds
+
+$(FLOW_WORK)/holdoff.png: $(HOLDOFF_RESULTS)/6_final.gds flow/place/image.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(HOLDOFF_RESULTS)/6_final.def IMAGE_FILE=$@ \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 $(IMAGE_EXE) -no_init -exit flow/place/image.tcl
+
+holdoff-layout: $(HOLDOFF_RESULTS)/6_1_fill.odb
+
+holdoff-gds: $(HOLDOFF_RESULTS)/6_final.gds $(FLOW_WORK)/holdoff.png
+
+# Own checks of the revision's layout
+.PHONY: holdoff-clock-check holdoff-overflow-check holdoff-tm2-check holdoff-floorplan-check \
+	holdoff-final-checks holdoff-gate-checks
+
+holdoff-clock-check: $(HOLDOFF_RESULTS)/6_final.gds
+	@status=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	  $(ORFS) run FLOW_VARIANT=$(HOLDOFF_VARIANT) RUN_SCRIPT=$(abspath flow/checks/clock_report.tcl) \
+	    RUN_LOG_NAME_STEM=6_clock_$$corner CORNERS=$$corner CHECK_SDC=$(abspath $(FLOW_SDC)) > /dev/null 2>&1 \
+	    || status=1; \
+	  grep "^clock report\|^check " $(HOLDOFF_LOGS)/6_clock_$$corner.log || status=1; \
+	done; \
+	exit $$status
+
+# The stage counts the gcell edges that its incremental global route left
+holdoff-overflow-check: $(HOLDOFF_RESULTS)/6_final.gds
+	@edges=$$(sed -n 's/^Gcell edges over their derated capacity: //p' $(HOLDOFF_REPORTS)/8_holdoff.rpt); \
+	if [ "$$edges" = "0" ]; then \
+	  echo "check holdoff_grt_overflow: PASS no gcell edge over its derated capacity"; \
+	else \
+	  echo "check holdoff_grt_overflow: FAIL $${edges:-unknown} gcell edges over their derated capacity"; exit 1; \
+	fi
+
+holdoff-tm2-check: $(HOLDOFF_RESULTS)/6_final.gds
+	$(PYTHON) flow/checks/tm2_spacing.py $< --report $(HOLDOFF_REPORTS)/6_tm2_spacing.lyrdb
+
+# The revision keeps the base floorplan, so its final placement is held to the
+# same targets, with the chains that the stage wrote. A final DEF carries the
+# placement blockages only, so the keep-out's routing blockages are read from
+# the base placement, which the frozen check holds the revision to.
+holdoff-floorplan-check: $(HOLDOFF_RESULTS)/6_final.gds
+	$(PYTHON) flow/check_floorplan.py --config flow/config.mk \
+	  --floorplan $(FLOW_RESULTS)/2_floorplan.def --placed $(HOLDOFF_RESULTS)/6_final.def \
+	  --blockages $(FLOW_RESULTS)/3_place.def \
+	  --size $(FLOW_REPORTS)/2_floorplan_size.rpt --chains $(HOLDOFF_REPORTS)/3_scan_chains.rpt
+
+holdoff-final-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory holdoff-clock-check || status=1; \
+	$(MAKE) --no-print-directory holdoff-overflow-check || status=1; \
+	$(MAKE) --no-print-directory holdoff-tm2-check || status=1; \
+	$(MAKE) --no-print-directory holdoff-floorplan-check || status=1; \
+	exit $$status
+
+# Scan shift and four-state reset on the revision's final netlist
+holdoff-gate-checks:
+	@status=0; \
+	for target in $(SIGNOFF_SIMS); do \
+	  $(MAKE) --no-print-directory $$target GATE_NETLIST=$(HOLDOFF_RESULTS)/6_final.v \
+	    GATE_CHAINS=$(HOLDOFF_REPORTS)/3_scan_chains.rpt GATE_DIR=$(HOLDOFF_DIR)/gate || status=1; \
+	done; \
+	exit $$status

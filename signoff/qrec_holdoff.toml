@@ -1,0 +1,202 @@
+include = "signoff/qrec.limits.toml"
+name = "qrec-holdoff"
+design = "build/holdoff/src/design.json"
+patience = 4
+
+[files]
+synth = "build/holdoff/synth/qrec.v"
+def = "build/flow/results/ihp-sg13g2/qrec/holdoff/6_final.def"
+gds = "build/flow/results/ihp-sg13g2/qrec/holdoff/6_final.gds"
+
+# The revision is an ECO on the routed base layout
+# The removed cells are those that the ECO stage's report lists on the base
+# layout of commit d0bdf20. A new base layout can rename the repair buffers
+# among them, and the frozen check then fails until the list follows.
+[frozen]
+start = "build/flow/results/ihp-sg13g2/qrec/eco/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  # new flops, which join existing clock leaves
+  "u_pipeline.g_bank*.u_bank.baseline_data[28]*",
+  "u_pipeline.g_bank*.u_bank.baseline_data[29]*",
+  "u_pipeline.g_bank*.u_bank.baseline_data[30]*",
+  "u_pipeline.g_bank*.u_bank.baseline_data[31]*",
+  "u_pipeline.g_bank*.u_bank.count_din*",
+  "u_pipeline.g_bank*.u_bank.count_field*",
+  "u_pipeline.u_context.g_count*",
+  "u_pipeline.u_pulse.write_count*",
+  "u_pipeline.u_pulse.holdoff[*",
+  # tie cells of the spare data and mask pins of the four baseline macros
+  "u_pipeline.g_bank[0].u_bank.u_baseline.u_macro_531",
+  "u_pipeline.g_bank[0].u_bank.u_baseline.u_macro_532",
+  "u_pipeline.g_bank[0].u_bank.u_baseline.u_macro_533",
+  "u_pipeline.g_bank[0].u_bank.u_baseline.u_macro_534",
+  "u_pipeline.g_bank[0].u_bank.u_baseline.u_macro_535",
+  "u_pipeline.g_bank[0].u_bank.u_baseline.u_macro_536",
+  "u_pipeline.g_bank[0].u_bank.u_baseline.u_macro_537",
+  "u_pipeline.g_bank[0].u_bank.u_baseline.u_macro_538",
+  "u_pipeline.g_bank[1].u_bank.u_baseline.u_macro_839",
+  "u_pipeline.g_bank[1].u_bank.u_baseline.u_macro_840",
+  "u_pipeline.g_bank[1].u_bank.u_baseline.u_macro_841",
+  "u_pipeline.g_bank[1].u_bank.u_baseline.u_macro_842",
+  "u_pipeline.g_bank[1].u_bank.u_baseline.u_macro_843",
+  "u_pipeline.g_bank[1].u_bank.u_baseline.u_macro_844",
+  "u_pipeline.g_bank[1].u_bank.u_baseline.u_macro_845",
+  "u_pipeline.g_bank[1].u_bank.u_baseline.u_macro_846",
+  "u_pipeline.g_bank[2].u_bank.u_baseline.u_macro_1147",
+  "u_pipeline.g_bank[2].u_bank.u_baseline.u_macro_1148",
+  "u_pipeline.g_bank[2].u_bank.u_baseline.u_macro_1149",
+  "u_pipeline.g_bank[2].u_bank.u_baseline.u_macro_1150",
+  "u_pipeline.g_bank[2].u_bank.u_baseline.u_macro_1151",
+  "u_pipeline.g_bank[2].u_bank.u_baseline.u_macro_1152",
+  "u_pipeline.g_bank[2].u_bank.u_baseline.u_macro_1153",
+  "u_pipeline.g_bank[2].u_bank.u_baseline.u_macro_1154",
+  "u_pipeline.g_bank[3].u_bank.u_baseline.u_macro_1455",
+  "u_pipeline.g_bank[3].u_bank.u_baseline.u_macro_1456",
+  "u_pipeline.g_bank[3].u_bank.u_baseline.u_macro_1457",
+  "u_pipeline.g_bank[3].u_bank.u_baseline.u_macro_1458",
+  "u_pipeline.g_bank[3].u_bank.u_baseline.u_macro_1459",
+  "u_pipeline.g_bank[3].u_bank.u_baseline.u_macro_1460",
+  "u_pipeline.g_bank[3].u_bank.u_baseline.u_macro_1461",
+  "u_pipeline.g_bank[3].u_bank.u_baseline.u_macro_1462",
+  # gates of the old cones of the rewritten registers, left with no load
+  "rebuffer10587",
+  "rebuffer14695",
+  "u_hit_path._2109_",
+  "u_hit_path._2110_",
+  "u_hit_path._2111_",
+  "u_hit_path._2112_",
+  "u_hit_path._2113_",
+  "u_hit_path._2114_",
+  "u_hit_path._2115_",
+  "u_hit_path._2116_",
+  "u_hit_path._2117_",
+  "u_hit_path._2121_",
+  "u_hit_path._2122_",
+  "u_pipeline._20996_",
+  "u_pipeline._21000_",
+  "u_pipeline._21001_",
+  "u_pipeline._21003_",
+  "u_pipeline._21005_",
+  "u_pipeline._21006_",
+  "u_pipeline._21008_",
+  "u_pipeline._21009_",
+  "u_pipeline._21010_",
+  "u_pipeline._21012_",
+  "u_pipeline._21013_",
+  "u_pipeline._21014_",
+  "u_pipeline._21251_",
+  "u_pipeline._21252_",
+  "u_pipeline._21253_",
+  "u_pipeline._21254_",
+  "u_pipeline._21255_",
+  "u_pipeline._21256_",
+  "u_pipeline._21257_",
+  "u_pipeline._21258_",
+  "u_pipeline._21259_",
+  "u_pipeline._21260_",
+]
+reason = "the holdoff change adds its flops (capture, carry, count and spare pin registers of the four baseline macros, and HOLDOFF), which join existing clock leaves; it removes the tie cells that held the spare data and mask pins of the four baseline macros, and the gates of the old cones of the rewritten registers (baseline write, baseline field mask, read-back bits [3:0] and hit FIFO data bits [31:28]), which the change leaves with no load, as its report lists them"
+
+[[goal]]
+figure = "eco_cells"
+value = "cells_added + cells_moved"
+max = 250
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/qrec_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/qrec_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after placement"
+
+# Design rules that the constraints set on data nets
+[timing]
+max_slew_ns = 1.38
+
+# Port drivers and loads, as the constraints set them
+[[timing.port]]
+name = ["clk_core", "clk_link"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = ["ev*", "rst_core_n", "scan_en", "scan_mode", "scan_in*"]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["hit_*", "rst_link_n", "scan_out*"]
+driver = "sg13g2_buf_4"
+load_ff = 90
+
+# Chain inputs in functional mode, timed as the event ports beside them
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 3.3]
+
+# Port budgets in shift mode
+[[timing.port]]
+name = ["ev*"]
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = ["hit_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_hit_path.u_writer.write_gray", "u_hit_path.u_link.read_gray"]
+reason = "Gray-coded record pointers of the hit FIFO; each bit has its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_hit_path.u_fifo.core_running", "u_hit_path.u_fifo.link_running"]
+reason = "each domain's reset state, used on the other side only as a synchronous clear of its pointers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_link_n"]
+modes = ["func"]
+reason = "outside reset pins, each released through its own domain's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_link_n"]
+modes = ["shift"]
+reason = "in scan test the reset synchronizers are bypassed, so the pins drive the domains directly and are held static while shifting"
+
+# Planted fault of the project's own layout check on the revision
+[[fault]]
+name = "tm2_wide_line_beside_strap"
+build = "python3 tests/faults/tm2_fault.py --input build/flow/results/ihp-sg13g2/qrec/holdoff/6_final.gds --output build/flow/results/ihp-sg13g2/qrec/holdoff/6_final.gds"
+command = "python3 flow/checks/tm2_spacing.py build/flow/results/ihp-sg13g2/qrec/holdoff/6_final.gds"
+says = "check tm2_spacing: FAIL"
+needs = ["build/flow/results/ihp-sg13g2/qrec/holdoff/6_final.gds"]
