@@ -8,8 +8,8 @@ ports to the link receivers on the south and to the serializer on the north. Thi
 note gives what you need for that. What the block does at its ports is in the
 interface specification, and how it is built in the specification.
 
-Figures come from run 08b in ``runs/``, the run that the README's table gives,
-unless another run is named.
+Figures come from release run 10c in ``runs/``, the run that the README's table
+gives, unless another run is named.
 
 Views
 -----
@@ -113,9 +113,10 @@ TopMetal2 line of your own that is wider than 5 um at least 5 um from the block'
 straps where they run side by side for more than 50 um (the kit's TM2.bR).
 
 The specification allows 3% static IR drop on each rail. The block's own drop,
-fed over its TopMetal2 straps, was 0.13% on the worst rail at the
-workload's 56.5 mW. Your grid's drop up to the straps adds to the block's, so the
-chip's share of the 3% is what is left after the block's 0.13%.
+fed over its TopMetal2 straps, was 0.11% on the worst rail at the
+workload's 56.4 mW in both revisions. Your grid's drop up to the straps adds to
+the block's, so the chip's share of the 3% is what is left after the block's
+0.11%.
 *Not confirmed: the specification does not split the 3% between chip and block,
 and no chip-level drop analysis has been made with this block.*
 
@@ -123,11 +124,12 @@ Clocks and resets
 -----------------
 
 ==========  ==========  ========  ==========================================
-Clock       Functional  Shift     Insertion delay to the registers, run 08b
+Clock       Functional  Shift     Insertion delay to the registers, base
 ==========  ==========  ========  ==========================================
-clk_core    120 MHz     25 MHz    2.25 to 2.40 ns slow, 1.45 to 1.55 ns typ,
-                                  0.99 to 1.07 ns fast
-clk_link    100 MHz     25 MHz    not recorded
+clk_core    120 MHz     25 MHz    2.18 to 2.32 ns slow, 1.40 to 1.50 ns typ,
+                                  0.94 to 1.03 ns fast
+clk_link    100 MHz     25 MHz    1.21 to 1.22 ns slow, 0.77 to 0.78 ns typ,
+                                  0.51 to 0.52 ns fast
 ==========  ==========  ========  ==========================================
 
 The clocks are asynchronous to each other. clk_core must be exactly four times
@@ -135,8 +137,8 @@ the front ends' 30 MHz timestamp clock in frequency, though not in phase. The
 constraints assume each clock port is driven by the last stage of the chip's tree,
 as strong as sg13g2_buf_8. The timing views count the block's own tree inside
 their arcs, so balance the chip's tree to the clock pin of the view, not to the
-registers. The clk_core figures are from the own checks of run 08b, made on the
-same layout rebuilt at commit 0f632b7.
+registers. The figures are from the project's own clock check at the end of the
+release run. The holdoff revision's insertion delays lie within 10 ps of these.
 
 Both resets are active low, asserted asynchronously and released inside the block
 through a two-flop synchronizer on their own clock. Hold each reset low for at
@@ -148,8 +150,9 @@ Scan
 ----
 
 Every flip-flop is a scan flop, in eight chains: chains 0 to 6 on clk_core,
-running from the south of the die to the north, and chain 7 on clk_link. In run
-08b the chains held 7,612 flops.
+running from the south of the die to the north, and chain 7 on clk_link. The
+chains hold 7,612 flops in the base revision and 7,672 in the holdoff revision,
+whose 60 new flops join the clk_core chains that pass nearest them.
 
 =====  =======  =========  ========================================================
 Mode   scan_en  scan_mode  Use
@@ -180,16 +183,16 @@ is extracted with them, and its capacitance is scaled through the unit line
 sign-off does for its slow and fast corners. Resistance is not scaled. Note that
 a reader that ignores the unit line gets the nominal figures at every corner.
 
-At the block level, with those parasitics and 5% derate on cells and nets, run
-08b measured these slacks:
+At the block level, with those parasitics and 5% derate on cells and nets, the
+release run measured these slacks:
 
-=======================  ========  =============
-Check                    Corner    Slack
-=======================  ========  =============
-clk_core setup           slow      +0.931 ns
-clk_link setup           slow      +2.596 ns
-hold, both modes         fast      +0.068 ns
-=======================  ========  =============
+=======================  ========  ==========  ==========
+Check                    Corner    Base        Holdoff
+=======================  ========  ==========  ==========
+clk_core setup           slow      +1.412 ns   +1.412 ns
+clk_link setup           slow      +2.625 ns   +2.628 ns
+hold, both modes         fast      +0.067 ns   +0.068 ns
+=======================  ========  ==========  ==========
 
 The port budgets that the block meets are 3.3 ns of input and output delay on the
 event streams and 4.5 ns on the hit stream, counted from the mean clock arrival
@@ -217,10 +220,13 @@ The holdoff revision waits for the detector group's approval of the pulse-tail
 data. Until then the base is the revision to tape out. To take the other, use the
 views from ``build/handoff/holdoff`` in place of those from ``build/handoff/base``.
 Their GDS, netlist, timing views, parasitics and SDC differ, and must all be
-taken from one revision.
-*Not confirmed: the holdoff revision's layout, sign-off and views are not built
-yet, and its register is specified in the interface specification once that
-revision is in.*
+taken from one revision. The interface specification gives the HOLDOFF register
+and the baseline word of both revisions. The holdoff revision is the base's
+routed layout with 209 cells added by an ECO, none moved, and the same clock
+tree and macros. Its timing views are close to the base's but not equal (the
+longest clock-to-output of the slow view, at ``scan_out[6]``, is 4.852 ns in the
+base and 4.859 ns in the holdoff revision), so time the chip with the views of
+the revision that it takes.
 
 What the chip provides
 ----------------------
@@ -239,19 +245,21 @@ density check was made at block level. The chip also provides:
 What was checked at block level
 -------------------------------
 
-The whole sign-off passed on the base revision in run 08b: equivalence of the
-synthesized and final netlists with the RTL, gate-level simulation, the clock
-crossings, slack in both modes at every corner, clocks, electrical limits, power,
-IR drop, placement, routing and antennas, LVS, and DRC on the kit's main and extra
-rules. The project's own checks passed on the same layout: scan shift through
-every chain, the four-state reset check, clock skew, global-route overflow,
-TopMetal2 spacing, and the floorplan and scan targets.
+The whole sign-off passed on both revisions in release run 10c: equivalence of
+the synthesized and final netlists with the RTL, gate-level simulation, the
+clock crossings, slack in both modes at every corner, clocks, electrical
+limits, power, IR drop, placement, routing and antennas, LVS, and DRC on the
+kit's main rules, and for the holdoff revision that ports, pins, outline,
+placement and clock tree are those of the base. The project's own checks passed
+on both layouts: scan shift through every chain, the four-state reset check,
+clock skew and insertion delay, global-route overflow, TopMetal2 spacing, and
+the floorplan and scan targets.
 
 These were not checked at block level:
 
 - the kit's density rules, since the block has no metal fill,
-- a release run of the sign-off (``--release``),
-- the holdoff revision, whose sign-off is not yet run,
+- the kit's extra DRC rules on the release layouts, which sign-off leaves out
+  of a release of this size (they passed on the base layout of run 08b),
 - timing of the block inside the chip, flat or from the views, and the views
   against the block's flat timing,
 - the abstract in the chip's placer and router, and the keep-out overlap.

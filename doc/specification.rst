@@ -782,20 +782,21 @@ frozen RTL.
 Results
 -------
 
-The figures below come from the release run 09c of the base revision
-(commit 35999e2), recorded in ``runs/``, except the first synthesis's
-utilization range.
+The figures below come from release run 10c (commit 79bdd01, release 1.0),
+recorded in ``runs/``, except the first synthesis's utilization range. The
+holdoff revision's column is the ECO on the base layout.
 
-============================  ============  ============================
-Figure                        Target        Measured
-============================  ============  ============================
-logic cells                   31,000        30,912 (ceiling 62,000)
-REORDER_DEPTH                 24 to 40      31
-events per us (workload)      60 or more    60.002
-utilization at floorplan      52%           51.96 to 52.08%
-setup WNS, slow corner        0 or more     +1.412 ns
-hold WNS, fast corner         0 or more     +0.067 ns
-clk_core register skew        150 ps        140 ps
-data transition, slow         1.38 ns       1.184 ns worst
-static IR drop                3%            0.11%
-============================  ============  ============================
+============================  ============  =======================  ===============
+Figure                        Target        Base                     Holdoff
+============================  ============  =======================  ===============
+logic cells                   31,000        30,912 (ceiling 62,000)  31,362
+REORDER_DEPTH                 24 to 40      31                       31
+events per us (workload)      60 or more    60.002                   60.002
+utilization at floorplan      52%           51.96 to 52.08%          the base's
+setup WNS, slow corner        0 or more     +1.412 ns                +1.412 ns
+hold WNS, fast corner         0 or more     +0.067 ns                +0.068 ns
+clk_core register skew        150 ps        140 ps                   131 ps
+data transition, slow         1.38 ns       1.184 ns worst           1.336 ns worst
+static IR drop                3%            0.11%                    0.11%
+ECO cells added or moved      250           \-                       209
+============================  ============  =======================  ===============

@@ -119,16 +119,16 @@ fill.
 
 Insertion delay and register skew from the own clock check:
 
-=======  ===========  ==================  ========
-Clock    Corner       Insertion (ns)      Skew
-=======  ===========  ==================  ========
-clk_core slow         2.180 to 2.320      140 ps
-clk_core typical      1.400 to 1.499      99 ps
-clk_core fast         0.944 to 1.028      84 ps
-clk_link slow         1.208 to 1.217      9 ps
-clk_link typical      0.767 to 0.775      8 ps
-clk_link fast         0.509 to 0.519      10 ps
-=======  ===========  ==================  ========
+========  ===========  ==================  ========
+Clock     Corner       Insertion (ns)      Skew
+========  ===========  ==================  ========
+clk_core  slow         2.180 to 2.320      140 ps
+clk_core  typical      1.400 to 1.499      99 ps
+clk_core  fast         0.944 to 1.028      84 ps
+clk_link  slow         1.208 to 1.217      9 ps
+clk_link  typical      0.767 to 0.775      8 ps
+clk_link  fast         0.509 to 0.519      10 ps
+========  ===========  ==================  ========
 
 =================================  ==========  ==========
 Figure                             Run 08b     Run 09c

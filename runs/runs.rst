@@ -22,6 +22,11 @@ Run  Commit   Stage reached       Setup WNS core/link  TNS     Hold WNS  Overflo
 09a  \-       post-route repair   +1.428 / \-          0       +0.097    1         0       \-
 09b  d0bdf20  sign-off but DRC    +1.412 / +2.625      0       +0.067    0         \-      800,889
 09c  35999e2  release sign-off    +1.412 / \-          0       +0.067    0         0       800,889
+10a  \-       holdoff ECO         \-                   \-       \-        \-        \-      \-
+10b  6a57d54  holdoff, all but    +1.412 / +2.628      0       +0.068    0         \-      805,525
+              DRC
+10c  79bdd01  release, both       +1.412 / +2.625      0       +0.067    0         0       800,889
+              revisions           +1.412 / +2.628      0       +0.068    0         0       805,525
 ===  =======  ==================  ===================  ======  ========  ========  ======  ========
 
 The records are, by run: 01 first synthesis and the reorder depth; 02 first
@@ -30,4 +35,5 @@ placement on the comb floorplan; 03 first routed layout and layout sign-off;
 sign-off runs; 07 the repaired layout in the build folder; 08 the last overflow
 edge, the clock leaf trim and the first whole run that passed (08b, SIGNOFF
 PASS); 09 the design rules on data nets and the release run (09c, SIGNOFF
-PASS with --release).
+PASS with --release); 10 the holdoff ECO and the release run of both
+revisions (10c, release 1.0).
