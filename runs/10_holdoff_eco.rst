@@ -94,6 +94,7 @@ cells removed                     \-           67
 nets rerouted                     \-           575
 gcell edges over capacity         0            0
 router and antenna violations     0 and 0      0 and 0
+DRC markers, main rules (10c)     0            0
 worst transition, slow (ns)       1.184        1.336
 cell area (um2)                   800,889      805,525
 wire length (m)                   3.067        3.136
