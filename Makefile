@@ -74,5 +74,33 @@ signoff:
 	echo "signoff: own checks of the holdoff revision"; \
 	$(MAKE) --no-print-directory holdoff-gate-checks || status=1; \
 	$(MAKE) --no-print-directory holdoff-final-checks || status=1; \
+	$(MAKE) --no-print-directory drc-full || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; else echo "signoff: PASS"; fi; \
+	exit $$status
+
+# The kit's whole DRC deck on both revisions' final GDS
+# A release run of over 10,000 cells leaves the kit's extra rules out, so the
+# drc check runs again without the release bars, on the same layouts. Its
+# latch-up rule set runs on one core for about three hours. Each run must end
+# with its drc check passed, every rule set read and no other check failed.
+DRC_FULL_OUT ?= $(BUILD)/signoff/drc-full
+
+.PHONY: drc-full
+drc-full:
+	@mkdir -p $(DRC_FULL_OUT); status=0; \
+	echo "drc-full: the whole deck on both revisions, logs in $(DRC_FULL_OUT)"; \
+	signoff run signoff/qrec.toml --only drc --out $(DRC_FULL_OUT)/qrec -j $(THREADS) \
+	  > $(DRC_FULL_OUT)/qrec.log 2>&1 & base=$$!; \
+	signoff run signoff/qrec_holdoff.toml --only drc --out $(DRC_FULL_OUT)/qrec-holdoff -j $(THREADS) \
+	  > $(DRC_FULL_OUT)/qrec-holdoff.log 2>&1 & revision=$$!; \
+	wait $$base || status=1; \
+	wait $$revision || status=1; \
+	for name in qrec qrec-holdoff; do \
+	  log=$(DRC_FULL_OUT)/$$name.log; \
+	  cat $$log; \
+	  if ! grep -q "^ *PASS  *drc " $$log; then echo "drc-full $$name: FAIL, no passed drc check"; status=1; \
+	  elif grep -q "extra rules were not run" $$log; then echo "drc-full $$name: FAIL, the extra rules were left out"; status=1; \
+	  elif ! tail -1 $$log | grep -q "^SIGNOFF PARTIAL"; then echo "drc-full $$name: FAIL, $$(tail -1 $$log)"; status=1; \
+	  else echo "drc-full $$name: PASS"; fi; \
+	done; \
 	exit $$status

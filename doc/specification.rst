@@ -74,7 +74,12 @@ total                                                        29,050     30,912
 ===========  ==============================================  =========  ===========
 
 The total is held to three figures. The estimate is 31,000 cells. The measured
-count is 30,912 at a depth of 31. The specification's ceiling for the size check
+count is 30,912 at a depth of 31. Sign-off reports this count as its figure
+``logic_cells``. Its figure ``synth_cells``, 30,922, counts every cell of the
+netlist, so it also includes the ten tie cells: eight hold the scan outputs
+low until scan is stitched after placement, and two give the constants of the
+reset synchronizers and the macros' unused pins. The synthesized netlist has no
+buffer. The specification's ceiling for the size check
 is 62,000, twice the estimate, because synthesis settings alone can move a count
 by half.
 
