@@ -27,13 +27,23 @@ set keepout_y [expr { [$keepout yMax] / double($dbu) }]
 write_abstract_lef -bloat_occupied_layers $out/qrec.lef.full
 
 # Open the keep-out in every obstruction that covers the die
-# The block holds nothing there on any layer, and the chip places the monitor in it.
+# The block has no cell, wire, strap or pin there, and the chip places the monitor in it.
+# The OVERLAP shapes give the outline as an L around the corner, because a placer
+# otherwise takes SIZE as the outline and refuses the monitor there.
 set full [format "RECT  0 0 %s %s ;" [expr { [$die xMax] / double($dbu) }] [expr { [$die yMax] / double($dbu) }]]
 set source [open $out/qrec.lef.full r]
 set lef [open $out/qrec.lef w]
 set opened 0
+set outlined 0
 while { [gets $source line] >= 0 } {
-  if { [string trim $line] == $full } {
+  if { [string trim $line] == "OBS" } {
+    puts $lef $line
+    puts $lef "    LAYER OVERLAP ;"
+    puts $lef [format "     RECT  0 0 %s %s ;" $keepout_x [expr { [$die yMax] / double($dbu) }]]
+    puts $lef [format "     RECT  %s %s %s %s ;" $keepout_x $keepout_y \
+      [expr { [$die xMax] / double($dbu) }] [expr { [$die yMax] / double($dbu) }]]
+    incr outlined
+  } elseif { [string trim $line] == $full } {
     set indent [string range $line 0 [expr { [string first RECT $line] - 1 }]]
     puts $lef [format "%sRECT  0 0 %s %s ;" $indent $keepout_x [expr { [$die yMax] / double($dbu) }]]
     puts $lef [format "%sRECT  %s %s %s %s ;" $indent $keepout_x $keepout_y \
@@ -50,7 +60,11 @@ if { $opened == 0 } {
   puts "handoff abstract: FAIL no obstruction over the whole die in the abstract"
   exit 1
 }
-puts [format "handoff abstract: qrec.lef written, keep-out from %.2f %.2f to the south-east corner open on %d layers" \
+if { $outlined != 1 } {
+  puts "handoff abstract: FAIL $outlined OBS sections in the abstract, one expected"
+  exit 1
+}
+puts [format "handoff abstract: qrec.lef written, keep-out from %.2f %.2f to the south-east corner open on %d layers and cut from the outline" \
   $keepout_x $keepout_y $opened]
 
 # Collect each signal pin's shape and the edge it sits on
