@@ -16,10 +16,12 @@ HANDOFF_CAP_SCALE_slow = 1.12
 HANDOFF_CAP_SCALE_typ = 1
 HANDOFF_CAP_SCALE_fast = 0.88
 
-.PHONY: handoff handoff-compare $(addprefix handoff-,$(HANDOFF_REVISIONS))
+.PHONY: handoff handoff-compare $(addprefix handoff-,$(HANDOFF_REVISIONS)) handoff-trial handoff-trial-faults \
+	$(addprefix handoff-trial-,$(HANDOFF_REVISIONS))
 
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 	@$(handoff_compare)
+	@$(MAKE) --no-print-directory handoff-trial
 	@echo "handoff: PASS, views in $(HANDOFF_DIR)"
 
 # Constraints of the timing views, without the port environment
@@ -101,3 +103,46 @@ endef
 
 handoff-compare:
 	@$(handoff_compare)
+
+# Keep-out trial of each revision's abstract
+# The chip places the abstract with a stand-in monitor in the keep-out. Set
+# HANDOFF_VIEWS to try the views of another build.
+HANDOFF_VIEWS ?= $(HANDOFF_DIR)
+HANDOFF_TRIAL_DIR = $(HANDOFF_DIR)/trial
+HANDOFF_TRIAL_SCRIPT = $(abspath flow/handoff/keepout_trial.tcl)
+HANDOFF_TRIAL_CASES = $(wildcard tests/cases/keepout_trial/*.lef)
+
+handoff-trial: $(addprefix handoff-trial-,$(HANDOFF_REVISIONS)) handoff-trial-faults
+
+$(addprefix handoff-trial-,$(HANDOFF_REVISIONS)): handoff-trial-%:
+	@echo "handoff trial $*: $(abspath $(HANDOFF_VIEWS))/$*/qrec.lef"
+	@log=$(FLOW_WORK)/logs/ihp-sg13g2/qrec/$(HANDOFF_VARIANT_$*)/8_handoff_trial.log; \
+	HANDOFF_TRIAL_ABSTRACT=$(abspath $(HANDOFF_VIEWS))/$*/qrec.lef HANDOFF_TRIAL_OUT=$(HANDOFF_TRIAL_DIR)/$* \
+	  $(ORFS) run FLOW_VARIANT=$(HANDOFF_VARIANT_$*) RUN_LOG_NAME_STEM=8_handoff_trial \
+	  RUN_SCRIPT=$(HANDOFF_TRIAL_SCRIPT) > /dev/null 2>&1; \
+	code=$$?; grep -h "^handoff\|^check\|^Error\| overlaps " $$log; \
+	[ $$code -eq 0 ] || { echo "handoff trial $*: FAIL, log in $$log"; exit 1; }
+
+# The trial must refuse each bad abstract, and a monitor one site wider or one row taller
+# A case counts as refused only on the trial's own FAIL line, not on a crash.
+handoff-trial-faults:
+	@status=0; \
+	logs=$(FLOW_WORK)/logs/ihp-sg13g2/qrec/$(ECO_VARIANT); \
+	refuse() { name=$$1; abstract=$$2; grow=$$3; \
+	  HANDOFF_TRIAL_ABSTRACT=$$abstract HANDOFF_TRIAL_OUT=$(HANDOFF_TRIAL_DIR)/$$name HANDOFF_TRIAL_GROW="$$grow" \
+	    $(ORFS) run FLOW_VARIANT=$(ECO_VARIANT) RUN_LOG_NAME_STEM=8_handoff_trial_$$name \
+	    RUN_SCRIPT=$(HANDOFF_TRIAL_SCRIPT) > /dev/null 2>&1; \
+	  code=$$?; \
+	  if [ $$code -ne 0 ] && grep -q "^handoff trial: FAIL$$" $$logs/8_handoff_trial_$$name.log; then \
+	    grep -h "^check.*FAIL" $$logs/8_handoff_trial_$$name.log | sed 's/^/  /'; \
+	    echo "check keepout_trial_refuses_$$name: PASS"; \
+	  else \
+	    echo "check keepout_trial_refuses_$$name: FAIL exit $$code, log in $$logs/8_handoff_trial_$$name.log"; \
+	    status=1; \
+	  fi; }; \
+	for case in $(HANDOFF_TRIAL_CASES); do \
+	  refuse $$(basename $$case .lef) $(abspath .)/$$case "0 0"; \
+	done; \
+	refuse wider_monitor $(abspath $(HANDOFF_VIEWS))/base/qrec.lef "1 0"; \
+	refuse taller_monitor $(abspath $(HANDOFF_VIEWS))/base/qrec.lef "0 1"; \
+	exit $$status
