@@ -60,16 +60,97 @@ Keep-out
 --------
 
 The south-east corner, from x = 2072.64 um to the east edge and from the south
-edge to y = 434.70 um (about a fifth of the width by a quarter of the height), is
-kept empty on every layer. It is reserved for the chip's process and temperature
-monitor, which sits beside its bias pad. The block has no cell, wire, strap or pin
-there.
+edge to y = 434.70 um, is reserved for the chip's process and temperature
+monitor, which sits beside its bias pad. It is 518.40 by 434.70 um, a fifth of the
+width by a quarter of the height rounded outwards to the placement grid. The block
+has no cell, wire, via, strap or pin there on any metal layer.
 
-The abstract leaves that corner out of its obstructions on every layer, so that
-you can place the monitor inside the block's outline and route to it. Your placer
-must allow the monitor to overlap the block's outline there, for example with a
-placement of its own or a region that the block's outline does not claim.
-*Not confirmed: the abstract has not been tried in the chip's own placer.*
+The abstract describes the block's outline as an L around that corner. Its OBS
+section holds two rectangles on the OVERLAP layer, from (0, 0) to (2072.64,
+1727.46) and from (2072.64, 434.70) to (2591.04, 1727.46), and the obstructions of
+every metal layer are the same two rectangles. SIZE stays the whole 2591.04 by
+1727.46 um. A placer that reads the OVERLAP shapes accepts a macro in the corner.
+A placer that reads only SIZE takes the whole rectangle as the block, and you must
+then allow the overlap of this one pair yourself.
+
+Place the monitor within the corner, with its east and south edges on the block's.
+The clearance between the two layouts is set inside the monitor (see below), not by
+the abstract.
+
+Trial in a placer
+~~~~~~~~~~~~~~~~~
+
+``make handoff`` places the abstract of each revision in the router together
+with a stand-in monitor, and fails unless the pair is accepted. ``make
+handoff-trial`` runs this step alone, and ``HANDOFF_VIEWS=FOLDER`` points it at the
+views of another build. The stand-in is a macro of class BLOCK with the keep-out's
+size and obstructions on Metal1 to Metal4, as a small analog macro would have. Both
+are fixed in a small top, the monitor on the block's south-east corner, and four
+standard cells dropped across the outer edges of the pair are legalized around
+them. The trial then makes these checks:
+
+==============================  ==============================================================
+Check                           Passes when
+==============================  ==============================================================
+keepout_trial_legalize          the cells are legalized around the fixed pair
+keepout_trial_placement         the placement check finds no overlap of cells or macros
+keepout_trial_obstructions      no obstruction, pin or supply strap of the block overlaps an
+                                obstruction of the monitor on the same layer (shapes that
+                                only touch at the keep-out's edge are allowed)
+keepout_trial_corner            no shape of the block lies over the monitor on any layer
+==============================  ==============================================================
+
+Both revisions pass. The abstract of release run 10c, which had the L-shaped
+obstructions but no OVERLAP shapes, was refused by the placement check, which
+found the block overlapping the monitor, while its obstructions and straps passed.
+``make handoff`` also shows that the trial refuses each of these inputs, and fails
+if it accepts one:
+
+==================================================  ===============================
+Input                                               Checks that fail
+==================================================  ===============================
+``tests/cases/keepout_trial/full_obstruction.lef``  placement, obstructions, corner
+(obstructions over the whole outline, no
+OVERLAP shapes)
+``tests/cases/keepout_trial/strap_across.lef``      corner
+(a TopMetal2 strap across the corner)
+a monitor one site (0.48 um) wider                  placement, obstructions, corner
+a monitor one row (3.78 um) taller                  placement, obstructions, corner
+==================================================  ===============================
+
+*Not confirmed: the trial uses the router's placer and a stand-in monitor. The
+chip's own placer and router, the real monitor and a DRC run across the corner's
+edges have not been tried.*
+
+The layout at the corner's edges
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The abstract describes metal layers only. The rows of standard cells end at the
+keep-out's west edge, so the filler cells there reach into the corner with their
+well and implant. These are the block's shapes nearest the corner in the final
+GDS, the same in both revisions:
+
+===========================  =============================================================
+Layer                        Nearest shape of the block
+===========================  =============================================================
+NWell                        0.24 um inside the corner, along the west edge from
+                             y = 13.09 to 432.95 um
+pSD                          0.07 um inside the corner, from y = 11.16 to 434.70 um
+Activ, Metal1                on the west edge
+GatPoly, Cont                0.16 um west of it
+TopMetal2 straps             2.00 um west of it
+TopMetal1 straps             1.64 um north of it
+SRAM and every other layer   11.34 um or more north of the corner, and nothing on Metal2
+                             to Metal5 within 12 um of the west edge
+===========================  =============================================================
+
+The monitor's own layout must therefore leave room along its west edge. Keep its
+NWell at least 0.86 um from that edge where it is on the block's supply (the
+kit's NW.b of 0.62 um plus the 0.24 um), or 2.04 um where it is not (NW.b1 of
+1.8 um plus 0.24 um), its Metal1 at least 0.18 um (M1.b) and its Activ at least
+0.21 um (Act.b), and allow for the pSD at 0.07 um. On the north edge and on the top
+metals the block already keeps the kit's spacing, TM1.b and TM2.b included, so
+the monitor can draw up to its edge there.
 
 Pins
 ----
@@ -262,4 +343,6 @@ These were not checked at block level:
   of a release of this size (they passed on the base layout of run 08b),
 - timing of the block inside the chip, flat or from the views, and the views
   against the block's flat timing,
-- the abstract in the chip's placer and router, and the keep-out overlap.
+- the abstract in the chip's own placer and router (the router's placer accepts
+  it with a stand-in monitor in the keep-out), and DRC across the keep-out's
+  edges with a monitor in place.
