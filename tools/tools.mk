@@ -12,7 +12,9 @@ export OPENROAD_EXE ?= $(shell command -v laypnr)
 # Sources, as the design description lists them
 DESIGN_JSON ?= design.json
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
-TB_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
+# The bench names the kit's SRAM cores by $$PDK_ROOT, which is expanded here
+TB_FILES ?= $(shell PDK_ROOT=$(PDK_ROOT) python3 -c 'import json, os; \
+  print(" ".join(os.path.expandvars(path) for path in json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
 FUNC_SDC ?= flow/constraints/qrec_func.sdc
 
 # Kit views at the slow corner, standard cells first
