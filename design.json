@@ -61,7 +61,9 @@
     "files": [
       "tb/qrec_tb_pkg.sv",
       "tb/qrec_port_checks.sv",
-      "tb/qrec_macro_models.sv",
+      "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+      "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
+      "tb/qrec_macro_shells.sv",
       "tb/qrec_macro_checks.sv",
       "tb/qrec_tb.sv"
     ],

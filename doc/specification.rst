@@ -761,11 +761,12 @@ link_hold    a long link reset under traffic with no record lost
 ===========  =================================================================
 
 The runs check the ports, and every macro's pins against section Macro
-access. The testbench supplies its own models of the three SRAM macros, which
-make the pins visible to that check without reaching into the design, so every
-simulation of the bench (RTL, netlists and mutants) runs on them rather than on
-the kit's models. The check also counts the words accepted at the event ports
-since the last core reset. A run fails on any of these:
+access. The testbench gives each of the three SRAM macros a shell of its name,
+which holds the kit's behavioural model of the memory, read from the installed
+PDK, and shows the pins to that check without reaching into the design. Every
+simulation of the bench (RTL, netlists and mutants) therefore runs on the
+kit's memory behaviour. The check also counts the words accepted at the event
+ports since the last core reset. A run fails on any of these:
 
 * a macro enabled outside the accesses of section Macro access;
 * a record read of a pixel with no reset word or pixel read waiting;

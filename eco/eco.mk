@@ -15,7 +15,8 @@ HOLDOFF_SCRIPTS = $(sort $(wildcard eco/layout/*.tcl)) flow/config.mk
 
 # Copy the base sources and apply the patches
 # The copy's design description names the copy's files, so that synthesis,
-# simulation and sign-off read the patched sources.
+# simulation and sign-off read the patched sources. Files of the installed kit
+# keep their paths.
 # Each step is redone when the content of its inputs changes, whatever their
 # dates: a digest of them is kept beside the step's output.
 HOLDOFF_SOURCES = design.json $(HOLDOFF_PATCHES) $(sort $(shell find rtl tb tests -type f))
@@ -35,7 +36,7 @@ $(HOLDOFF_SRC)/design.json: $(HOLDOFF_DIR)/src.inputs
 	python3 -c 'import json, sys; \
 	  source, copy = sys.argv[1], sys.argv[2]; \
 	  design = json.load(open(source)); \
-	  move = lambda paths: [copy + "/" + path for path in paths]; \
+	  move = lambda paths: [path if path.startswith(("$$", "/")) else copy + "/" + path for path in paths]; \
 	  design["files"] = move(design["files"]); \
 	  design["inc"] = move(design["inc"]); \
 	  design["bench"]["files"] = move(design["bench"]["files"]); \

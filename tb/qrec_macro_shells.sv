@@ -1,4 +1,4 @@
-// SRAM macro models
+// SRAM macro shells and pin taps
 package qrec_macro_pkg;
 
   timeunit 1ns;
@@ -113,6 +113,11 @@ module qrec_macro_pins #(
 
 endmodule
 
+// Each macro's memory is the kit's behavioural core, read from the installed
+// kit. The bench may not reach inside the design, so the pin taps need a module
+// of the macro's name: each shell connects the core as the kit's FUNCTIONAL
+// view does and adds the taps.
+
 // Single-port 512x64 SRAM
 module RM_IHPSG13_1P_512x64_c2_bm_bist (
   input  logic        A_CLK,
@@ -134,18 +139,28 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
   input  logic [63:0] A_BIST_BM
 );
 
-  logic [63:0] memory [512];
-
-  always @(posedge A_CLK) begin
-    if (A_MEN && A_WEN) begin
-      memory[A_ADDR] <= (memory[A_ADDR] & ~A_BM) | (A_DIN & A_BM);
-      if (A_REN) begin
-        A_DOUT <= (memory[A_ADDR] & ~A_BM) | (A_DIN & A_BM);
-      end
-    end else if (A_MEN && A_REN) begin
-      A_DOUT <= memory[A_ADDR];
-    end
-  end
+  SRAM_1P_behavioral_bm_bist #(
+    .P_DATA_WIDTH (64),
+    .P_ADDR_WIDTH (9)
+  ) i_SRAM_1P_behavioral_bm_bist (
+    .A_CLK (A_CLK),
+    .A_MEN (A_MEN),
+    .A_WEN (A_WEN),
+    .A_REN (A_REN),
+    .A_ADDR (A_ADDR),
+    .A_DIN (A_DIN),
+    .A_DLY (A_DLY),
+    .A_DOUT (A_DOUT),
+    .A_BM (A_BM),
+    .A_BIST_CLK (A_BIST_CLK),
+    .A_BIST_EN (A_BIST_EN),
+    .A_BIST_MEN (A_BIST_MEN),
+    .A_BIST_WEN (A_BIST_WEN),
+    .A_BIST_REN (A_BIST_REN),
+    .A_BIST_ADDR (A_BIST_ADDR),
+    .A_BIST_DIN (A_BIST_DIN),
+    .A_BIST_BM (A_BIST_BM)
+  );
 
   qrec_macro_pins #(.WIDTH(64)) u_access_pins (
     .clk (A_CLK), .enable (A_MEN), .write (A_WEN), .read (A_REN), .address (A_ADDR), .mask (A_BM), .data (A_DIN),
@@ -175,18 +190,28 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
   input  logic [31:0] A_BIST_BM
 );
 
-  logic [31:0] memory [512];
-
-  always @(posedge A_CLK) begin
-    if (A_MEN && A_WEN) begin
-      memory[A_ADDR] <= (memory[A_ADDR] & ~A_BM) | (A_DIN & A_BM);
-      if (A_REN) begin
-        A_DOUT <= (memory[A_ADDR] & ~A_BM) | (A_DIN & A_BM);
-      end
-    end else if (A_MEN && A_REN) begin
-      A_DOUT <= memory[A_ADDR];
-    end
-  end
+  SRAM_1P_behavioral_bm_bist #(
+    .P_DATA_WIDTH (32),
+    .P_ADDR_WIDTH (9)
+  ) i_SRAM_1P_behavioral_bm_bist (
+    .A_CLK (A_CLK),
+    .A_MEN (A_MEN),
+    .A_WEN (A_WEN),
+    .A_REN (A_REN),
+    .A_ADDR (A_ADDR),
+    .A_DIN (A_DIN),
+    .A_DLY (A_DLY),
+    .A_DOUT (A_DOUT),
+    .A_BM (A_BM),
+    .A_BIST_CLK (A_BIST_CLK),
+    .A_BIST_EN (A_BIST_EN),
+    .A_BIST_MEN (A_BIST_MEN),
+    .A_BIST_WEN (A_BIST_WEN),
+    .A_BIST_REN (A_BIST_REN),
+    .A_BIST_ADDR (A_BIST_ADDR),
+    .A_BIST_DIN (A_BIST_DIN),
+    .A_BIST_BM (A_BIST_BM)
+  );
 
   qrec_macro_pins #(.WIDTH(32)) u_access_pins (
     .clk (A_CLK), .enable (A_MEN), .write (A_WEN), .read (A_REN), .address (A_ADDR), .mask (A_BM), .data (A_DIN),
@@ -233,29 +258,45 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   input  logic [31:0] B_BIST_BM
 );
 
-  logic [31:0] memory [512];
-
-  always @(posedge A_CLK) begin
-    if (A_MEN && A_WEN) begin
-      memory[A_ADDR] <= (memory[A_ADDR] & ~A_BM) | (A_DIN & A_BM);
-      if (A_REN) begin
-        A_DOUT <= (memory[A_ADDR] & ~A_BM) | (A_DIN & A_BM);
-      end
-    end else if (A_MEN && A_REN) begin
-      A_DOUT <= memory[A_ADDR];
-    end
-  end
-
-  always @(posedge B_CLK) begin
-    if (B_MEN && B_WEN) begin
-      memory[B_ADDR] <= (memory[B_ADDR] & ~B_BM) | (B_DIN & B_BM);
-      if (B_REN) begin
-        B_DOUT <= (memory[B_ADDR] & ~B_BM) | (B_DIN & B_BM);
-      end
-    end else if (B_MEN && B_REN) begin
-      B_DOUT <= memory[B_ADDR];
-    end
-  end
+  SRAM_2P_behavioral_bm_bist #(
+    .P_DATA_WIDTH (32),
+    .P_ADDR_WIDTH (9)
+  ) i_SRAM_2P_behavioral_bm_bist (
+    .A_CLK (A_CLK),
+    .A_MEN (A_MEN),
+    .A_WEN (A_WEN),
+    .A_REN (A_REN),
+    .A_ADDR (A_ADDR),
+    .A_DIN (A_DIN),
+    .A_DLY (A_DLY),
+    .A_DOUT (A_DOUT),
+    .A_BM (A_BM),
+    .A_BIST_CLK (A_BIST_CLK),
+    .A_BIST_EN (A_BIST_EN),
+    .A_BIST_MEN (A_BIST_MEN),
+    .A_BIST_WEN (A_BIST_WEN),
+    .A_BIST_REN (A_BIST_REN),
+    .A_BIST_ADDR (A_BIST_ADDR),
+    .A_BIST_DIN (A_BIST_DIN),
+    .A_BIST_BM (A_BIST_BM),
+    .B_CLK (B_CLK),
+    .B_MEN (B_MEN),
+    .B_WEN (B_WEN),
+    .B_REN (B_REN),
+    .B_ADDR (B_ADDR),
+    .B_DIN (B_DIN),
+    .B_DLY (B_DLY),
+    .B_DOUT (B_DOUT),
+    .B_BM (B_BM),
+    .B_BIST_CLK (B_BIST_CLK),
+    .B_BIST_EN (B_BIST_EN),
+    .B_BIST_MEN (B_BIST_MEN),
+    .B_BIST_WEN (B_BIST_WEN),
+    .B_BIST_REN (B_BIST_REN),
+    .B_BIST_ADDR (B_BIST_ADDR),
+    .B_BIST_DIN (B_BIST_DIN),
+    .B_BIST_BM (B_BIST_BM)
+  );
 
   qrec_macro_pins #(.WIDTH(32)) u_access_pins (
     .clk (A_CLK), .enable (A_MEN), .write (A_WEN), .read (A_REN), .address (A_ADDR), .mask (A_BM), .data (A_DIN),
