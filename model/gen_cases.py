@@ -1201,9 +1201,12 @@ def run_holdoff_edges():
     # A link reset keeps the counts and the register
     case.reset(core=False, link=True)
     holdoff_expect(case, pixel_number(3, 133), 15)
-    case.configure([read_register(HOLDOFF), read_pixel(0x484), read_pixel(0x685)], cycles=BARRIER_CYCLES)
+    case.configure([read_register(HOLDOFF), read_pixel(0x484), read_pixel(0x685), write_register(HOLDOFF, 9)],
+                   cycles=BARRIER_CYCLES)
 
-    # A core reset clears the register and sweeps every count to zero
+    # A core reset clears the register and sweeps every count to zero. The
+    # last operation before it is a HOLDOFF write, which must not come back
+    # from the write stage's registers after the reset.
     case.reset(core=True, link=False)
     case.configure([read_register(HOLDOFF)] + [read_pixel(pixel) for pixel in (0x484, 0x685, 0x670, 0x000)],
                    cycles=BARRIER_CYCLES)
