@@ -200,3 +200,75 @@ build = "python3 tests/faults/tm2_fault.py --input build/flow/results/ihp-sg13g2
 command = "python3 flow/checks/tm2_spacing.py build/flow/results/ihp-sg13g2/qrec/holdoff/6_final.gds"
 says = "check tm2_spacing: FAIL"
 needs = ["build/flow/results/ihp-sg13g2/qrec/holdoff/6_final.gds"]
+
+# Planted faults of the holdoff logic
+# Random mutants do not fall in the holdoff logic, so these take their place.
+# Each changes one or a few lines of the RTL patch itself and remakes the
+# patched copy, so that the fault sits in the change's own source.
+# Not planted: a HOLDOFF read select that also matches operations other than
+# a register read, because that select feeds only the register read-back
+# record and so changes no output.
+[[fault]]
+patch = "tests/faults/holdoff_write_bits.patch"
+build = "make holdoff-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/holdoff_read_zero.patch"
+build = "make holdoff-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/holdoff_write_unqualified.patch"
+build = "make holdoff-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/holdoff_previous.patch"
+build = "make holdoff-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/close_on_running_count.patch"
+build = "make holdoff-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/forced_close_loads_holdoff.patch"
+build = "make holdoff-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/count_not_decremented.patch"
+build = "make holdoff-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/frozen_one_short.patch"
+build = "make holdoff-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/count_from_front_end_0.patch"
+build = "make holdoff-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/sweep_skips_spare_bits.patch"
+build = "make holdoff-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/count_write_enable_base.patch"
+build = "make holdoff-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/spare_mask_with_baseline.patch"
+build = "make holdoff-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/spare_data_low.patch"
+build = "make holdoff-src"
+fails = "bench"
