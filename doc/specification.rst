@@ -720,12 +720,78 @@ holdoff_basic    HOLDOFF reset value, ignored bits and read-back, counts of 0
 holdoff_edges    closes on a running count, forced closes with and without a
                  running count and a leakage step, a HOLDOFF write while counts
                  run, learning pixels, a threshold write during a holdoff, a
-                 link reset and a core reset with counts running
+                 link reset, and a core reset with counts running just after a
+                 HOLDOFF write
 ===============  ==============================================================
 
 The baseline in each hit shows how many of the preceding resets moved it, and
 pixel reads show the counts themselves. The base runs other than config give
 the same records on both revisions, because they leave HOLDOFF at 0.
+
+The patched testbench runs these cases inside three of its twelve runs. Run
+config reads holdoff_config in place of its own case, and runs wrap36 and late
+go on after a reset of both domains with holdoff_basic and holdoff_edges.
+
+Count check
+~~~~~~~~~~~
+
+Besides the records at the hit port, the testbench checks every count that a
+reset word writes to bits [31:28] of the baseline macro. It keeps each pixel's
+count h and open flag as last written to its baseline and record words. A
+record write that clears the open flag is a close, and a forced one when it
+leaves resets at 1. The written count must then be:
+
+* 0 for a forced close,
+* h - 1, or 0 when h is 0, for a word that closes nothing,
+* the HOLDOFF value in force at the issue of a normal close.
+
+The testbench sees when a HOLDOFF write is accepted at the port, but not when
+it is issued, so it bounds that moment from both sides. A write is issued one
+cycle after its acceptance at the earliest, so a close issued before then
+still sees the value before it. Configuration words keep their order, so a
+write has been issued before a close that comes after a later threshold write
+(seen at the baseline macro) or after a later read whose read-back record
+enters the hit FIFO ahead of the close's hit. A close that loaded one write's
+value also shows that this write was issued, so a later close may not load an
+earlier value. Between these bounds the order of the write and the close is
+free (interface specification, section Configuration words), and the check
+accepts the value of any write in that window. A close that reaches the macros
+within 32 cycles of a link reset is bounded at the macros alone, because its
+hit may be dropped.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+The random mutants of sign-off do not fall in the holdoff logic, so the
+revision's sign-off plants the faults below instead. Each changes one or a few
+lines of the RTL patch (``tests/faults/NAME.patch``), remakes the patched
+copy, and must fail the testbench. Runs config, wrap36 and late are the ones
+that carry the holdoff cases.
+
+==========================  ==============================================  ==========================
+Fault                       Breaks                                          Failing runs
+==========================  ==============================================  ==========================
+holdoff_write_bits          HOLDOFF takes data bits [7:4]                   config, wrap36, late
+holdoff_read_zero           a read of HOLDOFF returns 0                     config, wrap36, late
+holdoff_write_unqualified   the last HOLDOFF write comes back after a       late
+                            core reset
+holdoff_previous            a close loads the value before the last         config, wrap36, late
+                            HOLDOFF write
+close_on_running_count      a close on a running count decrements it        wrap36, late
+forced_close_loads_holdoff  a forced close loads HOLDOFF                    late
+count_not_decremented       a running count keeps its value                 wrap36, late
+frozen_one_short            the baseline moves while the count is 1         wrap36, late
+count_from_front_end_0      every operation carries front end 0's count     config, wrap36, late
+sweep_skips_spare_bits      the sweep leaves bits [31:28] unwritten         all twelve
+count_write_enable_base     the baseline macro is written only where the    all twelve
+                            baseline moves
+spare_mask_with_baseline    the spare mask follows the baseline field's     all twelve
+spare_data_low              the spare data pins stay low                    config, wrap36, late
+==========================  ==============================================  ==========================
+
+A HOLDOFF read select that also matches operations other than a register read
+is not planted. It feeds only the register read-back record, so it changes no
+output.
 
 Verification
 ------------
