@@ -790,7 +790,7 @@ count_from_front_end_0      every operation carries front end 0's count     conf
 sweep_skips_spare_bits      the sweep leaves bits [31:28] unwritten         all twelve
 count_write_enable_base     the baseline macro is written only where the    all twelve
                             baseline moves
-spare_mask_with_baseline    the spare mask follows the baseline field's     all twelve
+spare_mask_with_baseline    the spare bits' mask follows the baseline      all twelve
 spare_data_low              the spare data pins stay low                    config, wrap36, late
 ==========================  ==============================================  ==========================
 
