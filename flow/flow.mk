@@ -44,7 +44,7 @@ drop_if_stale = digest=$$(cat $(2) | sha256sum | cut -d' ' -f1); \
 	fi; \
 	mkdir -p $(FLOW_RESULTS); echo $$digest > $$stamp
 
-.PHONY: floorplan place cts route gds ci-flow flow-tool flow-stale flow-checks flow-layout-check flow-floorplan-check \
+.PHONY: floorplan place cts route gds corner-image ci-flow flow-tool flow-stale flow-checks flow-layout-check flow-floorplan-check \
 	flow-clean
 
 flow-tool:
@@ -185,6 +185,13 @@ $(FLOW_WORK)/final.gds: $(FLOW_FINAL)/6_final.gds
 $(FLOW_WORK)/routed.png: $(FLOW_WORK)/final.def flow/place/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 	  $(IMAGE_EXE) -no_init -exit flow/place/image.tcl
+
+# The south-east corner of the final layout, with the keep-out
+$(FLOW_WORK)/corner.png: $(FLOW_WORK)/final.def flow/place/image.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  IMAGE_AREA="1900 0 2591.04 560" $(IMAGE_EXE) -no_init -exit flow/place/image.tcl
+
+corner-image: $(FLOW_WORK)/corner.png
 
 cts: $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.def
 	@cat $(FLOW_REPORTS)/4_cts_clock.rpt
