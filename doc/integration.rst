@@ -8,7 +8,7 @@ ports to the link receivers on the south and to the serializer on the north. Thi
 note gives what you need for that. What the block does at its ports is in the
 interface specification, and how it is built in the specification.
 
-Figures come from release run 10c in ``runs/``, the run that the README's table
+Figures come from release run 11 in ``runs/``, the run that the README's table
 gives, unless another run is named.
 
 Views
@@ -326,7 +326,7 @@ density check was made at block level. The chip also provides:
 What was checked at block level
 -------------------------------
 
-The whole sign-off passed on both revisions in release run 10c: equivalence of
+The whole sign-off passed on both revisions in release run 11: equivalence of
 the synthesized and final netlists with the RTL, gate-level simulation, the
 clock crossings, slack in both modes at every corner, clocks, electrical
 limits, power, IR drop, placement, routing and antennas, LVS, and DRC on the
@@ -334,13 +334,12 @@ kit's main rules, and for the holdoff revision that ports, pins, outline,
 placement and clock tree are those of the base. The project's own checks passed
 on both layouts: scan shift through every chain, the four-state reset check,
 clock skew and insertion delay, global-route overflow, TopMetal2 spacing, and
-the floorplan and scan targets.
+the floorplan and scan targets. The kit's whole DRC deck, its extra rules
+included, then ran on both final GDS files and found no marker.
 
 These were not checked at block level:
 
 - the kit's density rules, since the block has no metal fill,
-- the kit's extra DRC rules on the release layouts, which sign-off leaves out
-  of a release of this size (they passed on the base layout of run 08b),
 - timing of the block inside the chip, flat or from the views, and the views
   against the block's flat timing,
 - the abstract in the chip's own placer and router (the router's placer accepts

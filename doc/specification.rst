@@ -790,7 +790,8 @@ count_from_front_end_0      every operation carries front end 0's count     conf
 sweep_skips_spare_bits      the sweep leaves bits [31:28] unwritten         all twelve
 count_write_enable_base     the baseline macro is written only where the    all twelve
                             baseline moves
-spare_mask_with_baseline    the spare bits' mask follows the baseline      all twelve
+spare_mask_with_baseline    the spare bits' mask follows the baseline       all twelve
+                            field's mask
 spare_data_low              the spare data pins stay low                    config, wrap36, late
 ==========================  ==============================================  ==========================
 
@@ -854,8 +855,9 @@ frozen RTL.
 Results
 -------
 
-The figures below come from release run 10c (commit 79bdd01, release 1.0),
-recorded in ``runs/``, except the first synthesis's utilization range. The
+The figures below come from release run 11 (commit 90112bf, release 1.0.1),
+recorded in ``runs/``, except the first synthesis's utilization range and the
+worst data transitions, which release run 10c read on the same layouts. The
 holdoff revision's column is the ECO on the base layout.
 
 ============================  ============  =======================  ===============

@@ -27,6 +27,9 @@ Run  Commit   Stage reached       Setup WNS core/link  TNS     Hold WNS  Overflo
               DRC
 10c  79bdd01  release, both       +1.412 / +2.625      0       +0.067    0         0       800,889
               revisions           +1.412 / +2.628      0       +0.068    0         0       805,525
+11   90112bf  release, both       +1.412 / +2.625      0       +0.067    0         0       800,889
+              revisions, whole    +1.412 / +2.628      0       +0.068    0         0       805,525
+              DRC deck
 ===  =======  ==================  ===================  ======  ========  ========  ======  ========
 
 The records are, by run: 01 first synthesis and the reorder depth; 02 first
@@ -36,4 +39,6 @@ sign-off runs; 07 the repaired layout in the build folder; 08 the last overflow
 edge, the clock leaf trim and the first whole run that passed (08b, SIGNOFF
 PASS); 09 the design rules on data nets and the release run (09c, SIGNOFF
 PASS with --release); 10 the holdoff ECO and the release run of both
-revisions (10c, release 1.0).
+revisions (10c, release 1.0); 11 the whole DRC deck, the kit's SRAM models in
+the bench, the holdoff faults and the keep-out trial, and the release run of
+both revisions (release 1.0.1).
