@@ -251,3 +251,17 @@ flow-final-checks:
 	$(MAKE) --no-print-directory flow-tm2-check || status=1; \
 	$(MAKE) --no-print-directory flow-floorplan-check || status=1; \
 	exit $$status
+
+# Workload power by class, unit and register group
+# POWER_SIGNOFF is the output folder of one revision's sign-off run (its power
+# check), POWER_NETLIST the routed netlist that it read. The tables go to
+# POWER_OUT, and their titles name POWER_RUN.
+POWER_SIGNOFF ?= $(SIGNOFF_OUT)
+POWER_NETLIST ?= $(POWER_SIGNOFF)/layout/final.v
+POWER_OUT ?= $(BUILD)/power
+POWER_RUN ?=
+
+.PHONY: power-breakdown
+power-breakdown:
+	$(PYTHON) flow/power/breakdown.py --signoff $(POWER_SIGNOFF) --netlist $(POWER_NETLIST) \
+	  --out $(POWER_OUT) --run "$(POWER_RUN)"
