@@ -591,7 +591,8 @@ def main():
         if mask == 0:
             mask = 1 << extra["no load"]
         targets = [register_list[bit] for bit in range(mask.bit_length()) if mask >> bit & 1]
-        combinational_split[min(len(targets), 4)] += 1
+        if name in instances and output_nets(name):
+            combinational_split[min(len(targets), 4)] += 1
         for register in targets:
             share[register]["combinational"] += power[name][3] / len(targets)
 
