@@ -1,7 +1,5 @@
 // Reorder window entry
-module qrec_reorder_entry #(
-  parameter bit FIRST = 1'b0
-) (
+module qrec_reorder_entry (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -11,14 +9,12 @@ module qrec_reorder_entry #(
   input  logic        insert,
   input  logic        release_head,
 
+  input  logic        head,
+  input  logic        previous_head,
   input  logic        previous_valid,
   input  logic        previous_ahead,
   input  logic [35:0] previous_time,
   input  logic [10:0] previous_pixel,
-  input  logic        next_valid,
-  input  logic        next_ahead,
-  input  logic [35:0] next_time,
-  input  logic [10:0] next_pixel,
 
   output logic        valid,
   output logic        ahead,
@@ -30,9 +26,11 @@ module qrec_reorder_entry #(
   logic [35:0] time_q;
   logic [10:0] pixel_q;
 
+  logic        leaving;
+  logic        new_head;
+  logic        stays_ahead;
   logic        load_key;
   logic        take_previous;
-  logic        take_next;
   logic        enable;
   logic        gated_clk;
 
@@ -45,15 +43,20 @@ module qrec_reorder_entry #(
   // of it, so that a new event goes behind equal times.
   assign ahead = valid_q && !earlier(key_time, time_q);
 
-  // Decide locally from the neighbours' results
-  assign take_next = release_head && valid_q && (!insert || next_ahead);
-  assign load_key = insert && (release_head ? (!next_ahead && (FIRST || ahead))
-                                            : (!ahead && (FIRST || previous_ahead)));
-  assign take_previous = insert && !release_head && !ahead && !FIRST
-                         && previous_valid && !previous_ahead;
-  assign enable = load_key || take_next || take_previous || !rst_n;
+  // Leave the released head out of the insert, and move the head on
+  assign leaving = release_head && head;
+  assign new_head = release_head ? previous_head : head;
+  assign stays_ahead = ahead && !leaving;
 
-  // Clock the entry only when it moves. The gate also opens in reset, so
+  // Decide locally from the previous entry's result. Entries behind the
+  // insert point move one place on, the rest stay where they are. The
+  // entry after a released head becomes the head and loads the key or
+  // stays ahead, so the released entry needs no exception as a previous one.
+  assign load_key = insert && !stays_ahead && (new_head || previous_ahead);
+  assign take_previous = insert && !stays_ahead && previous_valid && !previous_ahead;
+  assign enable = load_key || take_previous || leaving || !rst_n;
+
+  // Clock the entry only when it changes. The gate also opens in reset, so
   // that the entry clears at a clock edge where a reset held low from power-up
   // gives an edge-triggered flop model no falling edge.
   qrec_clock_gate u_clock_gate (
@@ -72,14 +75,12 @@ module qrec_reorder_entry #(
       valid_q <= 1'b1;
       time_q <= key_time;
       pixel_q <= key_pixel;
-    end else if (take_next) begin
-      valid_q <= next_valid;
-      time_q <= next_time;
-      pixel_q <= next_pixel;
-    end else begin
-      valid_q <= previous_valid;
+    end else if (take_previous) begin
+      valid_q <= 1'b1;
       time_q <= previous_time;
       pixel_q <= previous_pixel;
+    end else if (leaving) begin
+      valid_q <= 1'b0;
     end
   end
 
