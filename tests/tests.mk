@@ -57,3 +57,11 @@ xcheck-sim: xcheck-files
 # Pass only on the bench's own PASS line, as for the scan check
 xcheck: xcheck-sim
 	@grep -q "^xcheck: PASS" $(XCHECK_DIR)/sim.log 2>/dev/null || { echo "xcheck: no passing run in $(XCHECK_DIR)"; exit 1; }
+
+# Changed modules against release 1.0.1
+EQUIV_REF ?= 90112bf
+EQUIV_DIR ?= $(BUILD)/equiv
+
+.PHONY: rtl-equiv
+rtl-equiv:
+	python3 tests/equiv/rtl_equiv.py --list tests/equiv/modules.txt --ref $(EQUIV_REF) --out $(EQUIV_DIR)
