@@ -93,6 +93,10 @@ export QREC_MACRO_CLOCK_BUFFER = sg13g2_buf_8
 export QREC_MACRO_CLOCK_REPEATER = 300
 export QREC_MACRO_CLOCK_TOLERANCE = 0.15
 export QREC_CLOCK_DELAY_CELL = sg13g2_dlygate4sd1_1
+# The clock tree report counts the free loads that a later change can use,
+# among them the free-running leaves within reach of the write stage.
+export QREC_WRITE_STAGE_REGISTERS = u_pipeline.u_pulse.write_*
+export QREC_HOLDOFF_SLOT_REACH = 120
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size $(QREC_CLOCK_LEAF_SINKS) \
   -repair_clock_nets -apply_ndr root_only $(CTS_TOOL_ARGS)
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts/detach_macro_clocks.tcl

@@ -152,6 +152,99 @@ foreach role {baseline0 baseline1 baseline2 baseline3} {
   }
   puts $report [format "%-10s %7d %6d %14d %14d" $role $count $sinks $free $free_limit]
 }
+
+# Find the gate or port above a leaf, through buffers
+proc qrec_leaf_root { net } {
+  for { set depth 0 } { $depth < 32 } { incr depth } {
+    set driver [qrec_net_driver $net]
+    if { $driver == "NULL" } {
+      foreach bterm [$net getBTerms] {
+        return [$bterm getName]
+      }
+      return "?"
+    }
+    set inst [$driver getInst]
+    if { [qrec_is_clock_gate $inst] } {
+      return [$inst getName]
+    }
+    if { ![qrec_is_buffer $inst] } {
+      return "?"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return "?"
+}
+
+# Report the free loads of the leaves below every clock gate and port. The
+# holdoff revision's flops join the baseline pin and capture gates of each
+# bank, the context stage gates of cycles 8 to 15, and the free-running
+# clk_core leaves beside the write stage.
+set free_below [dict create]
+foreach leaf $leaves {
+  lassign $leaf net driver sink_count loads
+  set root [qrec_leaf_root $net]
+  if { ![dict exists $free_below $root] } {
+    dict set free_below $root {0 0 0 0}
+  }
+  lassign [dict get $free_below $root] count sinks free open
+  dict set free_below $root [list [incr count] [incr sinks $sink_count] \
+    [incr free [expr { $limit - $loads }]] [incr open [expr { $loads < $limit }]]]
+}
+puts $report "\nFree loads below each clock gate and port\n"
+puts $report [format "%-56s %7s %6s %6s %12s" root leaves sinks free "leaves free"]
+foreach root [lsort -dictionary [dict keys $free_below]] {
+  lassign [dict get $free_below $root] count sinks free open
+  puts $report [format "%-56s %7d %6d %6d %12d" $root $count $sinks $free $open]
+}
+
+# Report the free-running leaves within the holdoff reach of the write
+# stage's own free-running registers
+set write_stage {}
+foreach inst [$block getInsts] {
+  foreach pattern $::env(QREC_WRITE_STAGE_REGISTERS) {
+    if { [string match $pattern [$inst getName]] && [qrec_is_register $inst] } {
+      lappend write_stage $inst
+      break
+    }
+  }
+}
+if { [llength $write_stage] == 0 } {
+  utl::error FLW 986 "No register matches QREC_WRITE_STAGE_REGISTERS ($::env(QREC_WRITE_STAGE_REGISTERS))."
+}
+set sum_x 0
+set sum_y 0
+foreach inst $write_stage {
+  lassign [$inst getLocation] x y
+  incr sum_x $x
+  incr sum_y $y
+}
+set centre_x [expr { $sum_x / [llength $write_stage] }]
+set centre_y [expr { $sum_y / [llength $write_stage] }]
+set holdoff_reach [expr { round($::env(QREC_HOLDOFF_SLOT_REACH) * $dbu) }]
+set count 0
+set free 0
+set nearest ""
+foreach leaf $leaves {
+  lassign $leaf net driver sink_count loads
+  lassign [$driver getLocation] x y
+  if { [qrec_leaf_root $net] != "clk_core" || $loads >= $limit } {
+    continue
+  }
+  set distance [expr { abs($x - $centre_x) + abs($y - $centre_y) }]
+  if { $nearest == "" || $distance < $nearest } {
+    set nearest $distance
+  }
+  if { $distance <= $holdoff_reach } {
+    incr count
+    incr free [expr { $limit - $loads }]
+  }
+}
+puts $report "\nFree-running clk_core leaves within $::env(QREC_HOLDOFF_SLOT_REACH) um of the write stage\
+  ([llength $write_stage] registers): $count leaves, $free free loads, the nearest at\
+  [format %.1f [expr { $nearest / double($dbu) }]] um"
+if { $free == 0 } {
+  utl::warn FLW 987 "No free clk_core load within reach of the write stage."
+}
 close $report
 
 set handle [open $::env(REPORTS_DIR)/4_cts_clock.rpt]
