@@ -97,6 +97,28 @@ from = ["rst_core_n", "rst_link_n"]
 modes = ["shift"]
 reason = "in scan test the reset synchronizers are bypassed, so the pins drive the domains directly and are held static while shifting"
 
+# Release 1.1: workload power 12% below release 1.0.1's 56.4 mW
+[[goal]]
+figure = "power_mw"
+max = 49.6
+
+# Planted faults of the reorder window, which the lockstep run against
+# release 1.0.1 catches where the locked bench may not
+[[fault]]
+patch = "tests/faults/reorder_full_from_last_slot.patch"
+command = "make rtl-equiv"
+says = "rtl-equiv: reorder: FAIL"
+
+[[fault]]
+patch = "tests/faults/reorder_stays_ahead_when_released.patch"
+command = "make rtl-equiv"
+says = "rtl-equiv: reorder: FAIL"
+
+[[fault]]
+patch = "tests/faults/reorder_key_gate_closed_in_reset.patch"
+command = "make rtl-equiv"
+says = "rtl-equiv: reorder: FAIL"
+
 # Planted faults of the project's own layout checks
 [[fault]]
 name = "floorplan_flipped_macro"

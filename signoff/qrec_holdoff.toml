@@ -98,6 +98,11 @@ except = [
 ]
 reason = "the holdoff change adds its flops (capture, carry, count and spare pin registers of the four baseline macros, and HOLDOFF), which join existing clock leaves; it removes the tie cells that held the spare data and mask pins of the four baseline macros, and the gates of the old cones of the rewritten registers (baseline write, baseline field mask, read-back bits [3:0] and hit FIFO data bits [31:28]), which the change leaves with no load, as its report lists them"
 
+# Release 1.1: workload power 12% below release 1.0.1's 56.9 mW
+[[goal]]
+figure = "power_mw"
+max = 50.1
+
 [[goal]]
 figure = "eco_cells"
 value = "cells_added + cells_moved"
