@@ -124,7 +124,7 @@ holdoff-overflow-check: $(HOLDOFF_RESULTS)/6_final.gds
 holdoff-tm2-check: $(HOLDOFF_RESULTS)/6_final.gds
 	$(PYTHON) flow/checks/tm2_spacing.py $< --report $(HOLDOFF_REPORTS)/6_tm2_spacing.lyrdb
 
-# The revision keeps the base floorplan, so its final placement is held to the
+# The revision keeps the base floorplan, so its final layout is held to the
 # same targets, with the chains that the stage wrote. A final DEF carries the
 # placement blockages only, so the keep-out's routing blockages are read from
 # the base placement, which the frozen check holds the revision to.
@@ -132,7 +132,8 @@ holdoff-floorplan-check: $(HOLDOFF_RESULTS)/6_final.gds
 	$(PYTHON) flow/check_floorplan.py --config flow/config.mk \
 	  --floorplan $(FLOW_RESULTS)/2_floorplan.def --placed $(HOLDOFF_RESULTS)/6_final.def \
 	  --blockages $(FLOW_RESULTS)/3_place.def \
-	  --size $(FLOW_REPORTS)/2_floorplan_size.rpt --chains $(HOLDOFF_REPORTS)/3_scan_chains.rpt
+	  --size $(FLOW_REPORTS)/2_floorplan_size.rpt --chains $(HOLDOFF_REPORTS)/3_scan_chains.rpt \
+	  --gds $(HOLDOFF_RESULTS)/6_final.gds
 
 holdoff-final-checks:
 	@status=0; \

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan and scan check on the placed design"""
+"""Floorplan and scan check on the placed or final design"""
 
 import argparse
 import os
@@ -13,6 +13,19 @@ SIGNAL_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
 SOUTH_PORTS = re.compile(r"^(ev[0-3]_\w+|clk_core|rst_core_n|scan_en|scan_mode|scan_in)(\[\d+\])?$")
 NORTH_PORTS = re.compile(r"^(hit_\w+|clk_link|rst_link_n|scan_out)(\[\d+\])?$")
 CHAIN_CLOCKS = ["clk_core"] * 7 + ["clk_link"]
+# The block keeps the kit's own spacing from the keep-out on the routing
+# layers, where the router and the grid hold it from the obstructions, so the
+# monitor's wiring can reach the corner's edges. Every other layer keeps
+# QREC_KEEPOUT_CLEARANCE.
+LAYER_SPACING = {
+    "Metal2": 0.21, "Metal3": 0.21, "Metal4": 0.21, "Metal5": 0.21,
+    "Via1": 0.22, "Via2": 0.22, "Via3": 0.22, "Via4": 0.22,
+    "TopVia1": 0.42, "TopMetal1": 1.64, "TopVia2": 1.06, "TopMetal2": 2.00,
+}
+# The GDS writer draws the die area on this layer, the whole rectangle as
+# the abstract's SIZE. It is on no mask.
+DIE_AREA_LAYER = (189, 4)
+SEARCH_REACH = 20.0
 
 
 class ParseError(Exception):
@@ -210,6 +223,68 @@ def pin_edge(component, cells):
     return "south" if low != flipped else "north"
 
 
+# Final GDS
+
+def kit_layer_names(path):
+    """Layer names by GDS layer and datatype, from the kit's layer properties."""
+    names = {}
+    with open(path) as handle:
+        text = handle.read()
+    for name, layer, datatype in re.findall(r"<name>(\w+)\.\w+</name>\s*<source>(\d+)/(\d+)", text):
+        names[(int(layer), int(datatype))] = name
+    return names
+
+
+def keepout_gaps(gds_path, keepout, die, names, default):
+    """Nearest shape of each layer to the keep-out, against the clearance that it needs.
+
+    Returns (layer, datatype, name, gap, needed, fits), where a negative gap
+    is how far the layer reaches into the keep-out and None means nothing
+    within SEARCH_REACH um."""
+    import klayout.db as kdb
+
+    layout = kdb.Layout()
+    layout.read(gds_path)
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        raise ParseError(f"{gds_path} has {len(tops)} top cells")
+    top = tops[0]
+    dbu = layout.dbu
+    x1, y1, x2, y2 = (round(value / dbu) for value in keepout)
+    corner = kdb.Box(x1, y1, x2, y2)
+    reach = round(SEARCH_REACH / dbu)
+    window = kdb.Box(x1 - reach, y1, x2, y2 + reach)
+    die_box = kdb.Box(*(round(value / dbu) for value in die))
+    gaps = []
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        key = (info.layer, info.datatype)
+        name = names.get(key, f"{info.layer}/{info.datatype}")
+        needed = LAYER_SPACING.get(name, default)
+        shapes = kdb.Region(top.begin_shapes_rec_touching(index, window))
+        if key == DIE_AREA_LAYER:
+            shapes -= kdb.Region(die_box)
+        shapes.merge()
+        near = shapes & kdb.Region(window)
+        if near.is_empty():
+            gaps.append((info.layer, info.datatype, name, None, needed, True))
+            continue
+        gap = None
+        for polygon in near.each():
+            box = polygon.bbox()
+            inside = kdb.Region(polygon) & kdb.Region(corner)
+            if not inside.is_empty():
+                part = inside.bbox()
+                distance = -min(part.right - x1, y2 - part.bottom)
+            else:
+                distance = max(x1 - box.right, box.bottom - y2)
+            gap = distance if gap is None else min(gap, distance)
+        zone = kdb.Region(kdb.Box(x1 - round(needed / dbu), y1, x2, y2 + round(needed / dbu)))
+        fits = (near & zone).is_empty()
+        gaps.append((info.layer, info.datatype, name, gap * dbu, needed, fits))
+    return gaps
+
+
 # Connectivity
 
 class Netlist:
@@ -390,6 +465,8 @@ def main():
     parser.add_argument("--blockages", help="DEF whose blockages hold the keep-out; default the placed one")
     parser.add_argument("--size", required=True, help="figures of the floorplan sizing")
     parser.add_argument("--chains", required=True, help="chain list of the stitch step")
+    parser.add_argument("--gds", help="final GDS, cells merged, whose every layer is held clear of the keep-out")
+    parser.add_argument("--layer-names", help="the kit's layer properties; default the kit's KLayout file")
     parser.add_argument("--lef", nargs="*", help="LEF files; default the platform's and the SRAMs'")
     arguments = parser.parse_args()
 
@@ -465,6 +542,23 @@ def main():
     check.report("keepout_empty", not inside and not wires,
                  f"{len(inside)} cells or macros and {len(wires)} supply wires inside"
                  + (f" (first {inside[0]})" if inside else ""))
+
+    # Every layer of the final GDS clear of the keep-out
+    if arguments.gds:
+        print(f"floorplan check: reading {arguments.gds}", flush=True)
+        corner = (figures["keepout_llx"], figures["keepout_lly"], figures["keepout_urx"], figures["keepout_ury"])
+        names = kit_layer_names(arguments.layer_names or os.path.join(
+            os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.tech", "klayout", "tech", "sg13g2.lyp"))
+        default = float(settings["QREC_KEEPOUT_CLEARANCE"])
+        gaps = keepout_gaps(arguments.gds, corner, die, names, default)
+        short = [item for item in gaps if not item[5]]
+        nearest = [item for item in gaps if item[3] is not None]
+        check.report("keepout_layers", not short and gaps,
+                     f"{len(gaps)} layers, {len(nearest)} within {SEARCH_REACH:.0f} um of the keep-out, "
+                     f"{len(short)} closer than their clearance ({default:.2f} um unless the layer's spacing is kept)")
+        for layer, datatype, name, gap, needed, fits in sorted(nearest, key=lambda item: item[3]):
+            where = f"{-gap:.3f} um inside" if gap < 0 else f"{gap:.3f} um outside"
+            print(f"  {name} ({layer}/{datatype}) {where}, needs {needed:.2f} um{'' if fits else ', too close'}")
 
     # Pin sides
     roles = macro_roles(placed["components"], cells)

@@ -32,6 +32,12 @@ export QREC_ASPECT = 1.5
 export QREC_KEEPOUT_WIDTH = 0.2
 export QREC_KEEPOUT_HEIGHT = 0.25
 export QREC_FINGER_CHANNEL = 120
+# Every layer of the block keeps this clearance (um) from the keep-out, the
+# kit's Metal1, Cont and GatPoly spacing. The kit's cells draw NWell and pSD
+# up to QREC_CELL_OVERHANG past their boundary (sg13g2_dlhq_1 and
+# sg13g2_ebufn_2), so the rows end both short of it, one site in all.
+export QREC_KEEPOUT_CLEARANCE = 0.18
+export QREC_CELL_OVERHANG = 0.30
 # Cell area counts every flop as its scan twin, since the swap follows the sizing.
 export QREC_SCAN_FLOP = sg13g2_sdfrbpq_1
 # Core margin of 24 sites by 3 rows keeps the core origin on the site grid.

@@ -25,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Scripts that each stage reads beyond those the stock flow tracks
 FLOORPLAN_INPUTS = flow/config.mk $(wildcard flow/floorplan/size.tcl flow/floorplan/post_floorplan.tcl \
-	flow/floorplan/keepout.tcl flow/floorplan/scan_swap.tcl flow/floorplan/tracks.tcl flow/floorplan/fastroute.tcl)
+	flow/floorplan/keepout.tcl flow/floorplan/rows.tcl flow/floorplan/scan_swap.tcl flow/floorplan/tracks.tcl flow/floorplan/fastroute.tcl)
 MACRO_INPUTS = flow/floorplan/comb.tcl flow/floorplan/macros.tcl flow/floorplan/mouths.tcl
 STITCH_INPUTS = flow/place/scan_stitch.tcl
 PINS_INPUTS = flow/floorplan/comb.tcl flow/floorplan/pins.tcl
@@ -207,7 +207,8 @@ gds: $(FLOW_WORK)/final.def $(FLOW_WORK)/final.gds $(FLOW_WORK)/routed.png \
 # Own checks of the final layout
 CLOCK_CORNERS ?= slow typ fast
 
-.PHONY: flow-clock-check flow-timing-report flow-overflow-check flow-tm2-check flow-final-checks
+.PHONY: flow-clock-check flow-timing-report flow-overflow-check flow-tm2-check flow-final-floorplan-check \
+	flow-final-checks
 
 # Clock skew and insertion delay, one corner at a time
 flow-clock-check: $(FLOW_FINAL)/6_final.gds
@@ -244,10 +245,19 @@ flow-overflow-check: $(FLOW_RESULTS)/5_route.odb
 flow-tm2-check: $(FLOW_WORK)/final.gds
 	$(PYTHON) flow/checks/tm2_spacing.py $< --report $(FLOW_REPORTS)/6_tm2_spacing.lyrdb
 
+# Floorplan and scan targets of the final layout, and every layer of its GDS
+# clear of the keep-out
+flow-final-floorplan-check: $(FLOW_FINAL)/6_final.gds
+	$(PYTHON) flow/check_floorplan.py --config flow/config.mk \
+	  --floorplan $(FLOW_RESULTS)/2_floorplan.def --placed $(FLOW_FINAL)/6_final.def \
+	  --blockages $(FLOW_RESULTS)/3_place.def \
+	  --size $(FLOW_REPORTS)/2_floorplan_size.rpt --chains $(FLOW_REPORTS)/3_scan_chains.rpt \
+	  --gds $(FLOW_FINAL)/6_final.gds
+
 flow-final-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory flow-clock-check || status=1; \
 	$(MAKE) --no-print-directory flow-overflow-check || status=1; \
 	$(MAKE) --no-print-directory flow-tm2-check || status=1; \
-	$(MAKE) --no-print-directory flow-floorplan-check || status=1; \
+	$(MAKE) --no-print-directory flow-final-floorplan-check || status=1; \
 	exit $$status

@@ -193,7 +193,14 @@ from = ["rst_core_n", "rst_link_n"]
 modes = ["shift"]
 reason = "in scan test the reset synchronizers are bypassed, so the pins drive the domains directly and are held static while shifting"
 
-# Planted fault of the project's own layout check on the revision
+# Planted faults of the project's own layout checks on the revision
+[[fault]]
+name = "floorplan_filler_at_keepout_edge"
+build = "python3 tests/faults/floorplan_fault.py --filler --input build/flow/results/ihp-sg13g2/qrec/holdoff/6_final.gds --output build/flow/results/ihp-sg13g2/qrec/holdoff/6_final.gds"
+command = "python3 flow/check_floorplan.py --config flow/config.mk --floorplan build/flow/results/ihp-sg13g2/qrec/base/2_floorplan.def --placed build/flow/results/ihp-sg13g2/qrec/holdoff/6_final.def --size build/flow/reports/ihp-sg13g2/qrec/base/2_floorplan_size.rpt --chains build/flow/reports/ihp-sg13g2/qrec/holdoff/3_scan_chains.rpt --gds build/flow/results/ihp-sg13g2/qrec/holdoff/6_final.gds"
+says = "check keepout_layers: FAIL"
+needs = ["build/flow/results/ihp-sg13g2/qrec/holdoff/6_final.gds", "build/flow/results/ihp-sg13g2/qrec/holdoff/6_final.def", "build/flow/results/ihp-sg13g2/qrec/base/2_floorplan.def", "build/flow/reports/ihp-sg13g2/qrec/base/2_floorplan_size.rpt", "build/flow/reports/ihp-sg13g2/qrec/holdoff/3_scan_chains.rpt"]
+
 [[fault]]
 name = "tm2_wide_line_beside_strap"
 build = "python3 tests/faults/tm2_fault.py --input build/flow/results/ihp-sg13g2/qrec/holdoff/6_final.gds --output build/flow/results/ihp-sg13g2/qrec/holdoff/6_final.gds"

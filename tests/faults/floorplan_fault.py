@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Planted floorplan fault: a flipped macro and a cell in the keep-out"""
+"""Planted floorplan faults: a flipped macro and a cell in the keep-out, or a filler at the keep-out's edge"""
 
 import argparse
 import os
@@ -7,13 +7,47 @@ import re
 import sys
 
 PLACED = "build/flow/results/ihp-sg13g2/qrec/base/3_place.def"
+SIZE = "build/flow/reports/ihp-sg13g2/qrec/base/2_floorplan_size.rpt"
+FILLER = "sg13g2_fill_1"
+
+
+def plant_filler(arguments):
+    """Put a filler in the final GDS with its east edge on the keep-out's west edge, as rows that end there do."""
+    import klayout.db as kdb
+
+    figures = {}
+    with open(arguments.size) as handle:
+        for line in handle:
+            if line.strip() and not line.startswith("#"):
+                name, value, _unit = line.split()
+                figures[name] = float(value)
+    layout = kdb.Layout()
+    layout.read(arguments.input)
+    top = layout.top_cells()[0]
+    filler = layout.cell(FILLER)
+    if filler is None:
+        print(f"floorplan fault: {arguments.input} holds no {FILLER}")
+        return 2
+    width = filler.bbox().width() * layout.dbu
+    x = figures["keepout_llx"] - 0.48
+    y = figures["core_lly"] + 2 * 3.78
+    top.insert(kdb.DCellInstArray(filler.cell_index(), kdb.DTrans(x, y)))
+    os.makedirs(os.path.dirname(os.path.abspath(arguments.output)), exist_ok=True)
+    layout.write(arguments.output)
+    print(f"floorplan fault: {FILLER} ({width:.2f} um wide with its wells) placed at ({x:.2f}, {y:.2f}) um, "
+          f"ending on the keep-out's west edge, written to {arguments.output}")
+    return 0
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--input", default=PLACED, help="placed DEF to copy")
     parser.add_argument("--output", default=PLACED, help="where the damaged copy goes")
+    parser.add_argument("--filler", action="store_true", help="plant the filler in a final GDS instead")
+    parser.add_argument("--size", default=SIZE, help="figures of the floorplan sizing, for --filler")
     arguments = parser.parse_args()
+    if arguments.filler:
+        return plant_filler(arguments)
 
     with open(arguments.input) as handle:
         text = handle.read()
