@@ -88,7 +88,9 @@ $(HOLDOFF_RESULTS)/6_1_fill.odb: $(FLOW_FINAL)/6_final.gds $(HOLDOFF_SYNTH_DIR)/
 	  QREC_HOLDOFF_CHAINS=$(FLOW_REPORTS)/3_scan_chains.rpt
 
 $(HOLDOFF_RESULTS)/6_final.gds: $(HOLDOFF_RESULTS)/6_1_fill.odb
-	$(ORFS) FLOW_VARIANT=$(HOLDOFF_VARIANT) do-6_report do-gds
+	$(ORFS) FLOW_VARIANT=$(HOLDOFF_VARIANT) do-6_report
+	$(call write_final_def,$(HOLDOFF_VARIANT))
+	$(ORFS) FLOW_VARIANT=$(HOLDOFF_VARIANT) do-gds
 
 $(FLOW_WORK)/holdoff.png: $(HOLDOFF_RESULTS)/6_final.gds flow/place/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(HOLDOFF_RESULTS)/6_final.def IMAGE_FILE=$@ \
@@ -125,13 +127,10 @@ holdoff-tm2-check: $(HOLDOFF_RESULTS)/6_final.gds
 	$(PYTHON) flow/checks/tm2_spacing.py $< --report $(HOLDOFF_REPORTS)/6_tm2_spacing.lyrdb
 
 # The revision keeps the base floorplan, so its final layout is held to the
-# same targets, with the chains that the stage wrote. A final DEF carries the
-# placement blockages only, so the keep-out's routing blockages are read from
-# the base placement, which the frozen check holds the revision to.
+# same targets, with the chains that the stage wrote
 holdoff-floorplan-check: $(HOLDOFF_RESULTS)/6_final.gds
 	$(PYTHON) flow/check_floorplan.py --config flow/config.mk \
 	  --floorplan $(FLOW_RESULTS)/2_floorplan.def --placed $(HOLDOFF_RESULTS)/6_final.def \
-	  --blockages $(FLOW_RESULTS)/3_place.def \
 	  --size $(FLOW_REPORTS)/2_floorplan_size.rpt --chains $(HOLDOFF_REPORTS)/3_scan_chains.rpt \
 	  --gds $(HOLDOFF_RESULTS)/6_final.gds
 
@@ -151,3 +150,24 @@ holdoff-gate-checks:
 	    GATE_CHAINS=$(HOLDOFF_REPORTS)/3_scan_chains.rpt GATE_DIR=$(HOLDOFF_DIR)/gate || status=1; \
 	done; \
 	exit $$status
+
+# An ECO on the final database is fenced out of the keep-out
+# The probe asks the legalizer and the router for the corner on the base's
+# final database, and again on a copy of it without the keep-out's blockages,
+# which it must then let in.
+KEEPOUT_PROBE = $(ORFS) run FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(abspath eco/layout/keepout_probe.tcl) \
+	QREC_PROBE_SOURCE=$(FLOW_FINAL) QREC_PROBE_SIZE=$(FLOW_REPORTS)/2_floorplan_size.rpt \
+	QREC_PROBE_CELL=sg13g2_buf_1
+
+.PHONY: eco-keepout-check
+eco-keepout-check: $(FLOW_FINAL)/6_final.gds
+	@status=0; \
+	$(KEEPOUT_PROBE) RUN_LOG_NAME_STEM=8_keepout_probe > /dev/null 2>&1 || status=1; \
+	grep "^check \|^keepout probe" $(FINAL_LOGS)/8_keepout_probe.log || status=1; \
+	$(KEEPOUT_PROBE) RUN_LOG_NAME_STEM=8_keepout_probe_stripped QREC_PROBE_STRIP=1 > /dev/null 2>&1 \
+	  && status=1; \
+	grep "^check \|^keepout probe" $(FINAL_LOGS)/8_keepout_probe_stripped.log; \
+	if [ $$status -ne 0 ]; then \
+	  echo "check eco_keepout: FAIL, logs in $(FINAL_LOGS)/8_keepout_probe*.log"; exit 1; \
+	fi; \
+	echo "check eco_keepout: PASS the final database fences the corner, and the probe lets a cell in once the fence is taken out"

@@ -173,8 +173,17 @@ $(FLOW_FINAL)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_WORK)/eco.inputs 
 	  RUN_LOG_NAME_STEM=7_post_route_repair QREC_ECO_SOURCE=$(FLOW_RESULTS) \
 	  QREC_ECO_SPEF=$(if $(ECO_SPEF),$(abspath $(ECO_SPEF)))
 
+# The stock final stage takes every routing obstruction out of the DEF that
+# it writes, the keep-out's included. The DEF is written again from the final
+# database, which keeps them, so that sign-off and an ECO on it see the corner
+# fenced off. The GDS merge draws no obstruction.
+write_final_def = $(ORFS) run FLOW_VARIANT=$(1) RUN_SCRIPT=$(abspath flow/place/write_def.tcl) \
+	RUN_LOG_NAME_STEM=6_final_def DEF_STAGE=6_final
+
 $(FLOW_FINAL)/6_final.gds: $(FLOW_FINAL)/6_1_fill.odb
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
+	$(call write_final_def,$(ECO_VARIANT))
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
 
 $(FLOW_WORK)/final.def: $(FLOW_FINAL)/6_final.gds
 	cp $(FLOW_FINAL)/6_final.def $@
@@ -250,7 +259,6 @@ flow-tm2-check: $(FLOW_WORK)/final.gds
 flow-final-floorplan-check: $(FLOW_FINAL)/6_final.gds
 	$(PYTHON) flow/check_floorplan.py --config flow/config.mk \
 	  --floorplan $(FLOW_RESULTS)/2_floorplan.def --placed $(FLOW_FINAL)/6_final.def \
-	  --blockages $(FLOW_RESULTS)/3_place.def \
 	  --size $(FLOW_REPORTS)/2_floorplan_size.rpt --chains $(FLOW_REPORTS)/3_scan_chains.rpt \
 	  --gds $(FLOW_FINAL)/6_final.gds
 
@@ -260,4 +268,5 @@ flow-final-checks:
 	$(MAKE) --no-print-directory flow-overflow-check || status=1; \
 	$(MAKE) --no-print-directory flow-tm2-check || status=1; \
 	$(MAKE) --no-print-directory flow-final-floorplan-check || status=1; \
+	$(MAKE) --no-print-directory eco-keepout-check || status=1; \
 	exit $$status
