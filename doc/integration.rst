@@ -62,8 +62,9 @@ Keep-out
 The south-east corner, from x = 2072.64 um to the east edge and from the south
 edge to y = 434.70 um, is reserved for the chip's process and temperature
 monitor, which sits beside its bias pad. It is 518.40 by 434.70 um, a fifth of the
-width by a quarter of the height rounded outwards to the placement grid. The block
-has no cell, wire, via, strap or pin there on any metal layer.
+width by a quarter of the height rounded outwards to the placement grid. No shape
+of the block lies there on any layer, wells and implants included, and each layer
+keeps the clearance that the section below gives.
 
 The abstract describes the block's outline as an L around that corner. Its OBS
 section holds two rectangles on the OVERLAP layer, from (0, 0) to (2072.64,
@@ -71,11 +72,20 @@ section holds two rectangles on the OVERLAP layer, from (0, 0) to (2072.64,
 every metal layer are the same two rectangles. SIZE stays the whole 2591.04 by
 1727.46 um. A placer that reads the OVERLAP shapes accepts a macro in the corner.
 A placer that reads only SIZE takes the whole rectangle as the block, and you must
-then allow the overlap of this one pair yourself.
+then allow the overlap of this one pair yourself. The GDS likewise draws the die
+area (layer 189/4, on no mask) as the whole rectangle.
+
+The block's final database and DEF hold a placement blockage over the corner and
+an obstruction on every routing and cut layer, so an ECO on the block is fenced
+out of it. ``make eco-keepout-check`` shows this on the base's final database.
+Its legalizer puts a cell asked for 5 um inside the corner at the end of the row
+west of it, and the global router overfills 30 gcell edges in the corner to reach
+a cell set there by hand. The same probe on a copy without the keep-out's
+blockages lets that net in without overflow, and the target fails unless it does.
 
 Place the monitor within the corner, with its east and south edges on the block's.
-The clearance between the two layouts is set inside the monitor (see below), not by
-the abstract.
+The clearance between the two layouts is shared between them as the section below
+gives, not set by the abstract.
 
 Trial in a placer
 ~~~~~~~~~~~~~~~~~
@@ -125,32 +135,49 @@ edges have not been tried.*
 The layout at the corner's edges
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The abstract describes metal layers only. The rows of standard cells end at the
-keep-out's west edge, so the filler cells there reach into the corner with their
-well and implant. These are the block's shapes nearest the corner in the final
-GDS, the same in both revisions:
+The abstract describes metal layers only, so the layers below it are given here.
+The kit's cells draw NWell and pSD up to 0.30 um beyond their boundary
+(sg13g2_dlhq_1 and sg13g2_ebufn_2, 0.24 and 0.07 um for the filler cells). The
+rows beside the corner therefore end one site (0.48 um) short of its west edge,
+and every layer of the block keeps at least 0.18 um from the corner. On the
+routing layers the router and the supply grid keep the kit's own spacing from
+the corner's obstructions. The floorplan check holds both revisions' final GDS to
+the clearances of the second column on every layer, and fails if a filler ends on
+the corner's edge.
 
-===========================  =============================================================
-Layer                        Nearest shape of the block
-===========================  =============================================================
-NWell                        0.24 um inside the corner, along the west edge from
-                             y = 13.09 to 432.95 um
-pSD                          0.07 um inside the corner, from y = 11.16 to 434.70 um
-Activ, Metal1                on the west edge
-GatPoly, Cont                0.16 um west of it
-TopMetal2 straps             2.00 um west of it
-TopMetal1 straps             1.64 um north of it
-SRAM and every other layer   11.34 um or more north of the corner, and nothing on Metal2
-                             to Metal5 within 12 um of the west edge
-===========================  =============================================================
+Subtract the block's clearance from the kit's rule to get the distance that the
+monitor's own shapes must keep from the corner's west and north edges:
 
-The monitor's own layout must therefore leave room along its west edge. Keep its
-NWell at least 0.86 um from that edge where it is on the block's supply (the
-kit's NW.b of 0.62 um plus the 0.24 um), or 2.04 um where it is not (NW.b1 of
-1.8 um plus 0.24 um), its Metal1 at least 0.18 um (M1.b) and its Activ at least
-0.21 um (Act.b), and allow for the pSD at 0.07 um. On the north edge and on the top
-metals the block already keeps the kit's spacing, TM1.b and TM2.b included, so
-the monitor can draw up to its edge there.
+=====================  ===========  ==========  ===================================  =====================
+Layer                  Block keeps  This build  Kit's rule                           Monitor keeps
+=====================  ===========  ==========  ===================================  =====================
+NWell                  0.18 um      0.24 um     NW.b 0.62 um, same net               0.44 um
+                                                NW.b1 1.80 um, other net             1.62 um
+N+Activ outside NWell  \-           \-          NW.d 0.31 um to the block's NWell    0.13 um
+P+Activ substrate tie  \-           \-          NW.f 0.24 um to the block's NWell    0.06 um
+pSD                    0.18 um      0.41 um     pSD.b 0.31 um                        0.13 um
+Activ                  0.18 um      0.48 um     Act.b 0.21 um                        0.03 um
+NWell                  \-           \-          NW.d 0.31 um to the block's N+Activ  0.13 um
+GatPoly                0.18 um      0.64 um     Gat.b 0.18 um                        none
+Cont                   0.18 um      0.64 um     Cnt.b 0.18 um                        none
+Metal1                 0.18 um      0.48 um     M1.b 0.18 um                         none
+Metal2 to Metal5       0.21 um      11.34 um    Mn.b 0.21 um                         none
+Via1 to Via4           0.22 um      11.63 um    V1.b and Vn.b 0.22 um                none
+TopVia1                0.42 um      over 20 um  TV1.b 0.42 um                        none
+TopMetal1              1.64 um      1.64 um     TM1.b 1.64 um                        none
+TopVia2                1.06 um      over 20 um  TV2.b 1.06 um                        none
+TopMetal2              2.00 um      2.00 um     TM2.b 2.00 um                        none
+every other layer      0.18 um      11.34 um    its spacing rule                     the rule less 0.18 um
+=====================  ===========  ==========  ===================================  =====================
+
+"This build" is the nearest shape of the block in the final GDS of both
+revisions, built from the current sources with ``make gds`` and ``make
+holdoff-gds`` ahead of the next release run. NWell and pSD are nearest along the
+west edge. Of the top metals, the TopMetal2 straps end 2.00 um west of the corner
+and the TopMetal1 straps 1.64 um north of it. The SRAM layers and everything else
+are 11.34 um or more from the corner. The figures hold for lines of minimum
+width. Where the monitor draws wider lines of its own near the edges (Mn.e,
+Mn.f, TM2.bR), it adds the difference between those rules and the plain spacing.
 
 Pins
 ----
