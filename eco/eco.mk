@@ -58,10 +58,8 @@ $(HOLDOFF_SYNTH_DIR)/synth.stamp: $(HOLDOFF_SRC)/design.json
 holdoff-synth: $(HOLDOFF_SYNTH_DIR)/synth.stamp
 
 # Change the routed base layout
-# Registers whose next state the change rewrites, besides the new ones that
-# the netlist brings. Their fan-in cones are taken from the patched netlist.
-export QREC_HOLDOFF_CHANGED = u_pipeline.u_pulse.baseline_write* u_pipeline.u_pulse.baseline_fields?0? \
-  u_pipeline.u_pulse.record_low?[0-3]? u_hit_path.u_writer.write_data?2[89]? u_hit_path.u_writer.write_data?3[01]?
+# The stage finds the registers whose next state the change rewrites, and
+# lists them in eco_changes.txt with the new flops and the removed cells.
 # New cells are placed beside their pins and only they are legalized. Fill is
 # taken out this far (um) around each, so that the legalizer finds room.
 export QREC_HOLDOFF_FILL_REACH = 40
@@ -134,8 +132,30 @@ holdoff-floorplan-check: $(HOLDOFF_RESULTS)/6_final.gds
 	  --size $(FLOW_REPORTS)/2_floorplan_size.rpt --chains $(HOLDOFF_REPORTS)/3_scan_chains.rpt \
 	  --gds $(HOLDOFF_RESULTS)/6_final.gds
 
+# The frozen check's except list names exactly what the stage reports
+# make holdoff-frozen-list writes the list into the configuration from the
+# report. The check fails while they differ, and is seen to fail on a copy of
+# the configuration without its first name.
+HOLDOFF_CHANGES = $(HOLDOFF_REPORTS)/eco_changes.txt
+HOLDOFF_CONFIG = signoff/qrec_holdoff.toml
+
+.PHONY: holdoff-frozen-list holdoff-frozen-list-check
+holdoff-frozen-list: $(HOLDOFF_RESULTS)/6_1_fill.odb
+	$(PYTHON) eco/frozen_list.py --changes $(HOLDOFF_CHANGES) --config $(HOLDOFF_CONFIG) --write
+
+holdoff-frozen-list-check: $(HOLDOFF_RESULTS)/6_1_fill.odb
+	@status=0; \
+	$(PYTHON) eco/frozen_list.py --changes $(HOLDOFF_CHANGES) --config $(HOLDOFF_CONFIG) || status=1; \
+	mkdir -p $(HOLDOFF_DIR); \
+	sed '0,/^  "/{/^  "/d}' $(HOLDOFF_CONFIG) > $(HOLDOFF_DIR)/frozen_short.toml; \
+	$(PYTHON) eco/frozen_list.py --changes $(HOLDOFF_CHANGES) --config $(HOLDOFF_DIR)/frozen_short.toml \
+	  > $(HOLDOFF_DIR)/frozen_short.log && status=1; \
+	grep "^check" $(HOLDOFF_DIR)/frozen_short.log | sed 's/^check holdoff_frozen_list:/  one name short:/'; \
+	exit $$status
+
 holdoff-final-checks:
 	@status=0; \
+	$(MAKE) --no-print-directory holdoff-frozen-list-check || status=1; \
 	$(MAKE) --no-print-directory holdoff-clock-check || status=1; \
 	$(MAKE) --no-print-directory holdoff-overflow-check || status=1; \
 	$(MAKE) --no-print-directory holdoff-tm2-check || status=1; \

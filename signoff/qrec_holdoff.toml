@@ -9,59 +9,78 @@ def = "build/flow/results/ihp-sg13g2/qrec/holdoff/6_final.def"
 gds = "build/flow/results/ihp-sg13g2/qrec/holdoff/6_final.gds"
 
 # The revision is an ECO on the routed base layout
-# The removed cells are those that the ECO stage's report lists on the base
-# layout of commit d0bdf20. A new base layout can rename the repair buffers
-# among them, and the frozen check then fails until the list follows.
+# The except list is the ECO stage's own list of new flops and removed cells
+# (eco_changes.txt). A new base layout changes the names of the removed cells,
+# so run make holdoff-frozen-list after it. make holdoff-frozen-list-check
+# fails while the two differ.
 [frozen]
 start = "build/flow/results/ihp-sg13g2/qrec/eco/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
+  # written by make holdoff-frozen-list from the ECO stage's eco_changes.txt
   # new flops, which join existing clock leaves
-  "u_pipeline.g_bank*.u_bank.baseline_data[28]*",
-  "u_pipeline.g_bank*.u_bank.baseline_data[29]*",
-  "u_pipeline.g_bank*.u_bank.baseline_data[30]*",
-  "u_pipeline.g_bank*.u_bank.baseline_data[31]*",
-  "u_pipeline.g_bank*.u_bank.count_din*",
-  "u_pipeline.g_bank*.u_bank.count_field*",
-  "u_pipeline.u_context.g_count*",
-  "u_pipeline.u_pulse.write_count*",
-  "u_pipeline.u_pulse.holdoff[*",
-  # tie cells of the spare data and mask pins of the four baseline macros
-  "u_pipeline.g_bank[0].u_bank.u_baseline.u_macro_531",
-  "u_pipeline.g_bank[0].u_bank.u_baseline.u_macro_532",
-  "u_pipeline.g_bank[0].u_bank.u_baseline.u_macro_533",
-  "u_pipeline.g_bank[0].u_bank.u_baseline.u_macro_534",
-  "u_pipeline.g_bank[0].u_bank.u_baseline.u_macro_535",
-  "u_pipeline.g_bank[0].u_bank.u_baseline.u_macro_536",
-  "u_pipeline.g_bank[0].u_bank.u_baseline.u_macro_537",
-  "u_pipeline.g_bank[0].u_bank.u_baseline.u_macro_538",
-  "u_pipeline.g_bank[1].u_bank.u_baseline.u_macro_839",
-  "u_pipeline.g_bank[1].u_bank.u_baseline.u_macro_840",
-  "u_pipeline.g_bank[1].u_bank.u_baseline.u_macro_841",
-  "u_pipeline.g_bank[1].u_bank.u_baseline.u_macro_842",
-  "u_pipeline.g_bank[1].u_bank.u_baseline.u_macro_843",
-  "u_pipeline.g_bank[1].u_bank.u_baseline.u_macro_844",
-  "u_pipeline.g_bank[1].u_bank.u_baseline.u_macro_845",
-  "u_pipeline.g_bank[1].u_bank.u_baseline.u_macro_846",
-  "u_pipeline.g_bank[2].u_bank.u_baseline.u_macro_1147",
-  "u_pipeline.g_bank[2].u_bank.u_baseline.u_macro_1148",
-  "u_pipeline.g_bank[2].u_bank.u_baseline.u_macro_1149",
-  "u_pipeline.g_bank[2].u_bank.u_baseline.u_macro_1150",
-  "u_pipeline.g_bank[2].u_bank.u_baseline.u_macro_1151",
-  "u_pipeline.g_bank[2].u_bank.u_baseline.u_macro_1152",
-  "u_pipeline.g_bank[2].u_bank.u_baseline.u_macro_1153",
-  "u_pipeline.g_bank[2].u_bank.u_baseline.u_macro_1154",
-  "u_pipeline.g_bank[3].u_bank.u_baseline.u_macro_1455",
-  "u_pipeline.g_bank[3].u_bank.u_baseline.u_macro_1456",
-  "u_pipeline.g_bank[3].u_bank.u_baseline.u_macro_1457",
-  "u_pipeline.g_bank[3].u_bank.u_baseline.u_macro_1458",
-  "u_pipeline.g_bank[3].u_bank.u_baseline.u_macro_1459",
-  "u_pipeline.g_bank[3].u_bank.u_baseline.u_macro_1460",
-  "u_pipeline.g_bank[3].u_bank.u_baseline.u_macro_1461",
-  "u_pipeline.g_bank[3].u_bank.u_baseline.u_macro_1462",
-  # gates of the old cones of the rewritten registers, left with no load
-  "rebuffer10587",
-  "rebuffer14695",
+  "u_pipeline.g_bank[0].u_bank.baseline_data[28]$_DFF_P_",
+  "u_pipeline.g_bank[0].u_bank.baseline_data[29]$_DFF_P_",
+  "u_pipeline.g_bank[0].u_bank.baseline_data[30]$_DFF_P_",
+  "u_pipeline.g_bank[0].u_bank.baseline_data[31]$_DFF_P_",
+  "u_pipeline.g_bank[0].u_bank.count_din[0]$_SDFFE_PP0P_",
+  "u_pipeline.g_bank[0].u_bank.count_din[1]$_SDFFE_PP0P_",
+  "u_pipeline.g_bank[0].u_bank.count_din[2]$_SDFFE_PP0P_",
+  "u_pipeline.g_bank[0].u_bank.count_din[3]$_SDFFE_PP0P_",
+  "u_pipeline.g_bank[0].u_bank.count_field$_SDFFE_PP1P_",
+  "u_pipeline.g_bank[1].u_bank.baseline_data[28]$_DFF_P_",
+  "u_pipeline.g_bank[1].u_bank.baseline_data[29]$_DFF_P_",
+  "u_pipeline.g_bank[1].u_bank.baseline_data[30]$_DFF_P_",
+  "u_pipeline.g_bank[1].u_bank.baseline_data[31]$_DFF_P_",
+  "u_pipeline.g_bank[1].u_bank.count_din[0]$_SDFFE_PP0P_",
+  "u_pipeline.g_bank[1].u_bank.count_din[1]$_SDFFE_PP0P_",
+  "u_pipeline.g_bank[1].u_bank.count_din[2]$_SDFFE_PP0P_",
+  "u_pipeline.g_bank[1].u_bank.count_din[3]$_SDFFE_PP0P_",
+  "u_pipeline.g_bank[1].u_bank.count_field$_SDFFE_PP1P_",
+  "u_pipeline.g_bank[2].u_bank.baseline_data[28]$_DFF_P_",
+  "u_pipeline.g_bank[2].u_bank.baseline_data[29]$_DFF_P_",
+  "u_pipeline.g_bank[2].u_bank.baseline_data[30]$_DFF_P_",
+  "u_pipeline.g_bank[2].u_bank.baseline_data[31]$_DFF_P_",
+  "u_pipeline.g_bank[2].u_bank.count_din[0]$_SDFFE_PP0P_",
+  "u_pipeline.g_bank[2].u_bank.count_din[1]$_SDFFE_PP0P_",
+  "u_pipeline.g_bank[2].u_bank.count_din[2]$_SDFFE_PP0P_",
+  "u_pipeline.g_bank[2].u_bank.count_din[3]$_SDFFE_PP0P_",
+  "u_pipeline.g_bank[2].u_bank.count_field$_SDFFE_PP1P_",
+  "u_pipeline.g_bank[3].u_bank.baseline_data[28]$_DFF_P_",
+  "u_pipeline.g_bank[3].u_bank.baseline_data[29]$_DFF_P_",
+  "u_pipeline.g_bank[3].u_bank.baseline_data[30]$_DFF_P_",
+  "u_pipeline.g_bank[3].u_bank.baseline_data[31]$_DFF_P_",
+  "u_pipeline.g_bank[3].u_bank.count_din[0]$_SDFFE_PP0P_",
+  "u_pipeline.g_bank[3].u_bank.count_din[1]$_SDFFE_PP0P_",
+  "u_pipeline.g_bank[3].u_bank.count_din[2]$_SDFFE_PP0P_",
+  "u_pipeline.g_bank[3].u_bank.count_din[3]$_SDFFE_PP0P_",
+  "u_pipeline.g_bank[3].u_bank.count_field$_SDFFE_PP1P_",
+  "u_pipeline.u_context.g_count[10].count[0]$_DFF_P_",
+  "u_pipeline.u_context.g_count[10].count[1]$_DFF_P_",
+  "u_pipeline.u_context.g_count[10].count[2]$_DFF_P_",
+  "u_pipeline.u_context.g_count[10].count[3]$_DFF_P_",
+  "u_pipeline.u_context.g_count[12].count[0]$_DFF_P_",
+  "u_pipeline.u_context.g_count[12].count[1]$_DFF_P_",
+  "u_pipeline.u_context.g_count[12].count[2]$_DFF_P_",
+  "u_pipeline.u_context.g_count[12].count[3]$_DFF_P_",
+  "u_pipeline.u_context.g_count[14].count[0]$_DFF_P_",
+  "u_pipeline.u_context.g_count[14].count[1]$_DFF_P_",
+  "u_pipeline.u_context.g_count[14].count[2]$_DFF_P_",
+  "u_pipeline.u_context.g_count[14].count[3]$_DFF_P_",
+  "u_pipeline.u_context.g_count[8].count[0]$_DFF_P_",
+  "u_pipeline.u_context.g_count[8].count[1]$_DFF_P_",
+  "u_pipeline.u_context.g_count[8].count[2]$_DFF_P_",
+  "u_pipeline.u_context.g_count[8].count[3]$_DFF_P_",
+  "u_pipeline.u_pulse.holdoff[0]$_DFFE_PN0P_",
+  "u_pipeline.u_pulse.holdoff[1]$_DFFE_PN0P_",
+  "u_pipeline.u_pulse.holdoff[2]$_DFFE_PN0P_",
+  "u_pipeline.u_pulse.holdoff[3]$_DFFE_PN0P_",
+  "u_pipeline.u_pulse.write_count[0]$_DFF_P_",
+  "u_pipeline.u_pulse.write_count[1]$_DFF_P_",
+  "u_pipeline.u_pulse.write_count[2]$_DFF_P_",
+  "u_pipeline.u_pulse.write_count[3]$_DFF_P_",
+  # cells that the change leaves with no load, removed
+  "rebuffer10507",
   "u_hit_path._2109_",
   "u_hit_path._2110_",
   "u_hit_path._2111_",
@@ -95,8 +114,40 @@ except = [
   "u_pipeline._21258_",
   "u_pipeline._21259_",
   "u_pipeline._21260_",
+  "u_pipeline.g_bank[0].u_bank.u_baseline.u_macro_531",
+  "u_pipeline.g_bank[0].u_bank.u_baseline.u_macro_532",
+  "u_pipeline.g_bank[0].u_bank.u_baseline.u_macro_533",
+  "u_pipeline.g_bank[0].u_bank.u_baseline.u_macro_534",
+  "u_pipeline.g_bank[0].u_bank.u_baseline.u_macro_535",
+  "u_pipeline.g_bank[0].u_bank.u_baseline.u_macro_536",
+  "u_pipeline.g_bank[0].u_bank.u_baseline.u_macro_537",
+  "u_pipeline.g_bank[0].u_bank.u_baseline.u_macro_538",
+  "u_pipeline.g_bank[1].u_bank.u_baseline.u_macro_839",
+  "u_pipeline.g_bank[1].u_bank.u_baseline.u_macro_840",
+  "u_pipeline.g_bank[1].u_bank.u_baseline.u_macro_841",
+  "u_pipeline.g_bank[1].u_bank.u_baseline.u_macro_842",
+  "u_pipeline.g_bank[1].u_bank.u_baseline.u_macro_843",
+  "u_pipeline.g_bank[1].u_bank.u_baseline.u_macro_844",
+  "u_pipeline.g_bank[1].u_bank.u_baseline.u_macro_845",
+  "u_pipeline.g_bank[1].u_bank.u_baseline.u_macro_846",
+  "u_pipeline.g_bank[2].u_bank.u_baseline.u_macro_1147",
+  "u_pipeline.g_bank[2].u_bank.u_baseline.u_macro_1148",
+  "u_pipeline.g_bank[2].u_bank.u_baseline.u_macro_1149",
+  "u_pipeline.g_bank[2].u_bank.u_baseline.u_macro_1150",
+  "u_pipeline.g_bank[2].u_bank.u_baseline.u_macro_1151",
+  "u_pipeline.g_bank[2].u_bank.u_baseline.u_macro_1152",
+  "u_pipeline.g_bank[2].u_bank.u_baseline.u_macro_1153",
+  "u_pipeline.g_bank[2].u_bank.u_baseline.u_macro_1154",
+  "u_pipeline.g_bank[3].u_bank.u_baseline.u_macro_1455",
+  "u_pipeline.g_bank[3].u_bank.u_baseline.u_macro_1456",
+  "u_pipeline.g_bank[3].u_bank.u_baseline.u_macro_1457",
+  "u_pipeline.g_bank[3].u_bank.u_baseline.u_macro_1458",
+  "u_pipeline.g_bank[3].u_bank.u_baseline.u_macro_1459",
+  "u_pipeline.g_bank[3].u_bank.u_baseline.u_macro_1460",
+  "u_pipeline.g_bank[3].u_bank.u_baseline.u_macro_1461",
+  "u_pipeline.g_bank[3].u_bank.u_baseline.u_macro_1462",
 ]
-reason = "the holdoff change adds its flops (capture, carry, count and spare pin registers of the four baseline macros, and HOLDOFF), which join existing clock leaves; it removes the tie cells that held the spare data and mask pins of the four baseline macros, and the gates of the old cones of the rewritten registers (baseline write, baseline field mask, read-back bits [3:0] and hit FIFO data bits [31:28]), which the change leaves with no load, as its report lists them"
+reason = "the holdoff change adds its flops (capture, carry, count and spare pin registers of the four baseline macros, and HOLDOFF), which join existing clock leaves, and removes the cells that it leaves with no load (the ties of the spare data and mask pins of the four baseline macros and the old cones of the registers that it rewrites), as the ECO stage lists them"
 
 [[goal]]
 figure = "eco_cells"

@@ -125,59 +125,6 @@ foreach name [array names ::holdoff_cells] {
   }
 }
 
-# Collect the endpoints to rebuild
-# New registers, registers and clock gates named as changed, and macro
-# inputs that the base ties off where the patched netlist drives them.
-set new_flops {}
-set endpoints {}
-foreach key [lsort [array names patch_register]] {
-  set name $patch_register($key)
-  if { ![info exists base_register($key)] } {
-    lappend new_flops $name
-    foreach pin {D RESET_B} {
-      lappend endpoints [list $name $pin]
-    }
-    continue
-  }
-  foreach pattern $::env(QREC_HOLDOFF_CHANGED) {
-    if { [string match $pattern $key] } {
-      lappend endpoints [list $name D]
-      break
-    }
-  }
-}
-foreach name [lsort [array names ::holdoff_cells]] {
-  set kind $patch_kind($name)
-  if { $kind == "gate" } {
-    foreach pattern $::env(QREC_HOLDOFF_CHANGED) {
-      if { [string match $pattern $name] } {
-        lappend endpoints [list $name GATE]
-        break
-      }
-    }
-  }
-  if { $kind != "macro" } {
-    continue
-  }
-  set inst $base_by_name($name)
-  dict for {pin net} $::holdoff_pins($name) {
-    set iterm [$inst findITerm $pin]
-    if { $iterm == "NULL" || [$iterm isOutputSignal] || [$iterm getNet] == "NULL" } {
-      continue
-    }
-    set base_signal [holdoff_base_signal [$iterm getNet]]
-    set patch_source [expr { [info exists patch_driver($net)] ? $patch_driver($net) : "" }]
-    set patch_tie [expr { $patch_source != "" && [string match tie_* $patch_kind([lindex $patch_source 0])] }]
-    if { [string match tie_* $base_signal] && !$patch_tie } {
-      lappend endpoints [list $name $pin]
-    }
-  }
-}
-puts "holdoff: [llength $new_flops] new registers, [llength $endpoints] endpoints to rebuild"
-if { [llength $new_flops] == 0 && [llength $endpoints] == 0 } {
-  utl::error FLW 981 "The patched netlist changes nothing that the holdoff stage can find."
-}
-
 # Signal of a patched net, as the base files it, or the patched cell that
 # must be copied to make it
 proc patch_signal { net } {
@@ -356,6 +303,179 @@ proc patch_table { net leaves } {
     }
   }
   return [holdoff_evaluate $::holdoff_cells($name) $pin $inputs $mask]
+}
+
+# Input functions of whole cones
+# An input of a register or clock gate is rewritten when its cone in the
+# patched netlist reaches a new register, or when the base's and the patched
+# cone part on random patterns. Every leaf (register output, port, macro
+# output, clock gate) gets the same random word of 1024 patterns on both
+# sides, and each side evaluates its gates over these words. A change that
+# shows only under a rarer condition of old leaves is missed, and the
+# equivalence check of the revision's sign-off then fails.
+expr { srand(1) }
+set word_bits 1024
+set word_mask [expr { (1 << $word_bits) - 1 }]
+
+proc leaf_word { leaf } {
+  global leaf_words word_bits
+  if { ![info exists leaf_words($leaf)] } {
+    set value 0
+    for { set bit 0 } { $bit < $word_bits } { incr bit 32 } {
+      set value [expr { ($value << 32) | int(rand() * 4294967296.0) }]
+    }
+    set leaf_words($leaf) $value
+  }
+  return $leaf_words($leaf)
+}
+
+proc patch_reaches_new { net } {
+  global patch_new_of patch_driver patch_kind
+  if { ![info exists patch_new_of($net)] } {
+    set signal [patch_signal $net]
+    set patch_new_of($net) 0
+    if { [string match new:* $signal] } {
+      lassign $patch_driver($net) name pin
+      if { $patch_kind($name) ni {logic inverter} } {
+        set patch_new_of($net) 1
+      } else {
+        set outputs [holdoff_outputs $::holdoff_cells($name)]
+        dict for {input input_net} $::holdoff_pins($name) {
+          if { $input ni $outputs && [patch_reaches_new $input_net] } {
+            set patch_new_of($net) 1
+            break
+          }
+        }
+      }
+    }
+  }
+  return $patch_new_of($net)
+}
+
+proc base_word { signal } {
+  global base_words word_mask
+  set plain [leaf_of $signal]
+  if { ![info exists base_words($plain)] } {
+    set gate [base_gate_of $plain]
+    if { $plain == "tie_hi" } {
+      set value $word_mask
+    } elseif { $plain == "tie_lo" } {
+      set value 0
+    } elseif { $gate == "" } {
+      set value [leaf_word $plain]
+    } else {
+      lassign $gate inst pin
+      set inputs [dict create]
+      foreach iterm [$inst getITerms] {
+        if { [$iterm isOutputSignal] || [$iterm getNet] == "NULL" || [[$iterm getMTerm] getSigType] != "SIGNAL" } {
+          continue
+        }
+        dict set inputs [[$iterm getMTerm] getName] [base_word [holdoff_base_signal [$iterm getNet]]]
+      }
+      set value [holdoff_evaluate [[$inst getMaster] getName] $pin $inputs $word_mask]
+    }
+    set base_words($plain) $value
+  }
+  if { [string index $signal 0] == "!" } {
+    return [expr { ~$base_words($plain) & $word_mask }]
+  }
+  return $base_words($plain)
+}
+
+proc patch_word { net } {
+  global patch_words patch_driver patch_kind word_mask
+  if { [info exists patch_words($net)] } {
+    return $patch_words($net)
+  }
+  set signal [patch_signal $net]
+  if { $signal == "tie_hi" } {
+    set value $word_mask
+  } elseif { $signal == "tie_lo" } {
+    set value 0
+  } elseif { ![string match new:* $signal] || $patch_kind([lindex $patch_driver($net) 0]) ni {logic inverter} } {
+    set value [leaf_word $signal]
+  } else {
+    lassign $patch_driver($net) name pin
+    set outputs [holdoff_outputs $::holdoff_cells($name)]
+    set inputs [dict create]
+    dict for {input input_net} $::holdoff_pins($name) {
+      if { $input ni $outputs } {
+        dict set inputs $input [patch_word $input_net]
+      }
+    }
+    set value [holdoff_evaluate $::holdoff_cells($name) $pin $inputs $word_mask]
+  }
+  set patch_words($net) $value
+  return $value
+}
+
+# True when a base input pin and the same pin of the patched cell carry
+# different functions
+proc next_state_differs { iterm name pin } {
+  if { ![dict exists $::holdoff_pins($name) $pin] } {
+    return [expr { $iterm != "NULL" && [$iterm getNet] != "NULL" }]
+  }
+  if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+    return 1
+  }
+  set base_signal [holdoff_base_signal [$iterm getNet]]
+  set patch_net [dict get $::holdoff_pins($name) $pin]
+  if { [patch_reaches_new $patch_net] } {
+    return 1
+  }
+  return [expr { [base_word $base_signal] != [patch_word $patch_net] }]
+}
+
+# Collect the endpoints to rebuild
+# New registers, registers and clock gates whose input function differs from
+# the base's, and macro inputs that the base ties off where the patched
+# netlist drives them.
+set new_flops {}
+set endpoints {}
+set rewritten {}
+foreach key [lsort [array names patch_register]] {
+  set name $patch_register($key)
+  if { ![info exists base_register($key)] } {
+    lappend new_flops $name
+    foreach pin {D RESET_B} {
+      lappend endpoints [list $name $pin]
+    }
+    continue
+  }
+  if { [next_state_differs [$base_register($key) findITerm D] $name D] } {
+    lappend endpoints [list $name D]
+    lappend rewritten $key
+  }
+}
+foreach name [lsort [array names ::holdoff_cells]] {
+  set kind $patch_kind($name)
+  if { $kind == "gate" && [info exists base_by_name($name)] } {
+    if { [next_state_differs [$base_by_name($name) findITerm GATE] $name GATE] } {
+      lappend endpoints [list $name GATE]
+      lappend rewritten $name
+    }
+  }
+  if { $kind != "macro" } {
+    continue
+  }
+  set inst $base_by_name($name)
+  dict for {pin net} $::holdoff_pins($name) {
+    set iterm [$inst findITerm $pin]
+    if { $iterm == "NULL" || [$iterm isOutputSignal] || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    set base_signal [holdoff_base_signal [$iterm getNet]]
+    set patch_source [expr { [info exists patch_driver($net)] ? $patch_driver($net) : "" }]
+    set patch_tie [expr { $patch_source != "" && [string match tie_* $patch_kind([lindex $patch_source 0])] }]
+    if { [string match tie_* $base_signal] && !$patch_tie } {
+      lappend endpoints [list $name $pin]
+    }
+  }
+}
+puts "holdoff: [llength $new_flops] new registers, [llength $rewritten] registers and clock gates rewritten,\
+  [llength $endpoints] endpoints to rebuild"
+if { [llength $new_flops] == 0 && [llength $endpoints] == 0 } {
+  utl::error FLW 981 "The patched netlist changes nothing that the holdoff stage can find."
 }
 
 # Index the base's small cones by support
@@ -1207,6 +1327,26 @@ close $report
 set handle [open $::env(REPORTS_DIR)/8_holdoff.rpt]
 puts [read $handle]
 close $handle
+
+# List the changes that the revision's frozen check must except
+# The new flops join base clock leaves and the removed cells leave the base
+# placement, so sign-off's except list names exactly these. The rewritten
+# registers keep their places and are listed for the record.
+set handle [open $::env(REPORTS_DIR)/eco_changes.txt w]
+puts $handle "# Changes of the holdoff revision to the base layout, written by the ECO stage"
+puts $handle "# kind name"
+foreach key [lsort $rewritten] {
+  puts $handle "rewritten $key"
+}
+foreach name [lsort $new_flops] {
+  puts $handle "new_flop $name"
+}
+foreach name [lsort [lmap item $removed { holdoff_unescape [lindex $item 0] }]] {
+  puts $handle "removed $name"
+}
+close $handle
+puts "holdoff: [llength $rewritten] rewritten, [llength $new_flops] new flops and [llength $removed] removed cells\
+  listed in $::env(REPORTS_DIR)/eco_changes.txt"
 
 # Write the revision as the fill stage of its variant, or keep a failed one aside
 set failing [llength [lmap value $slacks { expr { $value < 0 ? $value : [continue] } }]]
