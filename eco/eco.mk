@@ -58,10 +58,8 @@ $(HOLDOFF_SYNTH_DIR)/synth.stamp: $(HOLDOFF_SRC)/design.json
 holdoff-synth: $(HOLDOFF_SYNTH_DIR)/synth.stamp
 
 # Change the routed base layout
-# Registers whose next state the change rewrites, besides the new ones that
-# the netlist brings. Their fan-in cones are taken from the patched netlist.
-export QREC_HOLDOFF_CHANGED = u_pipeline.u_pulse.baseline_write* u_pipeline.u_pulse.baseline_fields?0? \
-  u_pipeline.u_pulse.record_low?[0-3]? u_hit_path.u_writer.write_data?2[89]? u_hit_path.u_writer.write_data?3[01]?
+# The stage finds the registers whose next state the change rewrites, and
+# lists them in eco_changes.txt with the new flops and the removed cells.
 # New cells are placed beside their pins and only they are legalized. Fill is
 # taken out this far (um) around each, so that the legalizer finds room.
 export QREC_HOLDOFF_FILL_REACH = 40
@@ -88,7 +86,9 @@ $(HOLDOFF_RESULTS)/6_1_fill.odb: $(FLOW_FINAL)/6_final.gds $(HOLDOFF_SYNTH_DIR)/
 	  QREC_HOLDOFF_CHAINS=$(FLOW_REPORTS)/3_scan_chains.rpt
 
 $(HOLDOFF_RESULTS)/6_final.gds: $(HOLDOFF_RESULTS)/6_1_fill.odb
-	$(ORFS) FLOW_VARIANT=$(HOLDOFF_VARIANT) do-6_report do-gds
+	$(ORFS) FLOW_VARIANT=$(HOLDOFF_VARIANT) do-6_report
+	$(call write_final_def,$(HOLDOFF_VARIANT))
+	$(ORFS) FLOW_VARIANT=$(HOLDOFF_VARIANT) do-gds
 
 $(FLOW_WORK)/holdoff.png: $(HOLDOFF_RESULTS)/6_final.gds flow/place/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(HOLDOFF_RESULTS)/6_final.def IMAGE_FILE=$@ \
@@ -124,18 +124,38 @@ holdoff-overflow-check: $(HOLDOFF_RESULTS)/6_final.gds
 holdoff-tm2-check: $(HOLDOFF_RESULTS)/6_final.gds
 	$(PYTHON) flow/checks/tm2_spacing.py $< --report $(HOLDOFF_REPORTS)/6_tm2_spacing.lyrdb
 
-# The revision keeps the base floorplan, so its final placement is held to the
-# same targets, with the chains that the stage wrote. A final DEF carries the
-# placement blockages only, so the keep-out's routing blockages are read from
-# the base placement, which the frozen check holds the revision to.
+# The revision keeps the base floorplan, so its final layout is held to the
+# same targets, with the chains that the stage wrote
 holdoff-floorplan-check: $(HOLDOFF_RESULTS)/6_final.gds
 	$(PYTHON) flow/check_floorplan.py --config flow/config.mk \
 	  --floorplan $(FLOW_RESULTS)/2_floorplan.def --placed $(HOLDOFF_RESULTS)/6_final.def \
-	  --blockages $(FLOW_RESULTS)/3_place.def \
-	  --size $(FLOW_REPORTS)/2_floorplan_size.rpt --chains $(HOLDOFF_REPORTS)/3_scan_chains.rpt
+	  --size $(FLOW_REPORTS)/2_floorplan_size.rpt --chains $(HOLDOFF_REPORTS)/3_scan_chains.rpt \
+	  --gds $(HOLDOFF_RESULTS)/6_final.gds
+
+# The frozen check's except list names exactly what the stage reports
+# make holdoff-frozen-list writes the list into the configuration from the
+# report. The check fails while they differ, and is seen to fail on a copy of
+# the configuration without its first name.
+HOLDOFF_CHANGES = $(HOLDOFF_REPORTS)/eco_changes.txt
+HOLDOFF_CONFIG = signoff/qrec_holdoff.toml
+
+.PHONY: holdoff-frozen-list holdoff-frozen-list-check
+holdoff-frozen-list: $(HOLDOFF_RESULTS)/6_1_fill.odb
+	$(PYTHON) eco/frozen_list.py --changes $(HOLDOFF_CHANGES) --config $(HOLDOFF_CONFIG) --write
+
+holdoff-frozen-list-check: $(HOLDOFF_RESULTS)/6_1_fill.odb
+	@status=0; \
+	$(PYTHON) eco/frozen_list.py --changes $(HOLDOFF_CHANGES) --config $(HOLDOFF_CONFIG) || status=1; \
+	mkdir -p $(HOLDOFF_DIR); \
+	sed '0,/^  "/{/^  "/d}' $(HOLDOFF_CONFIG) > $(HOLDOFF_DIR)/frozen_short.toml; \
+	$(PYTHON) eco/frozen_list.py --changes $(HOLDOFF_CHANGES) --config $(HOLDOFF_DIR)/frozen_short.toml \
+	  > $(HOLDOFF_DIR)/frozen_short.log && status=1; \
+	grep "^check" $(HOLDOFF_DIR)/frozen_short.log | sed 's/^check holdoff_frozen_list:/  one name short:/'; \
+	exit $$status
 
 holdoff-final-checks:
 	@status=0; \
+	$(MAKE) --no-print-directory holdoff-frozen-list-check || status=1; \
 	$(MAKE) --no-print-directory holdoff-clock-check || status=1; \
 	$(MAKE) --no-print-directory holdoff-overflow-check || status=1; \
 	$(MAKE) --no-print-directory holdoff-tm2-check || status=1; \
@@ -150,3 +170,24 @@ holdoff-gate-checks:
 	    GATE_CHAINS=$(HOLDOFF_REPORTS)/3_scan_chains.rpt GATE_DIR=$(HOLDOFF_DIR)/gate || status=1; \
 	done; \
 	exit $$status
+
+# An ECO on the final database is fenced out of the keep-out
+# The probe asks the legalizer and the router for the corner on the base's
+# final database, and again on a copy of it without the keep-out's blockages,
+# which it must then let in.
+KEEPOUT_PROBE = $(ORFS) run FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(abspath eco/layout/keepout_probe.tcl) \
+	QREC_PROBE_SOURCE=$(FLOW_FINAL) QREC_PROBE_SIZE=$(FLOW_REPORTS)/2_floorplan_size.rpt \
+	QREC_PROBE_CELL=sg13g2_buf_1
+
+.PHONY: eco-keepout-check
+eco-keepout-check: $(FLOW_FINAL)/6_final.gds
+	@status=0; \
+	$(KEEPOUT_PROBE) RUN_LOG_NAME_STEM=8_keepout_probe > /dev/null 2>&1 || status=1; \
+	grep "^check \|^keepout probe" $(FINAL_LOGS)/8_keepout_probe.log || status=1; \
+	$(KEEPOUT_PROBE) RUN_LOG_NAME_STEM=8_keepout_probe_stripped QREC_PROBE_STRIP=1 > /dev/null 2>&1 \
+	  && status=1; \
+	grep "^check \|^keepout probe" $(FINAL_LOGS)/8_keepout_probe_stripped.log; \
+	if [ $$status -ne 0 ]; then \
+	  echo "check eco_keepout: FAIL, logs in $(FINAL_LOGS)/8_keepout_probe*.log"; exit 1; \
+	fi; \
+	echo "check eco_keepout: PASS the final database fences the corner, and the probe lets a cell in once the fence is taken out"

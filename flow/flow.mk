@@ -25,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Scripts that each stage reads beyond those the stock flow tracks
 FLOORPLAN_INPUTS = flow/config.mk $(wildcard flow/floorplan/size.tcl flow/floorplan/post_floorplan.tcl \
-	flow/floorplan/keepout.tcl flow/floorplan/scan_swap.tcl flow/floorplan/tracks.tcl flow/floorplan/fastroute.tcl)
+	flow/floorplan/keepout.tcl flow/floorplan/rows.tcl flow/floorplan/scan_swap.tcl flow/floorplan/tracks.tcl flow/floorplan/fastroute.tcl)
 MACRO_INPUTS = flow/floorplan/comb.tcl flow/floorplan/macros.tcl flow/floorplan/mouths.tcl
 STITCH_INPUTS = flow/place/scan_stitch.tcl
 PINS_INPUTS = flow/floorplan/comb.tcl flow/floorplan/pins.tcl
@@ -173,8 +173,17 @@ $(FLOW_FINAL)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_WORK)/eco.inputs 
 	  RUN_LOG_NAME_STEM=7_post_route_repair QREC_ECO_SOURCE=$(FLOW_RESULTS) \
 	  QREC_ECO_SPEF=$(if $(ECO_SPEF),$(abspath $(ECO_SPEF)))
 
+# The stock final stage takes every routing obstruction out of the DEF that
+# it writes, the keep-out's included. The DEF is written again from the final
+# database, which keeps them, so that sign-off and an ECO on it see the corner
+# fenced off. The GDS merge draws no obstruction.
+write_final_def = $(ORFS) run FLOW_VARIANT=$(1) RUN_SCRIPT=$(abspath flow/place/write_def.tcl) \
+	RUN_LOG_NAME_STEM=6_final_def DEF_STAGE=6_final
+
 $(FLOW_FINAL)/6_final.gds: $(FLOW_FINAL)/6_1_fill.odb
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
+	$(call write_final_def,$(ECO_VARIANT))
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
 
 $(FLOW_WORK)/final.def: $(FLOW_FINAL)/6_final.gds
 	cp $(FLOW_FINAL)/6_final.def $@
@@ -207,7 +216,8 @@ gds: $(FLOW_WORK)/final.def $(FLOW_WORK)/final.gds $(FLOW_WORK)/routed.png \
 # Own checks of the final layout
 CLOCK_CORNERS ?= slow typ fast
 
-.PHONY: flow-clock-check flow-timing-report flow-overflow-check flow-tm2-check flow-final-checks
+.PHONY: flow-clock-check flow-timing-report flow-overflow-check flow-tm2-check flow-final-floorplan-check \
+	flow-final-checks
 
 # Clock skew and insertion delay, one corner at a time
 flow-clock-check: $(FLOW_FINAL)/6_final.gds
@@ -244,12 +254,21 @@ flow-overflow-check: $(FLOW_RESULTS)/5_route.odb
 flow-tm2-check: $(FLOW_WORK)/final.gds
 	$(PYTHON) flow/checks/tm2_spacing.py $< --report $(FLOW_REPORTS)/6_tm2_spacing.lyrdb
 
+# Floorplan and scan targets of the final layout, and every layer of its GDS
+# clear of the keep-out
+flow-final-floorplan-check: $(FLOW_FINAL)/6_final.gds
+	$(PYTHON) flow/check_floorplan.py --config flow/config.mk \
+	  --floorplan $(FLOW_RESULTS)/2_floorplan.def --placed $(FLOW_FINAL)/6_final.def \
+	  --size $(FLOW_REPORTS)/2_floorplan_size.rpt --chains $(FLOW_REPORTS)/3_scan_chains.rpt \
+	  --gds $(FLOW_FINAL)/6_final.gds
+
 flow-final-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory flow-clock-check || status=1; \
 	$(MAKE) --no-print-directory flow-overflow-check || status=1; \
 	$(MAKE) --no-print-directory flow-tm2-check || status=1; \
-	$(MAKE) --no-print-directory flow-floorplan-check || status=1; \
+	$(MAKE) --no-print-directory flow-final-floorplan-check || status=1; \
+	$(MAKE) --no-print-directory eco-keepout-check || status=1; \
 	exit $$status
 
 # Workload power by class, unit and register group
