@@ -161,3 +161,97 @@ proc qrec_cb_round { clock aim max_slew } {
   }
   return [list $skew $resized]
 }
+
+# Register pins below a tree cell, through buffers
+proc qrec_cb_below { inst on_leaf } {
+  set pins {}
+  foreach output [$inst getITerms] {
+    if { ![$output isOutputSignal] || [$output getNet] == "NULL" } {
+      continue
+    }
+    foreach iterm [[$output getNet] getITerms] {
+      if { $iterm == $output } {
+        continue
+      }
+      if { [dict exists $on_leaf $iterm] } {
+        lappend pins [dict get $on_leaf $iterm]
+      } elseif { [qrec_is_buffer [$iterm getInst]] } {
+        lappend pins {*}[qrec_cb_below [$iterm getInst] $on_leaf]
+      }
+    }
+  }
+  return $pins
+}
+
+# One round on the tree cells above the late leaves. A late leaf already at
+# its strongest size is slow because of its parent, which also drives its
+# neighbours: that cell, and the one above it, up to the clock gate or the
+# trunk, take the size that brings the registers below them nearest the
+# aim without leaving the clock's span. Returns {skew resized_db_instances}.
+proc qrec_cb_parent_round { clock aim max_slew } {
+  set registers [qrec_cb_registers $clock]
+  lassign [qrec_cb_span $registers] first last
+  set skew [expr { $last - $first }]
+  if { $skew <= $aim } {
+    return [list $skew {}]
+  }
+  set on_leaf [dict create]
+  foreach pin $registers {
+    dict set on_leaf [sta::sta_to_db_pin $pin] $pin
+  }
+  set parents [dict create]
+  dict for {inst pins} [qrec_cb_leaves $registers] {
+    lassign [qrec_cb_span $pins] lo hi
+    if { $hi <= $first + $aim } {
+      continue
+    }
+    set cell $inst
+    for { set level 0 } { $level < 2 } { incr level } {
+      set driver [qrec_net_driver [[$cell findITerm A] getNet]]
+      if { $driver == "NULL" || ![qrec_is_buffer [$driver getInst]] } {
+        break
+      }
+      set cell [$driver getInst]
+      dict set parents $cell 1
+    }
+  }
+  puts [format "clock balance: %s skew %.3f ns, %d tree cells above late leaves" $clock $skew \
+    [dict size $parents]]
+  set resized {}
+  foreach inst [dict keys $parents] {
+    set pins [qrec_cb_below $inst $on_leaf]
+    if { [llength $pins] == 0 } {
+      continue
+    }
+    lassign [qrec_cb_span $pins] lo hi
+    if { $hi <= $first + $aim } {
+      continue
+    }
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    set sizes [qrec_cb_sizes $master]
+    set best $master
+    set best_value $hi
+    foreach cell [lrange $sizes [expr { [lsearch -exact $sizes $master] + 1 }] end] {
+      replace_cell $name $cell
+      lassign [qrec_cb_span $pins] new_lo new_hi new_slew
+      if { $new_lo < $first || $new_slew > $max_slew } {
+        continue
+      }
+      if { $new_hi < $best_value } {
+        set best $cell
+        set best_value $new_hi
+      }
+      if { $new_hi <= $first + $aim } {
+        break
+      }
+    }
+    replace_cell $name $best
+    if { $best != $master } {
+      puts [format "clock balance: late tree cell %s from %s to %s, latest below it %.3f ns (was %.3f)" \
+        $name $master $best $best_value $hi]
+      lappend resized $inst
+    }
+  }
+  return [list $skew $resized]
+}

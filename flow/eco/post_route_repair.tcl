@@ -255,6 +255,27 @@ foreach clock $::env(QREC_BALANCE_CLOCKS) {
     qrec_eco_extract 7_balance_${clock}_$round
     lappend balanced {*}$added
   }
+
+  # Mend the late leaves that their parents hold back, then trim the leaves
+  # again on the new arrivals
+  global_route -start_incremental
+  lassign [qrec_cb_parent_round $clock $balance_aim $balance_slew] skew added
+  if { [llength $added] == 0 } {
+    global_route -end_incremental
+  } else {
+    qrec_eco_reroute $added $report
+    qrec_eco_extract 7_balance_${clock}_parents
+    lappend balanced {*}$added
+    global_route -start_incremental
+    lassign [qrec_cb_round $clock $balance_aim $balance_slew] skew added
+    if { [llength $added] == 0 } {
+      global_route -end_incremental
+    } else {
+      qrec_eco_reroute $added $report
+      qrec_eco_extract 7_balance_${clock}_last
+      lappend balanced {*}$added
+    }
+  }
   lappend balance_rows [list $clock $skew_before [qrec_cb_skew $clock]]
 }
 puts $report "Clock balance: aim $balance_aim ns, [llength $balanced] tree cells resized"
