@@ -39,12 +39,14 @@ cases-check:
 bench-check:
 	signoff run signoff/qrec.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci -j $(THREADS)
 
-ci: model-test cases-check bench-check synth ci-flow equivalence early
+ci: model-test cases-check bench-check rtl-equiv synth ci-flow equivalence early
 
 # Sign-off of both revisions from a clean build
 # The holdoff revision is made from the base's final database. Both sign-off
 # runs go side by side, each with THREADS jobs, and the project's own checks
-# follow on both layouts. The scan shift and four-state simulations are make
+# follow on both layouts. The whole DRC deck starts beside them, with
+# DRC_FULL_THREADS jobs a revision, since its latch-up rule set runs on one
+# core for hours and each other rule set takes up to 4.3 GB. The scan shift and four-state simulations are make
 # targets of their own, named in SIGNOFF_SIMS, so sign-off fails while either
 # is missing.
 SIGNOFF_SIMS ?= scan-check xcheck
@@ -59,6 +61,7 @@ signoff:
 	$(MAKE) --no-print-directory holdoff-gds
 	$(MAKE) --no-print-directory handoff
 	@mkdir -p $(BUILD)/signoff; status=0; \
+	$(MAKE) --no-print-directory drc-full THREADS=$(DRC_FULL_THREADS) > $(BUILD)/signoff/drc-full.log 2>&1 & deck=$$!; \
 	signoff run signoff/qrec.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) \
 	  > $(BUILD)/signoff/qrec.log 2>&1 & base=$$!; \
 	signoff run signoff/qrec_holdoff.toml --out $(HOLDOFF_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) \
@@ -74,7 +77,8 @@ signoff:
 	echo "signoff: own checks of the holdoff revision"; \
 	$(MAKE) --no-print-directory holdoff-gate-checks || status=1; \
 	$(MAKE) --no-print-directory holdoff-final-checks || status=1; \
-	$(MAKE) --no-print-directory drc-full || status=1; \
+	wait $$deck || status=1; \
+	cat $(BUILD)/signoff/drc-full.log; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; else echo "signoff: PASS"; fi; \
 	exit $$status
 
@@ -84,6 +88,7 @@ signoff:
 # latch-up rule set runs on one core for about three hours. Each run must end
 # with its drc check passed, every rule set read and no other check failed.
 DRC_FULL_OUT ?= $(BUILD)/signoff/drc-full
+DRC_FULL_THREADS ?= 3
 
 .PHONY: drc-full
 drc-full:
