@@ -133,3 +133,64 @@ specification and the interface specification as below.
      - minor
      - Every new flop is a scan flop stitched into the nearest clk_core chain, and the chain report that the scan shift check reads includes them.
      - scan shift check on the revision's layout
+
+Release 1.1
+-----------
+
+The ring form of the reorder window (specification, sections Reorder window
+and Changes in release 1.1) was reviewed in the same way before its layout
+was taken, against the requirements, the specification and the interface
+specification only. The reviewer modelled the ring rules against a sorted
+list and timed small models of the release path in both forms. The text was
+fixed as below. The RTL already followed the fixed rules, so no RTL change
+followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Number
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - The text let each slot decide from its own result and its neighbour's without saying which head counts. Taking the head before the release, a full window with A released and K = 105 inserted gave B twice, lost 400 and put K behind the tail. An empty window had no edge in the results, so the first event after reset was lost.
+     - moderate
+     - The text gives the whole rule: decisions use the head after the release, the released entry counts as empty, an empty slot is not ahead, and the new head loads the key when it is not ahead.
+     - the lockstep run against release 1.0.1 (full windows, inserts at the head, releases with inserts), runs reset_core and workload
+   * - P2
+     - An insert into a full window in a cycle without a release would push the tail onto the head or lose it.
+     - moderate
+     - The key waits in its register while the window is full and the head stays. The text says so.
+     - the lockstep run, which counts its cycles with a full window, run late
+   * - P3
+     - "Older than the last released one" counted F = 90 after a late E = 80 as not late, where the interface specification takes the newest time released (100).
+     - moderate
+     - The text says the newest time released so far, which a late event does not change, as the interface specification does.
+     - run late
+   * - P4
+     - A registered release decision formed on the head being released could release the next head a cycle early, against a lagging watermark.
+     - moderate
+     - None needed in the RTL: the cycle after a release has the output register full, so the stale decision can't act. The text now says so.
+     - the lockstep run, run late
+   * - P5
+     - The text did not say whether a key of an equal time goes ahead of an entry, so two events of one stream at t = 100 could swap.
+     - minor
+     - An entry of an equal time stays ahead of the key. The text says so.
+     - run same_pixel; the lockstep run draws times from narrow spreads, where equal times occur, but does not count them
+   * - P6
+     - The pointer's reset value was not given. All zeros after a core reset would leave no head.
+     - minor
+     - A core reset sets the pointer to slot 0. The text says so.
+     - runs reset_core and reset_both
+   * - P7
+     - The 31-slot select sits in series with the release rule. The reviewer's small model of a combinational release put about 2 ns more on that path than the shifting form.
+     - serious
+     - None needed: the release decision is registered, so the path runs from the slot and pointer flops through the select and the compares to one flop, and the entries' gate enables start from flops. The layout's worst setup slack is given in section Results.
+     - sign-off's slack check on both revisions
+   * - P8
+     - Figures around the window (cells, the results table, the RTL freeze) still described the shifting window.
+     - minor
+     - Renewed from release run 13, the RTL freeze moved to the ring window's commit.
+     - section Results

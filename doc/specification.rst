@@ -186,13 +186,38 @@ the wrap of the time base every 2^36 ticks (38.2 minutes) is invisible.
 Reorder window
 --------------
 
-The window holds ``REORDER_DEPTH`` entries kept sorted by time, the oldest at the
-head. An arriving event is compared with every entry at once. Because the entries
-are sorted, the results form a thermometer code, and each entry decides locally
-whether to hold, shift or load the new event. No priority chain runs across the
-window. The arriving key is registered and copied once for each group of eight
-entries to limit its fan-out. One event can be inserted and one released in the
-same cycle.
+The window holds ``REORDER_DEPTH`` entries kept sorted by time in a ring of
+slots, the oldest at the head. A one-hot head pointer names the head's slot,
+and the valid entries follow it without a gap. An arriving event is compared
+with every entry at once. Because the entries are sorted, the results form a
+thermometer code from the head, and each entry decides locally from its own
+result and that of the slot before it whether to hold, move one slot on or
+load the new event. No priority chain runs across the window. The arriving key
+is registered and copied once for each group of eight entries to limit its
+fan-out. One event can be inserted and one released in the same cycle.
+
+A release only clears the head's slot and moves the pointer on, so no entry
+moves. An insert moves the entries behind the insert point one slot on and
+loads the key into the slot that they free. Each entry's clock gate opens only
+for these moves, which most events make for a few entries near the tail. A
+core reset clears every slot and sets the pointer to slot 0.
+
+Each slot decides from the head after this cycle's release. The released
+entry counts as empty, so the slot after it becomes the head. A slot is
+*ahead* when it holds an entry whose time is not later than the key's, so an
+event goes behind every entry of an equal time and each stream keeps its
+order. A slot loads the key when it is not ahead and is either the new head
+or follows a slot that is ahead. A slot takes the entry of the slot before it
+when it is not ahead and that slot holds an entry that is not ahead. The key
+waits in its register while the window is full and the head is not released
+in that cycle.
+
+The head's time and pixel reach the release rule and the output register
+through a one-hot select of the 31 slots. The window is full when every slot
+is valid. The release decision is registered, so it rests on the head of the
+cycle before. A stale decision is still safe: an insert at the head only
+makes the head older, and the cycle after a release has the output register
+full, so no release can follow from the decision made on the released head.
 
 The head is released when one of these holds:
 
@@ -200,8 +225,9 @@ The head is released when one of these holds:
 * the window is full,
 * the newest time seen is more than SKEW_LIMIT ticks past it.
 
-An event older than the last released one is late. It is still issued, flagged in
-its pulse's hit and counted in LATE_COUNT. Each stream keeps its own order, so a
+An event older than the newest time released so far is late. It is still
+issued, flagged in its pulse's hit and counted in LATE_COUNT. A late event
+does not change the newest time released. Each stream keeps its own order, so a
 pixel's results never depend on lateness.
 
 Skew that the depth absorbs
@@ -478,7 +504,10 @@ which the 0.25 ns setup uncertainty does not cover. The tree is balanced on
 placement estimates, and routing spreads the registers further, so the
 post-route repair stage trims the drivers of the
 outermost leaves on the extracted layout, in up to three rounds aiming at
-135 ps. clk_link enters at the north edge and serves the FIFO read port and the
+135 ps. A late leaf that is already strong is held back by the tree cell above
+it, which also drives its neighbours, so the stage then resizes the cells
+above the late leaves, up to two levels, and trims the leaves once more.
+clk_link enters at the north edge and serves the FIFO read port and the
 link output.
 
 The macros' input hold times are long (about 0.9 ns at the slow corner and 0.35 ns
@@ -494,7 +523,10 @@ the same 0.7 ns, and input setup (-0.6 to -0.9 ns on data and address, 0.3 to
 The kit allows a fanout of eight, clock nets included. Leaf clusters hold at most
 six sinks, so that the 50 to 60 flops of the baseline holdoff change can join the
 frozen tree near the baseline macros without breaking that limit. The clock-tree
-stage reports the free slots near each baseline macro.
+stage reports the free slots near each baseline macro, the free loads below
+every clock gate and port (the holdoff flops join the baseline pin and capture
+gates of each bank and the stage gates of cycles 8 to 15), and the free-running
+clk_core leaves near the write stage, where HOLDOFF joins.
 
 Timing budget
 -------------
@@ -847,10 +879,54 @@ macros. The record comparison at the hit port covers that.
 RTL freeze
 ----------
 
-The RTL is frozen at commit fb42cd0. A later change to it needs a reason from a
-report, a review or a failing test, named in its commit, and a change after the
-freeze that is asked for as a functional ECO is kept as a patch beside the
-frozen RTL.
+The RTL was frozen at commit fb42cd0 for release 1.0. Release 1.1 changed the
+reorder window for power, for the reason given in section Changes in release
+1.1, and the RTL is frozen again at commit 27b3069. A later change to it needs
+a reason from a report, a review or a failing test, named in its commit, and a
+change after the freeze that is asked for as a functional ECO is kept as a
+patch beside the frozen RTL.
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 lowers the workload power that sign-off measures (power_mw, the
+bench's workload at the signed-off periods with extracted parasitics) by at
+least 12% from release 1.0.1, to at most 49.6 mW on the base and 50.1 mW on
+the holdoff revision. The breakdown of release 1.0.1's power by class and unit
+is in ``runs/``. The macros (14.7 mW) are enabled only for the accesses of
+section Macro access, so the saving has to come from the clock network, the
+flops and the logic. Ports, registers, the record formats, the macro accesses,
+REORDER_DEPTH and the macros are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Change
+     - Figure that called for it
+     - Effect
+   * - Reorder window entries stay in their slots, a one-hot head moves on
+       each release (section Reorder window)
+     - The 31 entries (1,488 flops) were clocked in 47.3% of cycles, the
+       release rate, because each release shifted every entry: 8.4 mW with
+       their leaves, gates and logic, the largest group
+     - Entries move only behind an insert point. With the gates below, the
+       base fell from 56.4 to 45.9 mW on the first layout
+   * - The key, watermark, newest, threshold and release registers of the
+       window get clock gates on their loads
+     - 310 release and 159 key flops with a free-running clock, 3.4 mW,
+       whose data changed in 1.8% and 2.8% of cycles
+     - Included in the figure above
+   * - The tree cells above late clock leaves are resized after the leaf trim
+       (section Clock tree)
+     - The new layout's capture subtrees of banks 1 and 2 arrived late behind
+       weak parents, 159 ps of skew after the leaf trim
+     - 141 ps, within the 150 ps target
+   * - Rows end one site short of the keep-out, and the final database keeps
+       its blockages
+     - Filler cells of release 1.0.1 drew NWell 0.24 um and pSD 0.07 um into
+       the keep-out, and an ECO on the final database was not fenced out
+     - The integration notes give the clearances that the monitor keeps
 
 Results
 -------
