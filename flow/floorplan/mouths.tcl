@@ -2,7 +2,10 @@
 
 # Cap the cell density in the spine at the pin-edge corners of each stack's
 # inner edge, where the wires of a finger channel turn up or down the spine.
-# Cells packed there took the last tracks of these gcells.
+# Cells packed there took the last tracks of these gcells. The back-edge
+# corners are capped as well, since the spine's wires past the record 1
+# finger took the last vertical track at its back corner once the ring
+# reorder window's head select had grown the south spine.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -29,6 +32,10 @@ foreach inst [$block getInsts] {
   }
   set y [expr { [$inst getOrient] == "MX" ? [$box yMax] : [$box yMin] }]
   lappend corners [list $x1 $x2 $y]
+
+  # The back-edge corner as well, where the spine's wires pass the end of the
+  # channel behind the macro
+  lappend corners [list $x1 $x2 [expr { [$inst getOrient] == "MX" ? [$box yMin] : [$box yMax] }]]
 }
 
 # Skip a corner that another macro stands in front of, as at the inner bank

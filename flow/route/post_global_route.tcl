@@ -47,9 +47,65 @@ foreach corner {slow fast} {
   }
 }
 
+# Route again the nets through each gcell edge that the routes after repair
+# left over its derated capacity. An incremental route keeps the markers of
+# the routes before it for the nets that it leaves alone, so the old markers
+# go first, and each net is made to route again by taking off one of its
+# loads and putting it back.
+set congestion $::env(REPORTS_DIR)/congestion_post_recover_power.rpt
+set block [ord::get_db_block]
+proc qrec_congested_nets { file } {
+  set nets {}
+  if { ![file exists $file] } {
+    return $nets
+  }
+  set handle [open $file]
+  foreach line [split [read $handle] "\n"] {
+    if { [regexp {^\s*srcs:(.*)$} $line -> sources] } {
+      foreach source $sources {
+        if { [string match net:* $source] } {
+          lappend nets [string range $source 4 end]
+        }
+      }
+    }
+  }
+  close $handle
+  return [lsort -unique $nets]
+}
+for { set round 1 } { $round <= $::env(QREC_CONGESTION_ROUNDS) } { incr round } {
+  set names [qrec_congested_nets $congestion]
+  if { [llength $names] == 0 } {
+    break
+  }
+  puts "post global route: round $round, routing again [llength $names] nets through gcell edges over capacity"
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet $name]
+    if { $net == "NULL" } {
+      utl::error FLW 988 "The congestion report names net $name, which the design lacks."
+    }
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        $iterm disconnect
+        $iterm connect $net
+        break
+      }
+    }
+  }
+  set category [$block findMarkerCategory "Global route"]
+  if { $category != "NULL" } {
+    odb::dbMarkerCategory_destroy $category
+  }
+  file delete $congestion
+  global_route -end_incremental -congestion_report_file $congestion
+}
+if { $round > 1 } {
+  estimate_parasitics -global_routing
+  write_guides $::env(RESULTS_DIR)/route.guide
+}
+
 # Count the gcell edges left over their derated capacity. No report means
 # that the last route left none, since the pre-route hook removed the old ones.
-set congestion $::env(REPORTS_DIR)/congestion_post_recover_power.rpt
 set overflow 0
 if { [file exists $congestion] } {
   set handle [open $congestion]
