@@ -100,8 +100,10 @@ export QREC_MACRO_CLOCK_REPEATER = 300
 export QREC_MACRO_CLOCK_TOLERANCE = 0.15
 export QREC_CLOCK_DELAY_CELL = sg13g2_dlygate4sd1_1
 # The clock tree report counts the free loads that a later change can use,
-# among them the free-running leaves within reach of the write stage.
-export QREC_WRITE_STAGE_REGISTERS = u_pipeline.u_pulse.write_*
+# among them the free-running leaves within reach of the write stage's own
+# valid flops (cycles 14 and 15). The write stage's data registers are on the
+# stage clock and spread towards the four banks.
+export QREC_WRITE_STAGE_REGISTERS = u_pipeline.u_context.stage_valid*13* u_pipeline.u_context.stage_valid*14*
 export QREC_HOLDOFF_SLOT_REACH = 120
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size $(QREC_CLOCK_LEAF_SINKS) \
   -repair_clock_nets -apply_ndr root_only $(CTS_TOOL_ARGS)
@@ -124,6 +126,9 @@ export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route/post_global_route.tcl
 export QREC_ROUTE_SLACK_LIMIT = 0.05
+# The nets through a gcell edge left over its derated capacity after repair
+# are routed again, with the nets around them, in up to this many rounds.
+export QREC_CONGESTION_ROUNDS = 3
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -verbose
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
@@ -152,3 +157,9 @@ export QREC_BALANCE_CLOCKS = clk_core
 export QREC_BALANCE_ROUNDS = 3
 export QREC_BALANCE_AIM = 0.135
 export QREC_BALANCE_MAX_SLEW = 0.180
+# Tree cells above the outermost leaves are resized too, where they clock no more
+# registers than this (a clock gate's subtree), so that the trunk stays as built.
+export QREC_BALANCE_PARENT_SINKS = 128
+# They are taken up to three levels above the leaf, so that the weak
+# inverter behind a clock gate is among them.
+export QREC_BALANCE_PARENT_LEVELS = 3

@@ -183,11 +183,13 @@ proc qrec_cb_below { inst on_leaf } {
   return $pins
 }
 
-# One round on the tree cells above the late leaves. A late leaf already at
-# its strongest size is slow because of its parent, which also drives its
-# neighbours: that cell, and the one above it, up to the clock gate or the
-# trunk, take the size that brings the registers below them nearest the
-# aim without leaving the clock's span. Returns {skew resized_db_instances}.
+# One round on the tree cells above the outermost leaves. A late leaf that is
+# already strong, or an early one that is already weak, is held by the tree
+# cell above it, which also drives its neighbours: that cell, and those
+# above it up to QREC_BALANCE_PARENT_LEVELS, the clock gate or the trunk, and over no more than
+# QREC_BALANCE_PARENT_SINKS registers, take the size that brings the
+# registers below them nearest the aim without leaving the clock's span.
+# Returns {skew resized_db_instances}.
 proc qrec_cb_parent_round { clock aim max_slew } {
   set registers [qrec_cb_registers $clock]
   lassign [qrec_cb_span $registers] first last
@@ -202,56 +204,70 @@ proc qrec_cb_parent_round { clock aim max_slew } {
   set parents [dict create]
   dict for {inst pins} [qrec_cb_leaves $registers] {
     lassign [qrec_cb_span $pins] lo hi
-    if { $hi <= $first + $aim } {
+    if { $hi > $first + $aim } {
+      set side late
+    } elseif { $lo < $last - $aim } {
+      set side early
+    } else {
       continue
     }
     set cell $inst
-    for { set level 0 } { $level < 2 } { incr level } {
+    for { set level 0 } { $level < $::env(QREC_BALANCE_PARENT_LEVELS) } { incr level } {
       set driver [qrec_net_driver [[$cell findITerm A] getNet]]
       if { $driver == "NULL" || ![qrec_is_buffer [$driver getInst]] } {
         break
       }
       set cell [$driver getInst]
-      dict set parents $cell 1
+      if { ![dict exists $parents $cell] } {
+        dict set parents $cell $side
+      }
     }
   }
-  puts [format "clock balance: %s skew %.3f ns, %d tree cells above late leaves" $clock $skew \
+  puts [format "clock balance: %s skew %.3f ns, %d tree cells above the outermost leaves" $clock $skew \
     [dict size $parents]]
   set resized {}
-  foreach inst [dict keys $parents] {
+  dict for {inst side} $parents {
     set pins [qrec_cb_below $inst $on_leaf]
-    if { [llength $pins] == 0 } {
+    if { [llength $pins] == 0 || [llength $pins] > $::env(QREC_BALANCE_PARENT_SINKS) } {
       continue
     }
     lassign [qrec_cb_span $pins] lo hi
-    if { $hi <= $first + $aim } {
+    if { ($side == "late" && $hi <= $first + $aim) || ($side == "early" && $lo >= $last - $aim) } {
       continue
     }
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     set sizes [qrec_cb_sizes $master]
+    set index [lsearch -exact $sizes $master]
+    if { $side == "late" } {
+      set tries [lrange $sizes [expr { $index + 1 }] end]
+    } else {
+      set tries [lreverse [lrange $sizes 0 [expr { $index - 1 }]]]
+    }
     set best $master
-    set best_value $hi
-    foreach cell [lrange $sizes [expr { [lsearch -exact $sizes $master] + 1 }] end] {
+    set best_value [expr { $side == "late" ? $hi : $lo }]
+    foreach cell $tries {
       replace_cell $name $cell
       lassign [qrec_cb_span $pins] new_lo new_hi new_slew
-      if { $new_lo < $first || $new_slew > $max_slew } {
+      if { $new_lo < $first || $new_hi > $last || $new_slew > $max_slew } {
         continue
       }
-      if { $new_hi < $best_value } {
+      if { ($side == "late" && $new_hi < $best_value) || ($side == "early" && $new_lo > $best_value) } {
         set best $cell
-        set best_value $new_hi
+        set best_value [expr { $side == "late" ? $new_hi : $new_lo }]
       }
-      if { $new_hi <= $first + $aim } {
+      if { ($side == "late" && $new_hi <= $first + $aim) || ($side == "early" && $new_lo >= $last - $aim) } {
         break
       }
     }
     replace_cell $name $best
     if { $best != $master } {
-      puts [format "clock balance: late tree cell %s from %s to %s, latest below it %.3f ns (was %.3f)" \
-        $name $master $best $best_value $hi]
+      puts [format "clock balance: %s tree cell %s from %s to %s, %s register below it %.3f ns (was %.3f)" \
+        $side $name $master $best [expr { $side == "late" ? "latest" : "earliest" }] $best_value \
+        [expr { $side == "late" ? $hi : $lo }]]
       lappend resized $inst
     }
   }
   return [list $skew $resized]
 }
+

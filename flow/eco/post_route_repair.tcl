@@ -242,40 +242,65 @@ set balance_aim $::env(QREC_BALANCE_AIM)
 set balance_slew $::env(QREC_BALANCE_MAX_SLEW)
 set balanced {}
 set balance_rows {}
+# Each step is measured again once rerouted and extracted, and taken back
+# where the skew came out wider than before it: resized cells also change
+# the load on their parents, and rerouting moves their wires.
+proc qrec_cb_step { clock kind name aim max_slew report } {
+  set skew_before [qrec_cb_skew $clock]
+  global_route -start_incremental
+  if { $kind == "leaves" } {
+    lassign [qrec_cb_round $clock $aim $max_slew] skew added
+  } else {
+    lassign [qrec_cb_parent_round $clock $aim $max_slew] skew added
+  }
+  if { [llength $added] == 0 } {
+    global_route -end_incremental
+    return {}
+  }
+  set masters [dict create]
+  foreach inst $added {
+    dict set masters $inst [dict get $::qrec_cb_before $inst]
+  }
+  qrec_eco_reroute $added $report
+  qrec_eco_extract $name
+  set skew_after [qrec_cb_skew $clock]
+  if { $skew_after <= $skew_before } {
+    foreach inst $added {
+      dict set ::qrec_cb_before $inst [[$inst getMaster] getName]
+    }
+    return $added
+  }
+  puts [format "clock balance: %s step %s took back, skew %.3f ns against %.3f before it" $clock $name \
+    $skew_after $skew_before]
+  global_route -start_incremental
+  dict for {inst master} $masters {
+    replace_cell [$inst getName] $master
+  }
+  qrec_eco_reroute $added $report
+  qrec_eco_extract ${name}_back
+  return {}
+}
+
 foreach clock $::env(QREC_BALANCE_CLOCKS) {
   set skew_before [qrec_cb_skew $clock]
+  set ::qrec_cb_before [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [qrec_is_buffer $inst] } {
+      dict set ::qrec_cb_before $inst [[$inst getMaster] getName]
+    }
+  }
   for { set round 1 } { $round <= $::env(QREC_BALANCE_ROUNDS) } { incr round } {
-    global_route -start_incremental
-    lassign [qrec_cb_round $clock $balance_aim $balance_slew] skew added
+    set added [qrec_cb_step $clock leaves 7_balance_${clock}_$round $balance_aim $balance_slew $report]
     if { [llength $added] == 0 } {
-      global_route -end_incremental
       break
     }
-    qrec_eco_reroute $added $report
-    qrec_eco_extract 7_balance_${clock}_$round
     lappend balanced {*}$added
   }
 
   # Mend the late leaves that their parents hold back, then trim the leaves
   # again on the new arrivals
-  global_route -start_incremental
-  lassign [qrec_cb_parent_round $clock $balance_aim $balance_slew] skew added
-  if { [llength $added] == 0 } {
-    global_route -end_incremental
-  } else {
-    qrec_eco_reroute $added $report
-    qrec_eco_extract 7_balance_${clock}_parents
-    lappend balanced {*}$added
-    global_route -start_incremental
-    lassign [qrec_cb_round $clock $balance_aim $balance_slew] skew added
-    if { [llength $added] == 0 } {
-      global_route -end_incremental
-    } else {
-      qrec_eco_reroute $added $report
-      qrec_eco_extract 7_balance_${clock}_last
-      lappend balanced {*}$added
-    }
-  }
+  lappend balanced {*}[qrec_cb_step $clock parents 7_balance_${clock}_parents $balance_aim $balance_slew $report]
+  lappend balanced {*}[qrec_cb_step $clock leaves 7_balance_${clock}_last $balance_aim $balance_slew $report]
   lappend balance_rows [list $clock $skew_before [qrec_cb_skew $clock]]
 }
 puts $report "Clock balance: aim $balance_aim ns, [llength $balanced] tree cells resized"
