@@ -80,40 +80,40 @@ except = [
   "u_pipeline.u_pulse.write_count[2]$_DFF_P_",
   "u_pipeline.u_pulse.write_count[3]$_DFF_P_",
   # cells that the change leaves with no load, removed
-  "rebuffer10507",
-  "u_hit_path._2109_",
-  "u_hit_path._2110_",
-  "u_hit_path._2111_",
-  "u_hit_path._2112_",
-  "u_hit_path._2113_",
-  "u_hit_path._2114_",
-  "u_hit_path._2115_",
-  "u_hit_path._2116_",
-  "u_hit_path._2117_",
-  "u_hit_path._2121_",
-  "u_hit_path._2122_",
-  "u_pipeline._20996_",
-  "u_pipeline._21000_",
-  "u_pipeline._21001_",
-  "u_pipeline._21003_",
-  "u_pipeline._21005_",
-  "u_pipeline._21006_",
-  "u_pipeline._21008_",
-  "u_pipeline._21009_",
-  "u_pipeline._21010_",
-  "u_pipeline._21012_",
-  "u_pipeline._21013_",
-  "u_pipeline._21014_",
-  "u_pipeline._21251_",
-  "u_pipeline._21252_",
-  "u_pipeline._21253_",
-  "u_pipeline._21254_",
-  "u_pipeline._21255_",
-  "u_pipeline._21256_",
-  "u_pipeline._21257_",
-  "u_pipeline._21258_",
-  "u_pipeline._21259_",
-  "u_pipeline._21260_",
+  "rebuffer10601",
+  "u_hit_path._2135_",
+  "u_hit_path._2136_",
+  "u_hit_path._2137_",
+  "u_hit_path._2138_",
+  "u_hit_path._2139_",
+  "u_hit_path._2140_",
+  "u_hit_path._2141_",
+  "u_hit_path._2143_",
+  "u_hit_path._2145_",
+  "u_hit_path._2146_",
+  "u_pipeline._16476_",
+  "u_pipeline._16478_",
+  "u_pipeline._16479_",
+  "u_pipeline._16482_",
+  "u_pipeline._16483_",
+  "u_pipeline._16484_",
+  "u_pipeline._20937_",
+  "u_pipeline._20943_",
+  "u_pipeline._20944_",
+  "u_pipeline._20945_",
+  "u_pipeline._20947_",
+  "u_pipeline._20949_",
+  "u_pipeline._20951_",
+  "u_pipeline._20952_",
+  "u_pipeline._20953_",
+  "u_pipeline._20957_",
+  "u_pipeline._20958_",
+  "u_pipeline._20959_",
+  "u_pipeline._21208_",
+  "u_pipeline._21209_",
+  "u_pipeline._21210_",
+  "u_pipeline._21211_",
+  "u_pipeline._21212_",
   "u_pipeline.g_bank[0].u_bank.u_baseline.u_macro_531",
   "u_pipeline.g_bank[0].u_bank.u_baseline.u_macro_532",
   "u_pipeline.g_bank[0].u_bank.u_baseline.u_macro_533",
