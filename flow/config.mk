@@ -29,6 +29,11 @@ export CORNERS = slow fast
 # Floorplan
 export QREC_UTILIZATION = 0.52
 export QREC_ASPECT = 1.5
+# The outline was sized at 52% at the RTL freeze of release 1.0 and is kept
+# since, 2591.04 by 1727.46 um, so that the block stays a drop-in for the
+# chip. Release 1.1's ring reorder window brings the floorplan to about 52.5%.
+export QREC_CORE_ROWS = 451
+export QREC_CORE_SITES = 5350
 export QREC_KEEPOUT_WIDTH = 0.2
 export QREC_KEEPOUT_HEIGHT = 0.25
 export QREC_FINGER_CHANNEL = 120

@@ -74,11 +74,19 @@ set b [expr { 2.0 * ($margin_x + $aspect * $margin_y) }]
 set c [expr { 4.0 * $margin_x * $margin_y - $core_target }]
 set die_height [expr { ($b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect) }]
 
-# Round the core to whole rows and sites
-set rows [expr { round(($die_height - 2 * $margin_y) / $row_height) }]
+# Round the core to whole rows and sites, or keep the frozen outline's
+if { [info exists ::env(QREC_CORE_ROWS)] && $::env(QREC_CORE_ROWS) != "" } {
+  set rows $::env(QREC_CORE_ROWS)
+} else {
+  set rows [expr { round(($die_height - 2 * $margin_y) / $row_height) }]
+}
 set core_height [expr { $rows * $row_height }]
 set die_height [expr { $core_height + 2 * $margin_y }]
-set sites [expr { round(($aspect * $die_height - 2 * $margin_x) / $site_width) }]
+if { [info exists ::env(QREC_CORE_SITES)] && $::env(QREC_CORE_SITES) != "" } {
+  set sites $::env(QREC_CORE_SITES)
+} else {
+  set sites [expr { round(($aspect * $die_height - 2 * $margin_x) / $site_width) }]
+}
 set core_width [expr { $sites * $site_width }]
 set die_width [expr { $core_width + 2 * $margin_x }]
 set core_area [expr { $core_width * $core_height }]
