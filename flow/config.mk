@@ -82,6 +82,9 @@ export PLACE_DENSITY = 0.45
 # then overfilled edges at the finger mouths, so cells swell from 80%.
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/floorplan/pins.tcl
+# Pins stay where release 1.0 put them, from the committed pin order
+export QREC_PIN_ORDER = $(abspath $(FLOW_DIR)/handoff/qrec_pins.csv)
+export QREC_PIN_SIZE = 0.2 0.72
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/place/scan_stitch.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2

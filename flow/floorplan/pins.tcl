@@ -77,3 +77,32 @@ set link [concat clk_link rst_link_n [port_names scan_out*]]
 set_io_pin_constraint -pin_names $link -region top:$north_start-$north_end
 
 puts "Pins: south [um $south_start] to [um $south_end] um, north $north_start to $north_end um"
+
+# Keep every pin where the committed pin order puts it, so that the block
+# stays a drop-in for the chip. The pin shapes are those of the hand-off's
+# abstract, 0.2 um wide and 0.72 um deep on Metal2.
+if { [info exists ::env(QREC_PIN_ORDER)] && $::env(QREC_PIN_ORDER) != "" } {
+  set handle [open $::env(QREC_PIN_ORDER)]
+  set placed 0
+  foreach line [split [read $handle] "\n"] {
+    if { $line == "" || [string match "#*" $line] || [string match "pin,*" $line] } {
+      continue
+    }
+    lassign [split $line ,] name direction edge order layer x y
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $::env(QREC_PIN_SIZE)
+    incr placed
+  }
+  close $handle
+  set ports [llength [$block getBTerms]]
+  set supplies 0
+  foreach bterm [$block getBTerms] {
+    if { [[$bterm getNet] isSpecial] } {
+      incr supplies
+    }
+  }
+  if { $placed != $ports - $supplies } {
+    utl::error FLW 932 "$::env(QREC_PIN_ORDER) places $placed pins of [expr { $ports - $supplies }]."
+  }
+  puts "Pins: $placed placed from $::env(QREC_PIN_ORDER)"
+}
+
