@@ -504,9 +504,12 @@ which the 0.25 ns setup uncertainty does not cover. The tree is balanced on
 placement estimates, and routing spreads the registers further, so the
 post-route repair stage trims the drivers of the
 outermost leaves on the extracted layout, in up to three rounds aiming at
-135 ps. A late leaf that is already strong is held back by the tree cell above
-it, which also drives its neighbours, so the stage then resizes the cells
-above the late leaves, up to two levels, and trims the leaves once more.
+135 ps. A late leaf that is already strong, or an early one that is already
+weak, is held by the tree cell above it, which also drives its neighbours, so
+the stage then resizes the cells above the outermost leaves, up to three
+levels within one clock gate's subtree, and trims the leaves once more. Each
+step is measured again once rerouted and extracted, and taken back if the
+skew came out wider.
 clk_link enters at the north edge and serves the FIFO read port and the
 link output.
 
@@ -917,11 +920,23 @@ REORDER_DEPTH and the macros are unchanged.
      - 310 release and 159 key flops with a free-running clock, 3.4 mW,
        whose data changed in 1.8% and 2.8% of cycles
      - Included in the figure above
-   * - The tree cells above late clock leaves are resized after the leaf trim
+   * - The outline and the pins stay those of release 1.0: the floorplan keeps
+       451 rows of 5,350 sites, and every pin is placed from the committed
+       pin order
+     - Sized again from the cell area, the die grew to 2602.56 by 1735.02 um,
+       and the pin placer moved the event pins up to 140 um with the new logic
+     - 52.48% at the floorplan, the chip's outline and pins unchanged
+   * - The spine side of the macros' back-edge corners is held to 25%
+       density, as the pin-edge corners were
+     - One gcell edge at record 1's back corner stayed a track over its
+       derated capacity after the repairs of global routing
+     - No edge over
+   * - The tree cells above the outermost clock leaves are resized after the
+       leaf trim, and a trim step that widens the skew is taken back
        (section Clock tree)
-     - The new layout's capture subtrees of banks 1 and 2 arrived late behind
-       weak parents, 159 ps of skew after the leaf trim
-     - 141 ps, within the 150 ps target
+     - Late capture subtrees behind weak parents, and trim rounds that ended
+       wider than they began (0.169 to 0.182 ns)
+     - 0.130 ns of skew on the final layout, within the 150 ps target
    * - Rows end one site short of the keep-out, and the final database keeps
        its blockages
      - Filler cells of release 1.0.1 drew NWell 0.24 um and pSD 0.07 um into
