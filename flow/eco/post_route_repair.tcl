@@ -183,10 +183,14 @@ proc limit_rows { kind margin args } {
   return $rows
 }
 
+# Both modes hold scan_en constant, which leaves its buffer tree without slews,
+# so the limits are read with it released.
 proc near_limits { args } {
   global slew_margin cap_margin max_fanout
+  unset_case_analysis [get_ports scan_en]
   set rows [concat [limit_rows max_slew $slew_margin {*}$args] \
     [limit_rows max_capacitance $cap_margin {*}$args]]
+  set_case_analysis 0 [get_ports scan_en]
   foreach row [limit_rows max_fanout 0.0 {*}$args] {
     if { [lindex $row 3] > $max_fanout } {
       lappend rows $row
