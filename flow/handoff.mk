@@ -21,6 +21,7 @@ HANDOFF_CAP_SCALE_fast = 0.88
 
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 	@$(handoff_compare)
+	@$(MAKE) --no-print-directory handoff-shapes
 	@$(MAKE) --no-print-directory handoff-trial
 	@echo "handoff: PASS, views in $(HANDOFF_DIR)"
 
@@ -146,3 +147,15 @@ handoff-trial-faults:
 	refuse wider_monitor $(abspath $(HANDOFF_VIEWS))/base/qrec.lef "1 0"; \
 	refuse taller_monitor $(abspath $(HANDOFF_VIEWS))/base/qrec.lef "0 1"; \
 	exit $$status
+
+# The abstract of each revision against the shapes of release 1.0.1, so that
+# the block stays a drop-in for the chip
+HANDOFF_SHAPES = tests/cases/handoff_101/abstract_shapes.txt
+
+.PHONY: handoff-shapes
+handoff-shapes:
+	@for revision in $(HANDOFF_REVISIONS); do \
+	  $(PYTHON) flow/handoff/abstract_shapes.py --lef $(HANDOFF_DIR)/$$revision/qrec.lef \
+	    --against $(HANDOFF_SHAPES) || exit 1; \
+	done
+
