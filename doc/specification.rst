@@ -946,6 +946,13 @@ REORDER_DEPTH and the macros are unchanged.
 Results
 -------
 
+Release 1.1's candidate layouts (run 13, sign-off without the release bars)
+give 47.54 mW on the base and 48.04 mW on the holdoff revision for the
+workload, setup +1.298 ns and hold +0.045 ns, 129 ps of clk_core skew, no
+gcell edge over, and the outline, pins and abstract shapes of release 1.0.1.
+Release 1.1 has no release run yet, so the table below stays that of the
+signed-off release 1.0.1.
+
 The figures below come from release run 11 (commit 90112bf, release 1.0.1),
 recorded in ``runs/``, except the first synthesis's utilization range and the
 worst data transitions, which release run 10c read on the same layouts. The

@@ -121,3 +121,85 @@ were tried on those layouts, each on a whole layout run:
 With the outline and the pins of release 1.0 the placement is close to that
 of release 1.0.1 again, and the layout closes with the kept changes: no gcell
 edge over, and 0.153 ns of skew before the trim, 0.130 ns after it.
+
+Sign-off of the candidate
+-------------------------
+
+.. image:: img/13_routed.png
+   :width: 480
+
+The layouts were rebuilt from the content of commit 99b9bdf, and sign-off ran
+without the release bars on both. Every check that ran passed: lock, design,
+size, structure, equivalence, bench, crossings, coverage, mutants, rtl,
+gate-level simulation, placement, antennas, grid, parasitics, slack, corners,
+clocks, electrical, constraints, power, IR drop, routing, macros and LVS, and
+in a second run of power, slack, clocks, electrical, frozen, goals and faults
+the planted faults (5 of 5 on the base, 15 of 15 on the holdoff revision), the
+frozen base and the power and ECO goals. The whole-deck drc check was stopped
+after half an hour, since without the release bars it runs the extra rules,
+whose latch-up set takes hours, and ``make drc-full`` was not run. The goals
+of the second run that need the bench and the die figures had none to read
+in that run, which left out the checks that measure them.
+
+::
+
+   figures: power_mw=47.543 period_ns=8.333 setup_slack_ns=1.2977 hold_slack_ns=0.044819
+   figures: power_mw=48.035 period_ns=8.333 setup_slack_ns=1.298 hold_slack_ns=0.045201 eco_cells=205
+   check clock_skew_clk_core_slow: PASS skew 0.12867499999999987 ns within 0.150 ns
+   check abstract_shapes: PASS .../handoff/base/qrec.lef: outline, 227 pins and 16 obstruction shapes equal to tests/cases/handoff_101/abstract_shapes.txt
+
+Between run 11 and run 13 the power by class (mW), from ``make
+power-breakdown`` on both sign-off folders (``runs/12_power`` and
+``runs/13_power``):
+
+=============  =======  =======  =======  =======
+Class          Base 11  Base 13  Hold 11  Hold 13
+=============  =======  =======  =======  =======
+clock network  13.62    12.93    13.68    13.00
+flops          22.80    17.06    22.93    17.19
+combinational  5.26     2.83     5.32     2.88
+macros         14.72    14.72    14.97    14.97
+total          56.40    47.54    56.90    48.04
+=============  =======  =======  =======  =======
+
+The reorder window's three groups fell from 11.80 to 2.40 mW (entries 8.39 to
+0.52, release 2.09 to 1.08, key 1.32 to 0.79). The entries' clock runs in
+1.6% of cycles against 47.3%. The tree rows outside the leaves and gates fell
+from 8.13 to 6.69 mW. Some groups rose, since the post-route trim upsized
+their leaves and the tree was built anew: the context stages by 0.62 mW, the
+hit link by 0.33, the divider by 0.23 and the pulse finder by 0.16. The base is
+15.7% and the holdoff revision 15.6% below run 11.
+
+Glitch power was not simulated. Sign-off's activity comes from a run without
+cell delays, so the saving leaves out the glitches of the new head select and
+of the threshold compare. No estimate was made at placement or at the clock
+tree either: each measure was judged on the routed layout by sign-off's power
+check.
+
+Further saving
+--------------
+
+Two measures of run 12's ranked list were built and measured on layouts of
+their own, each by sign-off's power check, and were not taken into this
+release, since the window change alone reaches the goals with 2 mW to spare
+and each costs more in timing and cells:
+
+- clock gates on the free-running enable registers of the ingress, time base,
+  configuration counters, hit writer and hit link (20 gates over 1,037 flops):
+  48.75 mW alone, 39.76 mW together with the ring window, setup +1.170 ns and
+  hold +0.048 ns, but the clk_core skew came out at 178 ps alone and 199 ps
+  together, over the 150 ps target;
+- gates on the upper bits of the pipeline's stage fields (1,763 flops) and
+  the bank write data: 52.28 mW alone, at 1,824 more logic cells and 0.51 ns
+  less setup slack.
+
+Neither was proved against release 1.0.1 by the committed check.
+
+Not done
+--------
+
+- The release run: ``make signoff THREADS=6 SIGNOFF_FLAGS=--release`` from a
+  clean checkout, ``make drc-full`` on both GDS and renewing
+  ``runs/signoff.csv`` with ``--record``.
+- A proof of the reorder window against release 1.0.1 (the lockstep run stands
+  in).

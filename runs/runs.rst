@@ -30,6 +30,10 @@ Run  Commit   Stage reached       Setup WNS core/link  TNS     Hold WNS  Overflo
 11   90112bf  release, both       +1.412 / +2.625      0       +0.067    0         0       800,889
               revisions, whole    +1.412 / +2.628      0       +0.068    0         0       805,525
               DRC deck
+12   c8a8e56  power breakdown of  \-                   \-       \-        \-         \-       \-
+              run 11
+13   99b9bdf  sign-off but DRC,   +1.298 / \-          0       +0.045    0         \-       \-
+              both revisions      +1.298 / \-          0       +0.045    0         \-       \-
 ===  =======  ==================  ===================  ======  ========  ========  ======  ========
 
 The records are, by run: 01 first synthesis and the reorder depth; 02 first
@@ -41,4 +45,6 @@ PASS); 09 the design rules on data nets and the release run (09c, SIGNOFF
 PASS with --release); 10 the holdoff ECO and the release run of both
 revisions (10c, release 1.0); 11 the whole DRC deck, the kit's SRAM models in
 the bench, the holdoff faults and the keep-out trial, and the release run of
-both revisions (release 1.0.1).
+both revisions (release 1.0.1); 12 the power breakdown of release 1.0.1 and
+the ranked measures; 13 the ring reorder window, the layout closure that it
+needed and the sign-off of both revisions without the release bars.
