@@ -119,6 +119,13 @@ patch = "tests/faults/reorder_key_gate_closed_in_reset.patch"
 command = "make rtl-equiv"
 says = "rtl-equiv: reorder: FAIL"
 
+# The mutant draw's survivor in the window's grant. The interface leaves the
+# order of equal times on different streams free, so the bench cannot see it.
+[[fault]]
+patch = "tests/faults/reorder_round_robin_restart.patch"
+command = "make rtl-equiv"
+says = "rtl-equiv: reorder: FAIL"
+
 # Planted faults of the project's own layout checks
 [[fault]]
 name = "floorplan_flipped_macro"
