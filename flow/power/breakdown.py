@@ -281,7 +281,26 @@ def read_classes(path):
 ACTIVITY_LINE = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
 
 
+def read_activity_table(path):
+    activity = {}
+    with need(path).open() as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if header != ["pin", "rate", "duty"]:
+            fail(f"{path}: unexpected header {header}")
+        for number, line in enumerate(handle, start=2):
+            fields = line.rstrip("\n").split("\t")
+            try:
+                activity[fields[0]] = (float(fields[1]), float(fields[2]))
+            except (IndexError, ValueError):
+                fail(f"{path}:{number}: unparsed line {line.strip()!r}")
+    if not activity:
+        fail(f"{path}: no pins")
+    return activity
+
+
 def read_activity(path):
+    if Path(path).suffix == ".tsv":
+        return read_activity_table(path)
     activity = {}
     trailer = False
     for number, line in enumerate(need(path).read_text().splitlines(), start=1):
@@ -331,10 +350,17 @@ def unit_of(instance):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--signoff", required=True, help="sign-off output folder of one revision")
+    parser.add_argument("--signoff", required=True, help="sign-off output folder of one revision, or the folder of the inputs below")
     parser.add_argument("--netlist", help="routed netlist (default: the sign-off copy)")
     parser.add_argument("--out", required=True)
     parser.add_argument("--run", default="", help="run name for the table titles")
+    parser.add_argument("--report", help="figures in report.json's form (default: the sign-off report)")
+    parser.add_argument("--instances", help="power of each instance (default: the sign-off listing)")
+    parser.add_argument("--classes", help="clock and register classes (default: the sign-off listing)")
+    parser.add_argument("--activity", help="toggle rates, as activity.tcl or a table pin, rate, duty")
+    parser.add_argument("--liberty", action="append", help="Liberty file (default: those of the power check)")
+    parser.add_argument("--port-clocks", action="store_true",
+                        help="allow registers clocked straight from a clock port, as before the clock tree")
     arguments = parser.parse_args()
     signoff = Path(arguments.signoff)
     netlist_path = Path(arguments.netlist) if arguments.netlist else signoff / "layout" / "final.v"
@@ -342,12 +368,12 @@ def main():
 
     # Read every input
     print(f"power breakdown: reading {signoff}", flush=True)
-    report = read_report(signoff / "report.json")
-    rows = read_instances(signoff / "power" / "instances.tsv")
-    clock_class, sequential_class, clock_periods = read_classes(signoff / "power" / "clocks.log")
-    activity = read_activity(signoff / "activity" / "activity.tcl")
+    report = read_report(arguments.report or signoff / "report.json")
+    rows = read_instances(arguments.instances or signoff / "power" / "instances.tsv")
+    clock_class, sequential_class, clock_periods = read_classes(arguments.classes or signoff / "power" / "clocks.log")
+    activity = read_activity(arguments.activity or signoff / "activity" / "activity.tcl")
     cells = {}
-    for path in liberty_paths(signoff / "power" / "power.tcl"):
+    for path in arguments.liberty or liberty_paths(signoff / "power" / "power.tcl"):
         read_liberty(path, cells)
     print(f"power breakdown: reading {netlist_path}", flush=True)
     ports, buses, instances = read_netlist(netlist_path)
@@ -473,7 +499,7 @@ def main():
                     for out_net in output_nets(name):
                         frontier.append((out_net, name, depth + 1))
                 elif klass[name] in ("sequential", "macro") and pin.split("[")[0] in cells[cell]["clock_pins"]:
-                    if source is None:
+                    if source is None and not arguments.port_clocks:
                         fail(f"register {name} is clocked straight from the port {port}")
                     sink_pins[source].append((name, pin))
                     register_clock[name] = (source, port, pin)
@@ -785,6 +811,9 @@ def main():
         path = out / file_name
         with path.open("w", newline="") as handle:
             handle.write(f"# {stamp}\n")
+            if not table:
+                print(f"power breakdown: wrote {path} (no rows)", flush=True)
+                return
             writer = csv.DictWriter(handle, fieldnames=list(table[0]))
             writer.writeheader()
             for row in table:
