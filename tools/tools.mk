@@ -111,3 +111,88 @@ export CTS_TOOL_ARGS = -max_skew 0.05
 
 # Estimate wires from the extraction rules at every stage
 export LAYER_PARASITICS_FILE = $(abspath tools/parasitics.tcl)
+
+# Workload power with the routed delays
+# The simulator writes the block's ports from time zero, so that the reset is in
+# the file, through the dump top around the bench. The router plays them through
+# a layout stage at the typical corner, once without and once with the delays of
+# the gates, and the breakdown groups its power of each instance. POWER_REFERENCE
+# is the flow folder of the layout to compare with, built in its own checkout.
+POWER_TEST ?= workload
+POWER_UNTIL_NS ?= 0
+POWER_DIR ?= $(BUILD)/power-profile
+POWER_VCD ?= $(POWER_DIR)/ports.vcd
+POWER_SCOPE ?= qrec_port_dump/bench/dut
+POWER_LAYOUT ?= $(BUILD)/flow
+POWER_REFERENCE ?=
+POWER_NAMES ?= 1.0.1,1.1
+TYP_LIBS = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+
+# Databases by stage, below the layout's results folder
+POWER_DB_final = eco/6_final.odb
+POWER_DB_cts = base/4_cts.odb
+POWER_DB_place = base/3_place.odb
+POWER_SPEF_final = eco/6_final.spef
+POWER_TREE_final = 1
+POWER_TREE_cts = 1
+POWER_TREE_place = 0
+
+.PHONY: glitch-power power-estimate
+
+$(POWER_VCD): $(RTL_FILES) $(TB_FILES) flow/power/qrec_port_dump.sv
+	@mkdir -p $(@D)
+	@echo "power profile: ports of +test=$(POWER_TEST) into $@"
+	@poppy sim --threads 1 +define+FUNCTIONAL $(addprefix -v ,$(SRAM_MODELS) $(sort $(wildcard tb/models/*.v))) \
+	  $(RTL_FILES) $(TB_FILES) flow/power/qrec_port_dump.sv --top qrec_port_dump --seed $(SEED) \
+	  +test=$(POWER_TEST) +seed=$(SEED) +port_vcd=$@.part +port_vcd_until_ns=$(POWER_UNTIL_NS) \
+	  > $(@D)/ports.log 2>&1 || { tail -20 $(@D)/ports.log; echo "power profile: FAIL the simulation"; exit 1; }
+	@grep -q "^BENCH PASS\|^port dump: stopped" $(@D)/ports.log \
+	  || { tail -20 $(@D)/ports.log; echo "power profile: FAIL the bench run did not end as planned"; exit 1; }
+	@grep "^summary: test\|^port dump" $(@D)/ports.log
+	@mv $@.part $@
+
+# The router makes up a clock that the file lacks, so every input must be in it
+POWER_VCD_CHECK = python3 flow/power/check_port_vcd.py $(POWER_VCD) --scope $(POWER_SCOPE) --netlist $(SYNTH_NETLIST) \
+  --clock clk_core --clock clk_link
+
+# $(1) flow folder of the layout, $(2) output folder, $(3) stage, $(4) 1 to play the edges with delays
+define power_run
+@run=$(2)/$(3)-$(if $(filter 1,$(4)),glitch,zero); rm -rf $$run; mkdir -p $$run; \
+	echo "power profile: $(3) of $(1), $(if $(filter 1,$(4)),with,without) delays, in $$run"; \
+	PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 POWER_OUT=$$run \
+	  POWER_DATABASE=$(1)/results/ihp-sg13g2/qrec/$(POWER_DB_$(3)) \
+	  POWER_SPEF=$(if $(POWER_SPEF_$(3)),$(1)/results/ihp-sg13g2/qrec/$(POWER_SPEF_$(3))) \
+	  POWER_PROPAGATED=$(POWER_TREE_$(3)) POWER_GLITCH=$(4) POWER_SDC=$(abspath $(FUNC_SDC)) \
+	  POWER_VCD=$(abspath $(POWER_VCD)) POWER_SCOPE=$(POWER_SCOPE) \
+	  laypnr -threads $(THREADS) -exit tools/power_profile.tcl > $$run/laypnr.log 2>&1 \
+	  || { status=$$?; tail -5 $$run/laypnr.log; grep -h "ERROR" $$run/*.rpt; echo "power profile: FAIL laypnr exit $$status"; exit 1; }; \
+	python3 tools/power_profile.py $$run $(if $(filter 1,$(4)),--glitch) || exit 1; \
+	python3 flow/power/breakdown.py --signoff $$run --netlist $$run/netlist.v --out $$run/breakdown \
+	  --run "$(3), $(if $(filter 1,$(4)),with glitches,zero delay)" --report $$run/inputs/report.json \
+	  --instances $$run/inputs/instances.tsv --classes $$run/classes.log --activity $$run/inputs/activity.tsv \
+	  $(addprefix --liberty ,$(TYP_LIBS)) $(if $(filter place,$(3)),--port-clocks) > $$run/breakdown.log 2>&1 \
+	  || { tail -5 $$run/breakdown.log; exit 1; }; \
+	grep "^power breakdown: PASS" $$run/breakdown.log
+endef
+
+glitch-power: $(POWER_VCD)
+	@test -n "$(POWER_REFERENCE)" || { echo "power profile: FAIL set POWER_REFERENCE to the layout to compare with"; exit 1; }
+	@$(POWER_VCD_CHECK)
+	$(call power_run,$(abspath $(POWER_REFERENCE)),$(POWER_DIR)/before,final,0)
+	$(call power_run,$(abspath $(POWER_REFERENCE)),$(POWER_DIR)/before,final,1)
+	$(call power_run,$(abspath $(POWER_LAYOUT)),$(POWER_DIR)/after,final,0)
+	$(call power_run,$(abspath $(POWER_LAYOUT)),$(POWER_DIR)/after,final,1)
+	@python3 flow/power/glitch_tables.py --before $(POWER_DIR)/before --after $(POWER_DIR)/after \
+	  --names $(POWER_NAMES) --stages final --out $(POWER_DIR)
+
+# The estimate by stage reads the routed runs of glitch-power
+power-estimate: $(POWER_VCD)
+	@test -n "$(POWER_REFERENCE)" || { echo "power profile: FAIL set POWER_REFERENCE to the layout to compare with"; exit 1; }
+	@$(POWER_VCD_CHECK)
+	$(call power_run,$(abspath $(POWER_REFERENCE)),$(POWER_DIR)/before,place,0)
+	$(call power_run,$(abspath $(POWER_REFERENCE)),$(POWER_DIR)/before,cts,0)
+	$(call power_run,$(abspath $(POWER_LAYOUT)),$(POWER_DIR)/after,place,0)
+	$(call power_run,$(abspath $(POWER_LAYOUT)),$(POWER_DIR)/after,cts,0)
+	@python3 flow/power/glitch_tables.py --before $(POWER_DIR)/before --after $(POWER_DIR)/after \
+	  --names $(POWER_NAMES) --stages place,cts,final --out $(POWER_DIR)
