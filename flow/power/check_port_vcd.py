@@ -59,11 +59,16 @@ def main():
         clocks = {codes[name]: name for name in arguments.clock if name in codes}
         changes = dict.fromkeys(clocks.values(), 0)
         end = 0
+        line = ""
         for line in handle:
             if line.startswith("#"):
                 end = int(line[1:])
             elif len(line) > 1 and line[0] in "01xz" and line[1:].strip() in clocks:
                 changes[clocks[line[1:].strip()]] += 1
+
+    # Refuse a file cut inside a line, which the router would read up to the cut
+    if not line.endswith("\n"):
+        fail(f"{arguments.vcd}: the last line is cut short ({line.strip()!r})")
 
     if not codes:
         fail(f"{arguments.vcd}: no variable under the scope {arguments.scope}")
