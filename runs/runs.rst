@@ -32,8 +32,13 @@ Run  Commit   Stage reached       Setup WNS core/link  TNS     Hold WNS  Overflo
               DRC deck
 12   c8a8e56  power breakdown of  \-                   \-       \-        \-         \-       \-
               run 11
-13   99b9bdf  sign-off but DRC,   +1.298 / \-          0       +0.045    0         \-       \-
-              both revisions      +1.298 / \-          0       +0.045    0         \-       \-
+13   99b9bdf  sign-off but DRC,   +1.298 / \-          0       +0.045    0         \-       827,764
+              both revisions      +1.298 / \-          0       +0.045    0         \-       832,392
+14   bb527ae  release, both       +1.298 / +2.694      0       +0.045    0         0       827,764
+              revisions, whole    +1.298 / +2.694      0       +0.045    0         0       832,392
+              DRC deck
+15   ca9225a  glitch power of     \-                   \-       \-        \-         \-       \-
+              runs 11 and 14
 ===  =======  ==================  ===================  ======  ========  ========  ======  ========
 
 The records are, by run: 01 first synthesis and the reorder depth; 02 first
@@ -47,4 +52,7 @@ revisions (10c, release 1.0); 11 the whole DRC deck, the kit's SRAM models in
 the bench, the holdoff faults and the keep-out trial, and the release run of
 both revisions (release 1.0.1); 12 the power breakdown of release 1.0.1 and
 the ranked measures; 13 the ring reorder window, the layout closure that it
-needed and the sign-off of both revisions without the release bars.
+needed and the sign-off of both revisions without the release bars; 14 the
+release run of both revisions (release 1.1); 15 the glitch power of the
+reorder window on the layouts of releases 1.0.1 and 1.1, and the power
+estimates at placement and clock tree.
