@@ -8,8 +8,8 @@ ports to the link receivers on the south and to the serializer on the north. Thi
 note gives what you need for that. What the block does at its ports is in the
 interface specification, and how it is built in the specification.
 
-Figures come from release run 11 in ``runs/``, the run that the README's table
-gives, unless another run is named.
+Figures come from release run 14 in ``runs/`` (release 1.1), the run that the
+README's table gives, unless another run is named.
 
 Views
 -----
@@ -171,8 +171,8 @@ every other layer      0.18 um      11.34 um    its spacing rule                
 =====================  ===========  ==========  ===================================  =====================
 
 "This build" is the nearest shape of the block in the final GDS of both
-revisions, built from the current sources with ``make gds`` and ``make
-holdoff-gds`` ahead of the next release run. NWell and pSD are nearest along the
+revisions as release run 14 built them with ``make gds`` and ``make
+holdoff-gds``. NWell and pSD are nearest along the
 west edge. Of the top metals, the TopMetal2 straps end 2.00 um west of the corner
 and the TopMetal1 straps 1.64 um north of it. The SRAM layers and everything else
 are 11.34 um or more from the corner. The figures hold for lines of minimum
@@ -222,7 +222,7 @@ straps where they run side by side for more than 50 um (the kit's TM2.bR).
 
 The specification allows 3% static IR drop on each rail. The block's own drop,
 fed over its TopMetal2 straps, was 0.11% on the worst rail at the
-workload's 56.4 mW in both revisions. Your grid's drop up to the straps adds to
+workload's 47.5 mW (base) and 48.0 mW (holdoff) in both revisions. Your grid's drop up to the straps adds to
 the block's, so the chip's share of the 3% is what is left after the block's
 0.11%.
 *Not confirmed: the specification does not split the 3% between chip and block,
@@ -234,10 +234,10 @@ Clocks and resets
 ==========  ==========  ========  ==========================================
 Clock       Functional  Shift     Insertion delay to the registers, base
 ==========  ==========  ========  ==========================================
-clk_core    120 MHz     25 MHz    2.18 to 2.32 ns slow, 1.40 to 1.50 ns typ,
-                                  0.94 to 1.03 ns fast
-clk_link    100 MHz     25 MHz    1.21 to 1.22 ns slow, 0.77 to 0.78 ns typ,
-                                  0.51 to 0.52 ns fast
+clk_core    120 MHz     25 MHz    2.22 to 2.35 ns slow, 1.42 to 1.52 ns typ,
+                                  0.95 to 1.05 ns fast
+clk_link    100 MHz     25 MHz    1.28 to 1.29 ns slow, 0.81 to 0.82 ns typ,
+                                  0.54 to 0.55 ns fast
 ==========  ==========  ========  ==========================================
 
 The clocks are asynchronous to each other. clk_core must be exactly four times
@@ -259,7 +259,7 @@ Scan
 
 Every flip-flop is a scan flop, in eight chains: chains 0 to 6 on clk_core,
 running from the south of the die to the north, and chain 7 on clk_link. The
-chains hold 7,612 flops in the base revision and 7,672 in the holdoff revision,
+chains hold 7,643 flops in the base revision and 7,703 in the holdoff revision,
 whose 60 new flops join the clk_core chains that pass nearest them.
 
 =====  =======  =========  ========================================================
@@ -297,9 +297,9 @@ release run measured these slacks:
 =======================  ========  ==========  ==========
 Check                    Corner    Base        Holdoff
 =======================  ========  ==========  ==========
-clk_core setup           slow      +1.412 ns   +1.412 ns
-clk_link setup           slow      +2.625 ns   +2.628 ns
-hold, both modes         fast      +0.067 ns   +0.068 ns
+clk_core setup           slow      +1.298 ns   +1.298 ns
+clk_link setup           slow      +2.694 ns   +2.694 ns
+hold, both modes         fast      +0.045 ns   +0.045 ns
 =======================  ========  ==========  ==========
 
 The port budgets that the block meets are 3.3 ns of input and output delay on the
@@ -330,10 +330,10 @@ views from ``build/handoff/holdoff`` in place of those from ``build/handoff/base
 Their GDS, netlist, timing views, parasitics and SDC differ, and must all be
 taken from one revision. The interface specification gives the HOLDOFF register
 and the baseline word of both revisions. The holdoff revision is the base's
-routed layout with 209 cells added by an ECO, none moved, and the same clock
+routed layout with 205 cells added by an ECO, none moved, and the same clock
 tree and macros. Its timing views are close to the base's but not equal (the
-longest clock-to-output of the slow view, at ``scan_out[6]``, is 4.852 ns in the
-base and 4.859 ns in the holdoff revision), so time the chip with the views of
+longest clock-to-output of the slow view at ``scan_out[0]`` is 4.515 ns in the
+base and 4.571 ns in the holdoff revision), so time the chip with the views of
 the revision that it takes.
 
 What the chip provides
@@ -353,7 +353,7 @@ density check was made at block level. The chip also provides:
 What was checked at block level
 -------------------------------
 
-The whole sign-off passed on both revisions in release run 11: equivalence of
+The whole sign-off passed on both revisions in release run 14: equivalence of
 the synthesized and final netlists with the RTL, gate-level simulation, the
 clock crossings, slack in both modes at every corner, clocks, electrical
 limits, power, IR drop, placement, routing and antennas, LVS, and DRC on the

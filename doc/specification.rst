@@ -60,22 +60,26 @@ nearest 31,000. No logic is added or removed to reach it.
 
 Synthesis keeps the borders of three units only, so the measured counts are
 given for those. They come from the synthesis report (``cells_by_unit.txt``) at
-``REORDER_DEPTH`` 31, the netlist of run 08b and of every later run.
+``REORDER_DEPTH`` 31: release 1.0.1's netlist (run 08b to run 11) and release
+1.1's (run 13 on), whose reorder window keeps its entries in a ring.
 
-===========  ==============================================  =========  ===========
-Unit         Units of the table above                        First cut  Synthesized
-===========  ==============================================  =========  ===========
-u_front      ingress (4), reorder window, time base          11,450     14,456
-u_pipeline   issue, configuration, bank interface (4),        16,200     14,459
+===========  ==============================================  =========  ===========  ===========
+Unit         Units of the table above                        First cut  Release      Release
+                                                                        1.0.1        1.1
+===========  ==============================================  =========  ===========  ===========
+u_front      ingress (4), reorder window, time base          11,450     14,456       16,083
+u_pipeline   issue, configuration, bank interface (4),        16,200     14,459       14,403
              interval and divider, baseline, pulse, context
-u_hit_path   hit writer and FIFO, link output                1,400      1,955
-top          reset synchronizers                             ..         42
-total                                                        29,050     30,912
-===========  ==============================================  =========  ===========
+u_hit_path   hit writer and FIFO, link output                1,400      1,955        1,964
+top          reset synchronizers                             ..         42           32
+total                                                        29,050     30,912       32,482
+===========  ==============================================  =========  ===========  ===========
 
 The total is held to three figures. The estimate is 31,000 cells. The measured
-count is 30,912 at a depth of 31. Sign-off reports this count as its figure
-``logic_cells``. Its figure ``synth_cells``, 30,922, counts every cell of the
+count at a depth of 31 is 30,912 in release 1.0.1 and 32,482 in release 1.1,
+where the ring's head select and the window's new clock gates add 1,627 cells
+to u_front. Sign-off reports this count as its figure ``logic_cells``. Its
+figure ``synth_cells`` (30,922 and 32,492) counts every cell of the
 netlist, so it also includes the ten tie cells: eight hold the scan outputs
 low until scan is stitched after placement, and two give the constants of the
 reset synchronizers and the macros' unused pins. The synthesized netlist has no
@@ -943,32 +947,34 @@ REORDER_DEPTH and the macros are unchanged.
        the keep-out, and an ECO on the final database was not fenced out
      - The integration notes give the clearances that the monitor keeps
 
+Sign-off's power check takes its activity from a simulation without cell
+delays, so it counts no glitches. Played through the routed layouts with the
+gates' delays (run 15), the ring's head select and compares add 0.20 mW of
+glitch power in their own cells and 0.12 mW in the flops that they feed. The
+shifting window of release 1.0.1 glitched more, so the window's saving by the
+same count grows from 7.07 to 7.87 mW.
+
 Results
 -------
 
-Release 1.1's candidate layouts (run 13, sign-off without the release bars)
-give 47.54 mW on the base and 48.04 mW on the holdoff revision for the
-workload, setup +1.298 ns and hold +0.045 ns, 129 ps of clk_core skew, no
-gcell edge over, and the outline, pins and abstract shapes of release 1.0.1.
-Release 1.1 has no release run yet, so the table below stays that of the
-signed-off release 1.0.1.
+The figures below come from release run 14 (commit bb527ae, release 1.1),
+recorded in ``runs/``, with release 1.0.1's (run 11) in parentheses where
+they differ. The holdoff revision's column is the ECO on the base layout.
 
-The figures below come from release run 11 (commit 90112bf, release 1.0.1),
-recorded in ``runs/``, except the first synthesis's utilization range and the
-worst data transitions, which release run 10c read on the same layouts. The
-holdoff revision's column is the ECO on the base layout.
-
-============================  ============  =======================  ===============
-Figure                        Target        Base                     Holdoff
-============================  ============  =======================  ===============
-logic cells                   31,000        30,912 (ceiling 62,000)  31,362
-REORDER_DEPTH                 24 to 40      31                       31
-events per us (workload)      60 or more    60.002                   60.002
-utilization at floorplan      52%           51.96 to 52.08%          the base's
-setup WNS, slow corner        0 or more     +1.412 ns                +1.412 ns
-hold WNS, fast corner         0 or more     +0.067 ns                +0.068 ns
-clk_core register skew        150 ps        140 ps                   131 ps
-data transition, slow         1.38 ns       1.184 ns worst           1.336 ns worst
-static IR drop                3%            0.11%                    0.11%
-ECO cells added or moved      250           \-                       209
-============================  ============  =======================  ===============
+============================  ============  =========================  =========================
+Figure                        Target        Base                       Holdoff
+============================  ============  =========================  =========================
+logic cells                   31,000        32,482 (30,912),           32,570 (31,362)
+                                            ceiling 62,000
+REORDER_DEPTH                 24 to 40      31                         31
+events per us (workload)      60 or more    60.002                     60.002
+utilization at floorplan      52%           52.48% (51.96 to 52.08%)   the base's
+workload power (power_mw)     49.6 / 50.1   47.54 mW (56.40)           48.04 mW (56.90)
+                              mW
+setup WNS, slow corner        0 or more     +1.298 ns (+1.412)         +1.298 ns (+1.412)
+hold WNS, fast corner         0 or more     +0.045 ns (+0.067)         +0.045 ns (+0.068)
+clk_core register skew        150 ps        129 ps (140)               129 ps (131)
+data transition, slow         1.38 ns       1.252 ns worst (1.184)     1.359 ns worst (1.336)
+static IR drop                3%            0.11%                      0.11%
+ECO cells added or moved      250           \-                         205 (209)
+============================  ============  =========================  =========================
