@@ -1,6 +1,8 @@
 # Baseline holdoff revision
 
 HOLDOFF_DIR = $(BUILD)/holdoff
+# Work of the revision's own checks on this outline's layout
+HOLDOFF_WORK = $(LAYOUT_BUILD)/holdoff
 HOLDOFF_SRC = $(HOLDOFF_DIR)/src
 HOLDOFF_SYNTH_DIR = $(HOLDOFF_DIR)/synth
 HOLDOFF_NETLIST = $(HOLDOFF_SYNTH_DIR)/qrec.v
@@ -9,7 +11,7 @@ HOLDOFF_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/qrec/$(HOLDOFF_VARIANT)
 HOLDOFF_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/qrec/$(HOLDOFF_VARIANT)
 HOLDOFF_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/qrec/$(HOLDOFF_VARIANT)
 HOLDOFF_PATCHES = $(wildcard eco/holdoff_rtl.patch eco/holdoff_bench.patch)
-HOLDOFF_SCRIPTS = $(sort $(wildcard eco/layout/*.tcl)) flow/config.mk
+HOLDOFF_SCRIPTS = $(sort $(wildcard eco/layout/*.tcl)) flow/config.mk $(OUTLINE_CONFIG)
 
 .PHONY: holdoff-src holdoff-synth holdoff-layout holdoff-gds
 
@@ -127,7 +129,7 @@ holdoff-tm2-check: $(HOLDOFF_RESULTS)/6_final.gds
 # The revision keeps the base floorplan, so its final layout is held to the
 # same targets, with the chains that the stage wrote
 holdoff-floorplan-check: $(HOLDOFF_RESULTS)/6_final.gds
-	$(PYTHON) flow/check_floorplan.py --config flow/config.mk \
+	$(PYTHON) flow/check_floorplan.py --config flow/config.mk --outline $(QREC_OUTLINE) \
 	  --floorplan $(FLOW_RESULTS)/2_floorplan.def --placed $(HOLDOFF_RESULTS)/6_final.def \
 	  --size $(FLOW_REPORTS)/2_floorplan_size.rpt --chains $(HOLDOFF_REPORTS)/3_scan_chains.rpt \
 	  --gds $(HOLDOFF_RESULTS)/6_final.gds
@@ -137,7 +139,6 @@ holdoff-floorplan-check: $(HOLDOFF_RESULTS)/6_final.gds
 # report. The check fails while they differ, and is seen to fail on a copy of
 # the configuration without its first name.
 HOLDOFF_CHANGES = $(HOLDOFF_REPORTS)/eco_changes.txt
-HOLDOFF_CONFIG = signoff/qrec_holdoff.toml
 
 .PHONY: holdoff-frozen-list holdoff-frozen-list-check
 holdoff-frozen-list: $(HOLDOFF_RESULTS)/6_1_fill.odb
@@ -146,11 +147,11 @@ holdoff-frozen-list: $(HOLDOFF_RESULTS)/6_1_fill.odb
 holdoff-frozen-list-check: $(HOLDOFF_RESULTS)/6_1_fill.odb
 	@status=0; \
 	$(PYTHON) eco/frozen_list.py --changes $(HOLDOFF_CHANGES) --config $(HOLDOFF_CONFIG) || status=1; \
-	mkdir -p $(HOLDOFF_DIR); \
-	sed '0,/^  "/{/^  "/d}' $(HOLDOFF_CONFIG) > $(HOLDOFF_DIR)/frozen_short.toml; \
-	$(PYTHON) eco/frozen_list.py --changes $(HOLDOFF_CHANGES) --config $(HOLDOFF_DIR)/frozen_short.toml \
-	  > $(HOLDOFF_DIR)/frozen_short.log && status=1; \
-	grep "^check" $(HOLDOFF_DIR)/frozen_short.log | sed 's/^check holdoff_frozen_list:/  one name short:/'; \
+	mkdir -p $(HOLDOFF_WORK); \
+	sed '0,/^  "/{/^  "/d}' $(HOLDOFF_CONFIG) > $(HOLDOFF_WORK)/frozen_short.toml; \
+	$(PYTHON) eco/frozen_list.py --changes $(HOLDOFF_CHANGES) --config $(HOLDOFF_WORK)/frozen_short.toml \
+	  > $(HOLDOFF_WORK)/frozen_short.log && status=1; \
+	grep "^check" $(HOLDOFF_WORK)/frozen_short.log | sed 's/^check holdoff_frozen_list:/  one name short:/'; \
 	exit $$status
 
 holdoff-final-checks:
@@ -167,7 +168,7 @@ holdoff-gate-checks:
 	@status=0; \
 	for target in $(SIGNOFF_SIMS); do \
 	  $(MAKE) --no-print-directory $$target GATE_NETLIST=$(HOLDOFF_RESULTS)/6_final.v \
-	    GATE_CHAINS=$(HOLDOFF_REPORTS)/3_scan_chains.rpt GATE_DIR=$(HOLDOFF_DIR)/gate || status=1; \
+	    GATE_CHAINS=$(HOLDOFF_REPORTS)/3_scan_chains.rpt GATE_DIR=$(HOLDOFF_WORK)/gate || status=1; \
 	done; \
 	exit $$status
 

@@ -26,6 +26,8 @@ LAYER_SPACING = {
 # the abstract's SIZE. It is on no mask.
 DIE_AREA_LAYER = (189, 4)
 SEARCH_REACH = 20.0
+SITE_WIDTH = 0.48
+ROW_HEIGHT = 3.78
 
 
 class ParseError(Exception):
@@ -34,17 +36,33 @@ class ParseError(Exception):
 
 # Settings
 
-def read_settings(path):
-    settings = {}
+def read_exports(path, settings):
     with open(path) as handle:
         for line in handle:
             match = re.match(r"^\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
             if match:
                 settings[match.group(1)] = match.group(2)
-    for key in ("QREC_UTILIZATION", "QREC_ASPECT", "QREC_KEEPOUT_WIDTH", "QREC_KEEPOUT_HEIGHT",
-                "QREC_FINGER_CHANNEL", "MAX_ROUTING_LAYER", "MIN_ROUTING_LAYER", "QREC_CORE_CHAINS"):
+
+
+def read_settings(path, outline=None):
+    """The flow settings, with the outline's own file read over them.
+
+    The outline is the one named, else QREC_OUTLINE from the environment, else
+    the settings' default."""
+    settings = {}
+    read_exports(path, settings)
+    outline = outline or os.environ.get("QREC_OUTLINE") or settings.get("QREC_OUTLINE")
+    if not outline:
+        raise ParseError(f"{path} names no outline (QREC_OUTLINE)")
+    outline_path = os.path.join(os.path.dirname(path), "outline", outline + ".mk")
+    if not os.path.exists(outline_path):
+        raise ParseError(f"no settings of the outline {outline} at {outline_path}")
+    read_exports(outline_path, settings)
+    settings["QREC_OUTLINE"] = outline
+    for key in ("QREC_UTILIZATION", "QREC_ASPECT", "QREC_KEEPOUT_SIZE", "QREC_FINGER_CHANNEL",
+                "MAX_ROUTING_LAYER", "MIN_ROUTING_LAYER", "QREC_CORE_CHAINS"):
         if key not in settings:
-            raise ParseError(f"{path} sets no {key}")
+            raise ParseError(f"{path} and {outline_path} set no {key}")
     return settings
 
 
@@ -460,6 +478,8 @@ def macro_roles(components, cells):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--outline", help="outline whose settings are read over the config's; "
+                        "default QREC_OUTLINE from the environment, else the config's")
     parser.add_argument("--floorplan", required=True, help="DEF after the scan swap, before placement")
     parser.add_argument("--placed", required=True, help="DEF after detailed placement")
     parser.add_argument("--blockages", help="DEF whose blockages hold the keep-out; default the placed one")
@@ -479,7 +499,7 @@ def main():
             "RM_IHPSG13_2P_512x32_c2_bm_bist")]
 
     print("floorplan check: reading settings, views and layouts", flush=True)
-    settings = read_settings(arguments.config)
+    settings = read_settings(arguments.config, arguments.outline)
     figures = read_figures(arguments.size)
     cells = read_lef(lefs)
     layers = routing_layers(tech_lef)
@@ -526,8 +546,24 @@ def main():
                  + (f" (first {plain[0]})" if plain else ""))
 
     # Keep-out
-    keepout = (die[2] - float(settings["QREC_KEEPOUT_WIDTH"]) * width, die[1],
-               die[2], die[1] + float(settings["QREC_KEEPOUT_HEIGHT"]) * height)
+    # The keep-out is set as an absolute size. Its placement blockage must
+    # cover it and be no larger than it rounded outwards to the next site and
+    # row, from the die's south-east corner.
+    keepout_width, keepout_height = (float(value) for value in settings["QREC_KEEPOUT_SIZE"].split())
+    keepout = (die[2] - keepout_width, die[1], die[2], die[1] + keepout_height)
+    corner_blocks = [box for kind, _layer, box in blockages
+                     if kind == "placement" and abs(box[2] - die[2]) < 1e-3 and abs(box[1] - die[1]) < 1e-3]
+    sized = [box for box in corner_blocks
+             if keepout_width - 1e-3 <= box[2] - box[0] < keepout_width + SITE_WIDTH - 1e-3
+             and keepout_height - 1e-3 <= box[3] - box[1] < keepout_height + ROW_HEIGHT - 1e-3]
+    reported = (figures["keepout_urx"] - figures["keepout_llx"], figures["keepout_ury"] - figures["keepout_lly"])
+    check.report("keepout_size", len(corner_blocks) == 1 and sized
+                 and abs(reported[0] - (sized[0][2] - sized[0][0])) < 1e-3
+                 and abs(reported[1] - (sized[0][3] - sized[0][1])) < 1e-3,
+                 f"{' '.join(f'{box[2] - box[0]:.2f} x {box[3] - box[1]:.2f}' for box in corner_blocks) or 'no'} um "
+                 f"placement blockage at the south-east corner, set {keepout_width:.2f} x {keepout_height:.2f} um "
+                 f"({keepout_width / width:.1%} of the width by {keepout_height / height:.1%} of the height), "
+                 f"sizing report {reported[0]:.2f} x {reported[1]:.2f} um")
     placement_blocked = any(kind == "placement" and contains(box, keepout) for kind, _layer, box in blockages)
     unblocked = [layer for layer in layers
                  if not any(kind == "layer" and name == layer and contains(box, keepout)
@@ -635,7 +671,7 @@ def main():
         if bottom < previous_top[stack] - 1e-3:
             faults.append(f"finger {lower[0]}/{upper[0]} is out of the south to north order")
         previous_top[stack] = max(box[3] for box in upper_boxes)
-    site_row = 3.78
+    site_row = ROW_HEIGHT
     if "fifo1" in macros and core[3] - box_of(macros["fifo1"], cells)[3] > site_row:
         faults.append("the hit FIFO finger is not flush with the north edge")
     if "record0" in macros and box_of(macros["record0"], cells)[0] - core[0] > 1e-3:

@@ -26,16 +26,16 @@ export ADDITIONAL_FAST_LIBS = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cel
 
 export CORNERS = slow fast
 
+# Outline
+# Two outlines share every script: full (releases 1.0 to 1.1) and compact
+# (release 1.2's derivative). Each outline's file sets its die, keep-out and
+# every stage setting in which the outlines differ, by stage.
+export QREC_OUTLINE ?= full
+include $(FLOW_DIR)outline/$(QREC_OUTLINE).mk
+
 # Floorplan
-export QREC_UTILIZATION = 0.52
 export QREC_ASPECT = 1.5
-# The outline was sized at 52% at the RTL freeze of release 1.0 and is kept
-# since, 2591.04 by 1727.46 um, so that the block stays a drop-in for the
-# chip. Release 1.1's ring reorder window brings the floorplan to about 52.5%.
-export QREC_CORE_ROWS = 451
-export QREC_CORE_SITES = 5350
-export QREC_KEEPOUT_WIDTH = 0.2
-export QREC_KEEPOUT_HEIGHT = 0.25
+# Finger channel (um), unless the outline sets one for each finger
 export QREC_FINGER_CHANNEL = 120
 # Every layer of the block keeps this clearance (um) from the keep-out, the
 # kit's Metal1, Cont and GatPoly spacing. The kit's cells draw NWell and pSD
@@ -45,19 +45,10 @@ export QREC_KEEPOUT_CLEARANCE = 0.18
 export QREC_CELL_OVERHANG = 0.30
 # Cell area counts every flop as its scan twin, since the swap follows the sizing.
 export QREC_SCAN_FLOP = sg13g2_sdfrbpq_1
-# Core margin of 24 sites by 3 rows keeps the core origin on the site grid.
-export QREC_CORE_MARGIN = 11.52 11.34
 # Halo on the pin edge leaves room for the escape wires of every macro pin,
 # the other edges only keep the supply straps clear of the rows.
 export QREC_HALO_PIN = 8
 export QREC_HALO_SIDE = 4
-# Cells in the spine are held to 25% density within 43.2 um (six gcells) of
-# the inner edge and 21.6 um (three gcells) of the pin edge of each finger,
-# where its channel wires turn along the spine.
-export QREC_MOUTH_DEPTH = 43.2
-export QREC_MOUTH_REACH = 21.6
-export QREC_MOUTH_DENSITY = 0.25
-
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan/size.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/floorplan/macros.tcl
@@ -71,19 +62,7 @@ export REMOVE_ABC_BUFFERS = 1
 export MACRO_PLACE_HALO = 0 0
 
 # Placement
-# Cells fill under a third of the free rows. A target density of 0.45 keeps
-# the logic together in the spine and along the finger pins instead of
-# spreading it over every row, and leaves the finger mouths room for the
-# wires that fan out of them (0.55 left two to three gcell edges over their
-# derated capacity there).
-export PLACE_DENSITY = 0.45
-# The placer's routing estimate lacks the clock tree and the repair buffers.
-# It rated its fullest 1% of gcells at 0.81 of capacity, and global routing
-# then overfilled edges at the finger mouths, so cells swell from 80%.
-export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/floorplan/pins.tcl
-# Pins stay where release 1.0 put them, from the committed pin order
-export QREC_PIN_ORDER = $(abspath $(FLOW_DIR)/handoff/qrec_pins.csv)
 export QREC_PIN_SIZE = 0.2 0.72
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/place/scan_stitch.tcl
 export IO_PLACER_H = Metal3

@@ -1,7 +1,7 @@
 # Physical flow through placement
 
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_WORK := $(abspath $(BUILD)/flow)
+FLOW_WORK := $(abspath $(LAYOUT_BUILD)/flow)
 FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/qrec/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/qrec/base
 FLOW_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/qrec/base
@@ -16,6 +16,7 @@ PYTHON ?= python3
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) \
+	QREC_OUTLINE=$(QREC_OUTLINE) \
 	WORK_HOME=$(FLOW_WORK) \
 	OPENROAD_EXE=$(OPENROAD_EXE) \
 	NUM_CORES=$(FLOW_CORES) \
@@ -24,7 +25,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(FLOW_RESULTS)/1_1_yosys_canonicalize.rtlil
 
 # Scripts that each stage reads beyond those the stock flow tracks
-FLOORPLAN_INPUTS = flow/config.mk $(wildcard flow/floorplan/size.tcl flow/floorplan/post_floorplan.tcl \
+OUTLINE_CONFIG = flow/outline/$(QREC_OUTLINE).mk
+FLOORPLAN_INPUTS = flow/config.mk $(OUTLINE_CONFIG) $(wildcard flow/floorplan/size.tcl flow/floorplan/post_floorplan.tcl \
 	flow/floorplan/keepout.tcl flow/floorplan/rows.tcl flow/floorplan/scan_swap.tcl flow/floorplan/tracks.tcl flow/floorplan/fastroute.tcl)
 MACRO_INPUTS = flow/floorplan/comb.tcl flow/floorplan/macros.tcl flow/floorplan/mouths.tcl
 STITCH_INPUTS = flow/place/scan_stitch.tcl
@@ -116,7 +118,7 @@ flow-layout-check:
 
 # Floorplan and scan targets of the placed design
 flow-floorplan-check: $(FLOW_RESULTS)/2_floorplan.def $(FLOW_RESULTS)/3_place.def
-	$(PYTHON) flow/check_floorplan.py --config flow/config.mk \
+	$(PYTHON) flow/check_floorplan.py --config flow/config.mk --outline $(QREC_OUTLINE) \
 	  --floorplan $(FLOW_RESULTS)/2_floorplan.def --placed $(FLOW_RESULTS)/3_place.def \
 	  --size $(FLOW_REPORTS)/2_floorplan_size.rpt --chains $(FLOW_REPORTS)/3_scan_chains.rpt
 
@@ -154,9 +156,9 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb flow-stale
 ECO_VARIANT = eco
 FLOW_FINAL := $(FLOW_WORK)/results/ihp-sg13g2/qrec/$(ECO_VARIANT)
 FINAL_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/qrec/$(ECO_VARIANT)
-SIGNOFF_OUT ?= $(BUILD)/signoff/qrec
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(LEVEL)
 ECO_SPEF ?=
-ECO_INPUTS = flow/eco/post_route_repair.tcl flow/eco/clock_balance.tcl flow/config.mk
+ECO_INPUTS = flow/eco/post_route_repair.tcl flow/eco/clock_balance.tcl flow/config.mk $(OUTLINE_CONFIG)
 
 # The stock final stage merges the GDS again on every call, so the repair
 # waits for the database, which changes only with the layout.
@@ -196,9 +198,10 @@ $(FLOW_WORK)/routed.png: $(FLOW_WORK)/final.def flow/place/image.tcl
 	  $(IMAGE_EXE) -no_init -exit flow/place/image.tcl
 
 # The south-east corner of the final layout, with the keep-out
+CORNER_IMAGE_AREA = $(shell sed -n 's/^export QREC_CORNER_IMAGE_AREA = //p' $(OUTLINE_CONFIG))
 $(FLOW_WORK)/corner.png: $(FLOW_WORK)/final.def flow/place/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
-	  IMAGE_AREA="1900 0 2591.04 560" $(IMAGE_EXE) -no_init -exit flow/place/image.tcl
+	  IMAGE_AREA="$(CORNER_IMAGE_AREA)" $(IMAGE_EXE) -no_init -exit flow/place/image.tcl
 
 corner-image: $(FLOW_WORK)/corner.png
 
@@ -257,7 +260,7 @@ flow-tm2-check: $(FLOW_WORK)/final.gds
 # Floorplan and scan targets of the final layout, and every layer of its GDS
 # clear of the keep-out
 flow-final-floorplan-check: $(FLOW_FINAL)/6_final.gds
-	$(PYTHON) flow/check_floorplan.py --config flow/config.mk \
+	$(PYTHON) flow/check_floorplan.py --config flow/config.mk --outline $(QREC_OUTLINE) \
 	  --floorplan $(FLOW_RESULTS)/2_floorplan.def --placed $(FLOW_FINAL)/6_final.def \
 	  --size $(FLOW_REPORTS)/2_floorplan_size.rpt --chains $(FLOW_REPORTS)/3_scan_chains.rpt \
 	  --gds $(FLOW_FINAL)/6_final.gds

@@ -1,6 +1,6 @@
 # Hand-off views of both revisions
 
-HANDOFF_DIR := $(abspath $(BUILD)/handoff)
+HANDOFF_DIR := $(abspath $(LAYOUT_BUILD)/handoff)
 HANDOFF_REVISIONS = base holdoff
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift
@@ -21,7 +21,7 @@ HANDOFF_CAP_SCALE_fast = 0.88
 
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 	@$(handoff_compare)
-	@$(MAKE) --no-print-directory handoff-shapes
+	@$(if $(filter full,$(QREC_OUTLINE)),$(MAKE) --no-print-directory handoff-shapes,echo "handoff: the $(QREC_OUTLINE) outline has its own outline and pins, so its abstract is not held to release 1.0.1's shapes")
 	@$(MAKE) --no-print-directory handoff-trial
 	@echo "handoff: PASS, views in $(HANDOFF_DIR)"
 

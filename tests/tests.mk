@@ -4,7 +4,7 @@
 -include tools/gate_sim.mk
 
 PDK_ROOT ?= /opt/pdk
-GATE_DIR ?= $(BUILD)/gate
+GATE_DIR ?= $(LAYOUT_BUILD)/gate
 KIT_REF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 GATE_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 

@@ -8,11 +8,10 @@ set site_width [$site getWidth]
 set row_height [$site getHeight]
 set core [$block getCoreArea]
 
-# Size it from the die and round outwards to the site grid
-set width [expr { [$die xMax] - [$die xMin] }]
-set height [expr { [$die yMax] - [$die yMin] }]
-set x_raw [expr { [$die xMax] - $::env(QREC_KEEPOUT_WIDTH) * $width }]
-set y_raw [expr { [$die yMin] + $::env(QREC_KEEPOUT_HEIGHT) * $height }]
+# Its width and height are set in um, and rounded outwards to the site grid
+lassign $::env(QREC_KEEPOUT_SIZE) keepout_width keepout_height
+set x_raw [expr { [$die xMax] - round($keepout_width * $dbu) }]
+set y_raw [expr { [$die yMin] + round($keepout_height * $dbu) }]
 set x1 [expr { [$core xMin] + int(floor(($x_raw - [$core xMin]) / double($site_width))) * $site_width }]
 set y2 [expr { [$core yMin] + int(ceil(($y_raw - [$core yMin]) / double($row_height))) * $row_height }]
 set x2 [$die xMax]

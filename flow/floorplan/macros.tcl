@@ -40,7 +40,6 @@ set site_width [$site getWidth]
 set row_height [$site getHeight]
 set x0 [$core xMin]
 set y0 [$core yMin]
-set channel [expr { round($::env(QREC_FINGER_CHANNEL) * $dbu) }]
 set gap [expr { round(2 * $::env(QREC_HALO_SIDE) * $dbu) }]
 set roles [qrec_macro_roles]
 foreach role [dict keys $roles] {
@@ -48,7 +47,14 @@ foreach role [dict keys $roles] {
 }
 set bank_height [[$record0 getMaster] getHeight]
 set fifo_height [[$fifo0 getMaster] getHeight]
-set finger [expr { 2 * $bank_height + $channel }]
+
+# Channel of each finger, west stack from south to north, then the east stack
+set channels [lrepeat 5 $::env(QREC_FINGER_CHANNEL)]
+if { [info exists ::env(QREC_FINGER_CHANNELS)] && $::env(QREC_FINGER_CHANNELS) != "" } {
+  set channels $::env(QREC_FINGER_CHANNELS)
+}
+lassign [lmap value $channels { expr { round($value * $dbu) } }] \
+  south_channel middle_channel north_channel east_channel fifo_channel
 
 # Find the keep-out from its placement blockage
 set keepout_top [$core yMin]
@@ -70,21 +76,23 @@ set fifo_x [snap [expr { [$core xMax] - $fifo_width }] $x0 $site_width down]
 
 # West stack from south to north, the middle finger centred between the others
 set south_y $y0
-set north_y [snap [expr { [$core yMax] - $finger }] $y0 $row_height down]
-set middle_y [snap [expr { ($south_y + $north_y) / 2 }] $y0 $row_height nearest]
-put_finger [list $record0] [list $record1] [list $west_outer] $south_y $channel $y0 $row_height
-put_finger [list $record2] [list $record3] [list $west_outer] $middle_y $channel $y0 $row_height
+set south_top [expr { $south_y + 2 * $bank_height + $south_channel }]
+set north_y [snap [expr { [$core yMax] - 2 * $bank_height - $north_channel }] $y0 $row_height down]
+set middle_y [snap [expr { ($south_top + $north_y - 2 * $bank_height - $middle_channel) / 2 }] \
+  $y0 $row_height nearest]
+put_finger [list $record0] [list $record1] [list $west_outer] $south_y $south_channel $y0 $row_height
+put_finger [list $record2] [list $record3] [list $west_outer] $middle_y $middle_channel $y0 $row_height
 put_finger [list $pulse0 $baseline0] [list $pulse1 $baseline1] [list $west_outer $west_inner] \
-  $north_y $channel $y0 $row_height
+  $north_y $north_channel $y0 $row_height
 
 # East stack: banks of front ends 2 and 3 above the keep-out
 set east_y [snap [expr { $keepout_top + round($::env(QREC_HALO_PIN) * $dbu) }] $y0 $row_height up]
 put_finger [list $baseline2 $pulse2] [list $baseline3 $pulse3] [list $east_inner $east_outer] \
-  $east_y $channel $y0 $row_height
+  $east_y $east_channel $y0 $row_height
 
 # Hit FIFO finger flush with the north edge
 set fifo_upper [snap [expr { [$core yMax] - $fifo_height }] $y0 $row_height down]
-set fifo_lower [snap [expr { $fifo_upper - $channel - $fifo_height }] $y0 $row_height nearest]
+set fifo_lower [snap [expr { $fifo_upper - $fifo_channel - $fifo_height }] $y0 $row_height nearest]
 put_macro $fifo0 $fifo_x $fifo_lower MX
 put_macro $fifo1 $fifo_x $fifo_upper R0
 

@@ -15,7 +15,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # 5 um apart that wide TopMetal2 lines need over a common run of 50 um.
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 100.0 -spacing 46.0 -offset 20.0 \
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 100.0 -spacing 46.0 -offset $::env(QREC_STRAP_OFFSET) \
   -extend_to_boundary
 add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -pitch 100.0 -spacing 44.0 -offset 20.0 \
   -extend_to_boundary

@@ -91,16 +91,21 @@ set core_width [expr { $sites * $site_width }]
 set die_width [expr { $core_width + 2 * $margin_x }]
 set core_area [expr { $core_width * $core_height }]
 
-# Keep-out at the south-east corner, rounded outwards to the site grid
-set keepout_x [expr { $margin_x + floor(($die_width * (1.0 - $::env(QREC_KEEPOUT_WIDTH)) - $margin_x) / $site_width) * $site_width }]
-set keepout_y [expr { $margin_y + ceil(($die_height * $::env(QREC_KEEPOUT_HEIGHT) - $margin_y) / $row_height) * $row_height }]
+# Keep-out at the south-east corner, rounded outwards to the site grid as
+# flow/floorplan/keepout.tcl does, in whole sites and rows
+lassign $::env(QREC_KEEPOUT_SIZE) keepout_width keepout_height
+set keepout_x [expr { $margin_x + floor(($die_width - $keepout_width - $margin_x) / $site_width + 1e-6) * $site_width }]
+set keepout_y [expr { $margin_y + ceil(($keepout_height - $margin_y) / $row_height - 1e-6) * $row_height }]
 
 # Check that the comb fits
-set channel $::env(QREC_FINGER_CHANNEL)
-set finger_height [expr { 2 * $single_port_height + $channel }]
-set fifo_finger_height [expr { 2 * $two_port_height + $channel }]
-set west_height [expr { 3 * $finger_height }]
-set east_height [expr { $keepout_y - $margin_y + $finger_height + $fifo_finger_height }]
+set channels [lrepeat 5 $::env(QREC_FINGER_CHANNEL)]
+if { [info exists ::env(QREC_FINGER_CHANNELS)] && $::env(QREC_FINGER_CHANNELS) != "" } {
+  set channels $::env(QREC_FINGER_CHANNELS)
+}
+lassign $channels south_channel middle_channel north_channel east_channel fifo_channel
+set west_height [expr { 6 * $single_port_height + $south_channel + $middle_channel + $north_channel }]
+set east_height [expr { $keepout_y - $margin_y + 2 * $single_port_height + $east_channel
+                        + 2 * $two_port_height + $fifo_channel }]
 if { $west_height > $core_height || $east_height > $core_height } {
   utl::error FLW 901 "Core height $core_height um is too low for the macro stacks (west $west_height um, east $east_height um)."
 }

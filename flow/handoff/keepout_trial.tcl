@@ -38,9 +38,9 @@ if { [info exists ::env(HANDOFF_TRIAL_GROW)] } {
   set grow $::env(HANDOFF_TRIAL_GROW)
 }
 lassign $grow grow_sites grow_rows
-set keepout_x [expr { int(floor($block_width * (1.0 - $::env(QREC_KEEPOUT_WIDTH)) / $site_width)) * $site_width }]
-set monitor_width [expr { $block_width - $keepout_x + $grow_sites * $site_width }]
-set monitor_height [expr { (int(ceil($block_height * $::env(QREC_KEEPOUT_HEIGHT) / $row_height)) + $grow_rows) * $row_height }]
+lassign $::env(QREC_KEEPOUT_SIZE) keepout_width keepout_height
+set monitor_width [expr { (int(ceil(round($keepout_width * $dbu) / double($site_width))) + $grow_sites) * $site_width }]
+set monitor_height [expr { (int(ceil(round($keepout_height * $dbu) / double($row_height))) + $grow_rows) * $row_height }]
 
 # Write a stand-in monitor that blocks the layers of a small analog macro
 set monitor_layers {Metal1 Metal2 Metal3 Metal4}

@@ -84,10 +84,15 @@ for { set round 1 } { $round <= $::env(QREC_CONGESTION_ROUNDS) } { incr round } 
     if { $net == "NULL" } {
       utl::error FLW 988 "The congestion report names net $name, which the design lacks."
     }
+    # A clock tap is dont_touch, so it is released for the moment
     foreach iterm [$net getITerms] {
       if { ![$iterm isOutputSignal] } {
+        set inst [$iterm getInst]
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
         $iterm disconnect
         $iterm connect $net
+        $inst setDoNotTouch $held
         break
       }
     }
