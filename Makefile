@@ -3,6 +3,19 @@
 BUILD ?= build
 THREADS ?= 4
 
+# Outline of the layout: full (releases 1.0 to 1.1) or compact (release 1.2's
+# derivative). The compact outline lays out the same netlist in build/compact,
+# and its sign-off levels are qrec-compact and qrec-compact-holdoff.
+QREC_OUTLINE ?= full
+export QREC_OUTLINE
+LAYOUT_BUILD = $(if $(filter full,$(QREC_OUTLINE)),$(BUILD),$(BUILD)/$(QREC_OUTLINE))
+LEVEL_full = qrec
+LEVEL_compact = qrec-compact
+LEVEL = $(LEVEL_$(QREC_OUTLINE))
+SIGNOFF_CONFIG = signoff/$(subst -,_,$(LEVEL)).toml
+HOLDOFF_LEVEL = $(LEVEL)-holdoff
+HOLDOFF_CONFIG = signoff/$(subst -,_,$(HOLDOFF_LEVEL)).toml
+
 .PHONY: all cases model-test bench ci signoff
 
 all: ci
@@ -25,7 +38,7 @@ EARLY_DESIGN ?= $(SYNTH_NETLIST)
 
 .PHONY: early
 early: $(EARLY_DESIGN)
-	signoff run signoff/qrec.toml --early $(EARLY_DESIGN) --out $(BUILD)/signoff-early -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DESIGN) --out $(LAYOUT_BUILD)/signoff-early -j $(THREADS)
 
 # Own gate-level checks
 -include tests/tests.mk
@@ -39,50 +52,114 @@ cases-check:
 bench-check:
 	signoff run signoff/qrec.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci -j $(THREADS)
 
-ci: model-test cases-check bench-check rtl-equiv synth ci-flow equivalence early
+ci: model-test cases-check bench-check rtl-equiv synth ci-flow equivalence early ci-compact
 
-# Sign-off of both revisions from a clean build
-# The holdoff revision is made from the base's final database. Both sign-off
-# runs go side by side, each with THREADS jobs, and the project's own checks
-# follow on both layouts. The whole DRC deck starts beside them, with
-# DRC_FULL_THREADS jobs a revision, since its latch-up rule set runs on one
-# core for hours and each other rule set takes up to 4.3 GB. The scan shift and four-state simulations are make
-# targets of their own, named in SIGNOFF_SIMS, so sign-off fails while either
-# is missing.
+# The compact outline's floorplan through global placement, with the same
+# checks, its floorplan check and the early sign-off of its level
+.PHONY: ci-compact
+ci-compact:
+	$(MAKE) --no-print-directory ci-flow early QREC_OUTLINE=compact
+
+# Sign-off of all four levels from a clean build
+# Each outline's holdoff revision is made from that outline's base final
+# database. The two outlines are laid out side by side, each with FLOW_CORES
+# jobs a stage. The whole DRC deck then starts on the compact outline's two
+# GDS, with DRC_FULL_THREADS jobs a revision, since its latch-up rule set runs
+# on one core for hours and each other rule set takes up to 4.3 GB. Beside it
+# the sign-off runs go two at a time, an outline's two revisions together,
+# each with THREADS jobs, and the project's own checks follow on all four
+# layouts. Release 1.1's two layouts are compared with the digests of its
+# release run, which stands in for a second run of their whole deck. The scan
+# shift and four-state simulations are make targets of their own, named in
+# SIGNOFF_SIMS, so sign-off fails while either is missing.
 SIGNOFF_SIMS ?= scan-check xcheck
 SIGNOFF_FLAGS ?=
-HOLDOFF_SIGNOFF_OUT ?= $(BUILD)/signoff/qrec-holdoff
+HOLDOFF_SIGNOFF_OUT ?= $(BUILD)/signoff/$(HOLDOFF_LEVEL)
+SIGNOFF_OUTLINES = full compact
+SIGNOFF_LOGS = $(BUILD)/signoff
 
-.PHONY: signoff
-signoff:
-	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(HOLDOFF_DIR) $(HANDOFF_DIR) $(BUILD)/signoff
-	$(MAKE) --no-print-directory synth
+.PHONY: signoff layouts own-checks release-compare
+
+# Both revisions of one outline to GDS, with their hand-off views
+layouts:
 	$(MAKE) --no-print-directory gds
 	$(MAKE) --no-print-directory holdoff-gds
 	$(MAKE) --no-print-directory handoff
-	@mkdir -p $(BUILD)/signoff; status=0; \
-	$(MAKE) --no-print-directory drc-full THREADS=$(DRC_FULL_THREADS) > $(BUILD)/signoff/drc-full.log 2>&1 & deck=$$!; \
-	signoff run signoff/qrec.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) \
-	  > $(BUILD)/signoff/qrec.log 2>&1 & base=$$!; \
-	signoff run signoff/qrec_holdoff.toml --out $(HOLDOFF_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) \
-	  > $(BUILD)/signoff/qrec-holdoff.log 2>&1 & revision=$$!; \
-	wait $$base || status=1; \
-	wait $$revision || status=1; \
-	cat $(BUILD)/signoff/qrec.log $(BUILD)/signoff/qrec-holdoff.log; \
-	echo "signoff: own checks of the base revision"; \
+
+# The project's own checks on both revisions of one outline
+own-checks:
+	@status=0; \
+	echo "signoff: own checks of $(LEVEL)"; \
 	for target in $(SIGNOFF_SIMS); do \
 	  $(MAKE) --no-print-directory $$target GATE_NETLIST=$(FLOW_FINAL)/6_final.v || status=1; \
 	done; \
 	$(MAKE) --no-print-directory flow-final-checks || status=1; \
-	echo "signoff: own checks of the holdoff revision"; \
+	echo "signoff: own checks of $(HOLDOFF_LEVEL)"; \
 	$(MAKE) --no-print-directory holdoff-gate-checks || status=1; \
 	$(MAKE) --no-print-directory holdoff-final-checks || status=1; \
+	exit $$status
+
+# Release 1.1's rebuilt layouts against the digests of release run 14
+# The check must also refuse the holdoff revision's files as the base's.
+RELEASE_DIGESTS = tests/cases/release_11/layout_digests.txt
+
+release-compare:
+	@status=0; \
+	$(PYTHON) flow/checks/same_layout.py --revision base --def $(FLOW_WORK)/final.def \
+	  --gds $(FLOW_WORK)/final.gds --against $(RELEASE_DIGESTS) || status=1; \
+	$(PYTHON) flow/checks/same_layout.py --revision holdoff --def $(HOLDOFF_RESULTS)/6_final.def \
+	  --gds $(HOLDOFF_RESULTS)/6_final.gds --against $(RELEASE_DIGESTS) || status=1; \
+	mkdir -p $(HOLDOFF_WORK); \
+	$(PYTHON) flow/checks/same_layout.py --revision base --def $(HOLDOFF_RESULTS)/6_final.def \
+	  --gds $(HOLDOFF_RESULTS)/6_final.gds --against $(RELEASE_DIGESTS) > $(HOLDOFF_WORK)/same_layout_swapped.log; \
+	code=$$?; grep "^check" $(HOLDOFF_WORK)/same_layout_swapped.log | sed 's/^check /  holdoff as base: /'; \
+	if [ $$code -ne 1 ]; then echo "check same_layout_refuses_swapped: FAIL exit $$code"; status=1; \
+	else echo "check same_layout_refuses_swapped: PASS"; fi; \
+	if [ $$status -ne 0 ]; then echo "release-compare: FAIL"; exit 1; fi; \
+	echo "release-compare: PASS release 1.1's two layouts rebuild equal to release run 14's"
+
+.PHONY: signoff
+signoff:
+	rm -rf $(SYNTH_DIR) $(BUILD)/flow $(BUILD)/compact $(HOLDOFF_DIR) $(BUILD)/handoff $(SIGNOFF_LOGS)
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory holdoff-synth
+	@mkdir -p $(SIGNOFF_LOGS); status=0; pids=""; \
+	for outline in $(SIGNOFF_OUTLINES); do \
+	  echo "signoff: layouts of the $$outline outline, log in $(SIGNOFF_LOGS)/layouts-$$outline.log"; \
+	  $(MAKE) --no-print-directory layouts QREC_OUTLINE=$$outline > $(SIGNOFF_LOGS)/layouts-$$outline.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for outline in $(SIGNOFF_OUTLINES); do grep "^handoff.*PASS\|^handoff.*FAIL\|^check" $(SIGNOFF_LOGS)/layouts-$$outline.log; done; \
+	if [ $$status -ne 0 ]; then echo "signoff: FAIL, a layout was not built"; exit 1; fi; \
+	$(MAKE) --no-print-directory drc-full QREC_OUTLINE=compact THREADS=$(DRC_FULL_THREADS) \
+	  > $(SIGNOFF_LOGS)/drc-full.log 2>&1 & deck=$$!; \
+	for outline in $(SIGNOFF_OUTLINES); do \
+	  $(MAKE) --no-print-directory signoff-pair QREC_OUTLINE=$$outline || status=1; \
+	done; \
+	for outline in $(SIGNOFF_OUTLINES); do \
+	  $(MAKE) --no-print-directory own-checks QREC_OUTLINE=$$outline || status=1; \
+	done; \
+	$(MAKE) --no-print-directory release-compare QREC_OUTLINE=full || status=1; \
 	wait $$deck || status=1; \
-	cat $(BUILD)/signoff/drc-full.log; \
+	cat $(SIGNOFF_LOGS)/drc-full.log; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; else echo "signoff: PASS"; fi; \
 	exit $$status
 
-# The kit's whole DRC deck on both revisions' final GDS
+# Sign-off of one outline's two revisions, side by side
+.PHONY: signoff-pair
+signoff-pair:
+	@mkdir -p $(SIGNOFF_LOGS); status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) \
+	  > $(SIGNOFF_LOGS)/$(LEVEL).log 2>&1 & base=$$!; \
+	signoff run $(HOLDOFF_CONFIG) --out $(HOLDOFF_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) \
+	  > $(SIGNOFF_LOGS)/$(HOLDOFF_LEVEL).log 2>&1 & revision=$$!; \
+	wait $$base || status=1; \
+	wait $$revision || status=1; \
+	cat $(SIGNOFF_LOGS)/$(LEVEL).log $(SIGNOFF_LOGS)/$(HOLDOFF_LEVEL).log; \
+	exit $$status
+
+# The kit's whole DRC deck on both revisions' final GDS, of one outline
 # A release run of over 10,000 cells leaves the kit's extra rules out, so the
 # drc check runs again without the release bars, on the same layouts. Its
 # latch-up rule set runs on one core for about three hours. Each run must end
@@ -93,14 +170,14 @@ DRC_FULL_THREADS ?= 3
 .PHONY: drc-full
 drc-full:
 	@mkdir -p $(DRC_FULL_OUT); status=0; \
-	echo "drc-full: the whole deck on both revisions, logs in $(DRC_FULL_OUT)"; \
-	signoff run signoff/qrec.toml --only drc --out $(DRC_FULL_OUT)/qrec -j $(THREADS) \
-	  > $(DRC_FULL_OUT)/qrec.log 2>&1 & base=$$!; \
-	signoff run signoff/qrec_holdoff.toml --only drc --out $(DRC_FULL_OUT)/qrec-holdoff -j $(THREADS) \
-	  > $(DRC_FULL_OUT)/qrec-holdoff.log 2>&1 & revision=$$!; \
+	echo "drc-full: the whole deck on $(LEVEL) and $(HOLDOFF_LEVEL), logs in $(DRC_FULL_OUT)"; \
+	signoff run $(SIGNOFF_CONFIG) --only drc --out $(DRC_FULL_OUT)/$(LEVEL) -j $(THREADS) \
+	  > $(DRC_FULL_OUT)/$(LEVEL).log 2>&1 & base=$$!; \
+	signoff run $(HOLDOFF_CONFIG) --only drc --out $(DRC_FULL_OUT)/$(HOLDOFF_LEVEL) -j $(THREADS) \
+	  > $(DRC_FULL_OUT)/$(HOLDOFF_LEVEL).log 2>&1 & revision=$$!; \
 	wait $$base || status=1; \
 	wait $$revision || status=1; \
-	for name in qrec qrec-holdoff; do \
+	for name in $(LEVEL) $(HOLDOFF_LEVEL); do \
 	  log=$(DRC_FULL_OUT)/$$name.log; \
 	  cat $$log; \
 	  if ! grep -q "^ *PASS  *drc " $$log; then echo "drc-full $$name: FAIL, no passed drc check"; status=1; \

@@ -21,7 +21,7 @@ HANDOFF_CAP_SCALE_fast = 0.88
 
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 	@$(handoff_compare)
-	@$(if $(filter full,$(QREC_OUTLINE)),$(MAKE) --no-print-directory handoff-shapes,echo "handoff: the $(QREC_OUTLINE) outline has its own outline and pins, so its abstract is not held to release 1.0.1's shapes")
+	@$(if $(filter full,$(QREC_OUTLINE)),$(MAKE) --no-print-directory handoff-shapes,$(MAKE) --no-print-directory handoff-pin-order)
 	@$(MAKE) --no-print-directory handoff-trial
 	@echo "handoff: PASS, views in $(HANDOFF_DIR)"
 
@@ -159,3 +159,25 @@ handoff-shapes:
 	    --against $(HANDOFF_SHAPES) || exit 1; \
 	done
 
+
+# Another outline has its own outline and pin positions, so its abstract is
+# not held to release 1.0.1's shapes. Its pins keep release 1.1's names,
+# edges and order instead, and the check must refuse a list in which two
+# pins have traded places.
+RELEASE_PINS = flow/handoff/qrec_pins.csv
+
+.PHONY: handoff-pin-order
+handoff-pin-order:
+	@status=0; \
+	$(PYTHON) flow/handoff/pin_order.py --pins $(HANDOFF_DIR)/base/qrec_pins.csv --against $(RELEASE_PINS) || status=1; \
+	$(PYTHON) -c 'import sys; lines = open(sys.argv[1]).read().splitlines(); \
+	  rows = [k for k, line in enumerate(lines) if line.split(",")[0] in ("ev0_data[0]", "ev0_data[1]")]; \
+	  a, b = (lines[k].split(",") for k in rows); a[5], b[5] = b[5], a[5]; \
+	  lines[rows[0]], lines[rows[1]] = ",".join(a), ",".join(b); print("\n".join(lines))' \
+	  $(HANDOFF_DIR)/base/qrec_pins.csv > $(HANDOFF_DIR)/pins_swapped.csv; \
+	$(PYTHON) flow/handoff/pin_order.py --pins $(HANDOFF_DIR)/pins_swapped.csv --against $(RELEASE_PINS) \
+	  > $(HANDOFF_DIR)/pins_swapped.log; code=$$?; \
+	grep "^check" $(HANDOFF_DIR)/pins_swapped.log | sed 's/^check /  two pins swapped: /'; \
+	if [ $$code -ne 1 ]; then echo "check pin_order_refuses_swapped: FAIL exit $$code"; status=1; \
+	else echo "check pin_order_refuses_swapped: PASS"; fi; \
+	exit $$status

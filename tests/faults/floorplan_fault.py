@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Planted floorplan faults: a flipped macro and a cell in the keep-out, or a filler at the keep-out's edge"""
+"""Planted floorplan faults: a flipped macro and a cell in the keep-out, a filler at the keep-out's edge, or a keep-out sized from the die"""
 
 import argparse
 import os
@@ -39,15 +39,51 @@ def plant_filler(arguments):
     return 0
 
 
+def shrink_keepout(arguments):
+    """Size the keep-out's blockages as fractions of the die, rounded outwards to the site grid."""
+    width_fraction, height_fraction = arguments.keepout_fraction
+    pairs = [(arguments.input, arguments.output)]
+    if arguments.placed_input:
+        pairs.append((arguments.placed_input, arguments.placed_output or arguments.placed_input))
+    for source, target in pairs:
+        with open(source) as handle:
+            text = handle.read()
+        die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+        if not die:
+            print(f"floorplan fault: no DIEAREA in {source}")
+            return 2
+        x1, y1, x2, y2 = map(int, die.groups())
+        core_x, core_y = 11520, 11340
+        left = core_x + (x2 - round(width_fraction * (x2 - x1)) - core_x) // 480 * 480
+        top = core_y + -(-(y1 + round(height_fraction * (y2 - y1)) - core_y) // 3780) * 3780
+        corner = re.compile(rf"RECT \( (-?\d+) {y1} \) \( {x2} (-?\d+) \)")
+        text, count = corner.subn(f"RECT ( {left} {y1} ) ( {x2} {top} )", text)
+        if not count:
+            print(f"floorplan fault: no keep-out blockage in {source}")
+            return 2
+        os.makedirs(os.path.dirname(os.path.abspath(target)), exist_ok=True)
+        with open(target, "w") as handle:
+            handle.write(text)
+        print(f"floorplan fault: {count} keep-out blockages of {source} set to {(x2 - left) / 1000:.2f} x "
+              f"{(top - y1) / 1000:.2f} um ({width_fraction:g} by {height_fraction:g} of the die), written to {target}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--input", default=PLACED, help="placed DEF to copy")
     parser.add_argument("--output", default=PLACED, help="where the damaged copy goes")
     parser.add_argument("--filler", action="store_true", help="plant the filler in a final GDS instead")
     parser.add_argument("--size", default=SIZE, help="figures of the floorplan sizing, for --filler")
+    parser.add_argument("--keepout-fraction", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="size the keep-out as these fractions of the die instead")
+    parser.add_argument("--placed-input", help="a second DEF whose keep-out is sized too, for --keepout-fraction")
+    parser.add_argument("--placed-output", help="where its copy goes; default over it")
     arguments = parser.parse_args()
     if arguments.filler:
         return plant_filler(arguments)
+    if arguments.keepout_fraction:
+        return shrink_keepout(arguments)
 
     with open(arguments.input) as handle:
         text = handle.read()
