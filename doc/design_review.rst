@@ -194,3 +194,46 @@ followed.
      - minor
      - Renewed from release run 13, the RTL freeze moved to the ring window's commit.
      - section Results
+
+Release 1.2
+-----------
+
+The plan of the compact derivative (specification, section Compact
+derivative) was reviewed in the same way before its layout, against the
+requirements, the specification and release 1.1's layouts. The findings and
+what became of them are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Number
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - Cells fill about 31% of release 1.1's free rows but 46 to 48% of the derivative's (51 to 52% after repair), so release 1.1's placement density of 0.45 is refused, and 0.55 had left gcell edges over at the finger mouths.
+     - serious
+     - Every stage setting is derived again for the outline (specification, section Compact derivative), the mouth caps are kept, and detailed routing starts only after a global route with no edge over. A density of 0.62 left 13 edges over at the middle record finger's mouth. Density 0.70, a 16.32 um core margin and the west stack's spare height in the middle finger's channel left none.
+     - run 16 (trials 16a to 16i), the overflow check of both derivative layouts in run 17
+   * - C2
+     - The as-built keep-out is 518.40 by 434.70 um, the monitor's size. A fifth by a quarter of the derivative's die would be about 465 by 388 um, smaller than the monitor.
+     - serious
+     - The keep-out is set as an absolute size at the south-east corner (about 22% of the width by 28% of the height) with release 1.1's layer clearances, and the floorplan check holds the blockage to that size.
+     - the floorplan check's keepout_size, and the planted fault floorplan_keepout_fifth_by_quarter in qrec-compact's sign-off
+   * - C3
+     - One rule-set process of the whole DRC deck takes up to 4.3 GB, the latch-up set runs on one core for nearly four hours, and it was once killed for memory beside two sign-offs. Four whole decks beside four sign-offs would not fit.
+     - moderate
+     - ``make signoff`` runs the whole deck on the derivative's two GDS only, three jobs each, and the sign-off runs two at a time beside it. Release 1.1's layouts are compared with release run 14's digests instead, which stands in for a second run of their decks.
+     - ``make drc-full QREC_OUTLINE=compact``, ``make release-compare``
+   * - C4
+     - Release 1.1's north pins run to x = 1883 um, over the derivative's hit FIFO macros, which start at x = 1622 um.
+     - serious
+     - The derivative has its own committed pin positions with release 1.1's names, edges and order, the north pins between the stacks.
+     - the pin order check and its planted swap in ``make handoff``, sign-off's rebuilt check of the committed file, the floorplan check's pin_sides
+   * - C5
+     - The comb fits only just: the west stack ends about 1.5 um below the core's north edge, the east stack leaves a few um of rows between its fingers, and the spine is about 600 to 617 um between the halos (877 um in release 1.1).
+     - moderate
+     - The floorplan keeps the comb. Where the middle finger did not close, its channel took the west stack's spare height from the data flow (specification, section Compact derivative). The utilization was not relaxed.
+     - the floorplan's fit check, the floorplan check's macro_comb and utilization, run 16

@@ -131,7 +131,7 @@ says = "rtl-equiv: reorder: FAIL"
 # Planted faults of the project's own layout checks
 [[fault]]
 name = "floorplan_flipped_macro"
-build = "python3 tests/faults/floorplan_fault.py"
+build = "python3 tests/faults/floorplan_fault.py --input build/compact/flow/results/ihp-sg13g2/qrec/base/3_place.def --output build/compact/flow/results/ihp-sg13g2/qrec/base/3_place.def"
 command = "python3 flow/check_floorplan.py --config flow/config.mk --outline compact --floorplan build/compact/flow/results/ihp-sg13g2/qrec/base/2_floorplan.def --placed build/compact/flow/results/ihp-sg13g2/qrec/base/3_place.def --size build/compact/flow/reports/ihp-sg13g2/qrec/base/2_floorplan_size.rpt --chains build/compact/flow/reports/ihp-sg13g2/qrec/base/3_scan_chains.rpt"
 says = "check macro_comb: FAIL"
 needs = ["build/compact/flow/results/ihp-sg13g2/qrec/base/2_floorplan.def", "build/compact/flow/results/ihp-sg13g2/qrec/base/3_place.def", "build/compact/flow/reports/ihp-sg13g2/qrec/base/2_floorplan_size.rpt", "build/compact/flow/reports/ihp-sg13g2/qrec/base/3_scan_chains.rpt"]
@@ -147,7 +147,7 @@ needs = ["build/compact/flow/results/ihp-sg13g2/qrec/base/2_floorplan.def", "bui
 
 [[fault]]
 name = "tm2_wide_line_beside_strap"
-build = "python3 tests/faults/tm2_fault.py --output build/compact/flow/final.gds"
+build = "python3 tests/faults/tm2_fault.py --input build/compact/flow/final.gds --output build/compact/flow/final.gds"
 command = "python3 flow/checks/tm2_spacing.py build/compact/flow/final.gds"
 says = "check tm2_spacing: FAIL"
 needs = ["build/compact/flow/final.gds"]
