@@ -41,5 +41,12 @@ export QREC_PIN_ORDER = $(abspath $(FLOW_DIR)/handoff/qrec_compact_pins.csv)
 export PLACE_DENSITY = 0.70
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8
 
+# Holdoff ECO
+# The post-route trim weakens early leaves, and the ECO stage takes the
+# earliest leaf in reach, so a capture or count flop 60 to 170 um from every
+# register of its leaf made that leaf 45 to 57 ps late (163 ps of skew). A new
+# flop goes beside a register of a leaf within 40 um instead.
+export QREC_HOLDOFF_STUB_LIMIT = 40
+
 # Pictures
 export QREC_CORNER_IMAGE_AREA = 1600 0 2324.64 560
