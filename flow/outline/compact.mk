@@ -47,6 +47,11 @@ export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8
 # register of its leaf made that leaf 45 to 57 ps late (163 ps of skew). A new
 # flop goes beside a register of a leaf within 40 um instead.
 export QREC_HOLDOFF_STUB_LIMIT = 40
+# Wires from the count flops to the write stage run up to 580 um across the
+# spine, and the router's estimates put the slew of such a net more than 20%
+# under sign-off's extraction (1.49 ns against a limit of 1.38 ns), so the
+# stage mends the new cells' nets from 25% below the limit.
+export QREC_HOLDOFF_SLEW_MARGIN = 25
 
 # Pictures
 export QREC_CORNER_IMAGE_AREA = 1600 0 2324.64 560
