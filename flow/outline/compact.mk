@@ -52,6 +52,11 @@ export QREC_HOLDOFF_STUB_LIMIT = 40
 # under sign-off's extraction (1.49 ns against a limit of 1.38 ns), so the
 # stage mends the new cells' nets from 25% below the limit.
 export QREC_HOLDOFF_SLEW_MARGIN = 25
+# The trim left some early leaves on a buffer of size 1, and a new flop on one
+# of them (0.166 ns at the slow corner in the base) came to 155 ps of clock
+# slew at the typical corner, where sign-off allows 150 ps. A leaf over
+# 0.150 ns in the base, 138 of 1,421, takes no new flop.
+export QREC_HOLDOFF_CLOCK_SLEW = 0.150
 
 # Pictures
 export QREC_CORNER_IMAGE_AREA = 1600 0 2324.64 560
