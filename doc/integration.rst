@@ -336,6 +336,146 @@ longest clock-to-output of the slow view at ``scan_out[0]`` is 4.515 ns in the
 base and 4.571 ns in the holdoff revision), so time the chip with the views of
 the revision that it takes.
 
+Compact derivative
+------------------
+
+Release 1.2 also delivers a derivative of the block for a smaller slot: the
+same design in a 2324.64 by 1549.80 um outline. Its ports, pin names and pin
+order, function, constraints, supplies, clocks, resets and scan controls are
+those of release 1.1, and it comes in the same two revisions. The holdoff
+revision is the derivative's routed base with 214 cells added by the same
+ECO, none of the base's moved. The outline, keep-out position, pin positions,
+abstract and views are the derivative's own. The chip takes either release
+1.1's block or the derivative, with all of its views from that one. Release
+1.1's views above are unchanged. The figures in this section come from run
+17, which built the derivative's layouts and ran their sign-off without the
+release bars and without the drc check, and the
+specification derives the floorplan behind them (section Compact derivative).
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff QREC_OUTLINE=compact`` builds the views of both revisions into
+``build/compact/handoff/base`` and ``build/compact/handoff/holdoff``. Each
+holds the files of section Views, and the target makes the same checks and
+the same trial in a placer, with a stand-in monitor of the keep-out's size.
+The abstract is not compared with release 1.0.1's shapes, since the outline
+differs. The target holds the pin list to release 1.1's names, directions,
+edges, order and layers instead, and fails unless it refuses a list in which
+two pins have traded places.
+
+Outline
+~~~~~~~
+
+The derivative is a 2324.64 by 1549.80 um rectangle (3.603 mm2), wider than
+tall. Its origin is the south-west corner of the die, with ``ORIGIN 0 0`` in
+the abstract and the GDS's bounding box from (0, 0) to (2324.64, 1549.80).
+
+Pin positions
+~~~~~~~~~~~~~
+
+The pins are on Metal2, 0.20 um wide and 0.72 um deep, at the south and north
+edges only, in release 1.1's order. Their positions are committed in
+``flow/handoff/qrec_compact_pins.csv``, and sign-off holds the pin list of the
+built views equal to that file.
+
+==========  ================================================  ====================
+Edge        Pins, from west to east (x, um)                   Span (x, um)
+==========  ================================================  ====================
+south       ``ev0_*`` (970.08 to 1001.76), ``ev1_*``          970.08 to 1524.00
+            (1105.44 to 1137.12), ``clk_core``,
+            ``rst_core_n``, ``scan_en``, ``scan_mode`` and
+            ``scan_in[7:0]`` (1176.48 to 1187.04), ``ev2_*``
+            (1459.68 to 1491.36), ``ev3_*`` (1492.32 to
+            1524.00)
+north       ``scan_out[7:0]`` with ``clk_link`` among them    868.32 to 1612.32
+            (868.32 to 1547.04), ``rst_link_n`` (1548.00),
+            then ``hit_*`` (1548.96 to 1612.32)
+==========  ================================================  ====================
+
+The south pins (148) sit between the west macro stack and the keep-out, and
+the north pins (77) between the west stack and the hit FIFO macros, which
+take the north-east of the die from x = 1622.40 um. The loads and drivers
+that the constraints assume, and the repeaters that the north pins need, are
+those of section Pins.
+
+Corner keep-out
+~~~~~~~~~~~~~~~
+
+The south-east corner, from x = 1806.24 um to the east edge and from the south
+edge to y = 434.70 um, is reserved for the monitor. It is 518.40 by 434.70 um,
+the size of release 1.1's keep-out and the monitor's own, which is 22.3% of
+the derivative's width by 28.0% of its height, not a fifth by a quarter. The
+abstract's OVERLAP shapes and the obstructions of every metal layer are the
+two rectangles from (0, 0) to (1806.24, 1549.80) and from (1806.24, 434.70)
+to (2324.64, 1549.80), and SIZE is the whole rectangle, as section Keep-out
+describes for release 1.1. The final database fences the corner for an ECO
+in the same way.
+
+The block keeps the clearances of section The layout at the corner's edges,
+and the monitor keeps the distances of that table's last column. The
+floorplan check found no layer of the derivative's final layouts closer to
+the corner than its clearance. The column "This build" of that table gives
+release 1.1's layouts, and its distances were not reported again for the
+derivative.
+
+Supply straps and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The supply pins are the top straps, as in section Supply, over the whole die
+except the keep-out:
+
+==========  ===========  =====  ========  ===================================
+Layer       Direction    Width  Pitch     Shapes in the abstract, VDD and VSS
+==========  ===========  =====  ========  ===================================
+TopMetal1   vertical     4 um   100 um    64 and 64
+TopMetal2   horizontal   6 um   100 um    41 and 43
+==========  ===========  =====  ========  ===================================
+
+The block's own drop, fed over its TopMetal2 straps, was 0.086% on the worst
+rail (VSS, 1.03 mV) in both revisions, at the workload's 45.8 mW on the base.
+As in section Supply, the chip's share of the 3% is what is left after the
+block's.
+
+Clock insertion delays
+~~~~~~~~~~~~~~~~~~~~~~
+
+The clocks, their frequencies and the reset rules are those of section Clocks
+and resets. The insertion delays to the registers differ, because the tree is
+the derivative's. The figures are from the project's clock check on the final
+layouts of run 17.
+
+==========  ===========  ===================  ===================  ===================
+Clock       Revision     Slow                 Typical              Fast
+==========  ===========  ===================  ===================  ===================
+clk_core    base         2.146 to 2.254 ns    1.369 to 1.449 ns    0.918 to 0.984 ns
+clk_core    holdoff      2.147 to 2.292 ns    1.370 to 1.462 ns    0.919 to 0.989 ns
+clk_link    both         1.395 to 1.406 ns    0.882 to 0.889 ns    0.593 to 0.599 ns
+==========  ===========  ===================  ===================  ===================
+
+As with release 1.1, the timing views count the block's tree inside their
+arcs, so balance the chip's tree to the clock pin of the view.
+
+Scan chains
+~~~~~~~~~~~
+
+The chains are stitched by location, as in section Scan, so their lengths
+are the derivative's. The modes and the shift constraints are unchanged.
+
+=====  ========  =====  =======
+Chain  Clock     Base   Holdoff
+=====  ========  =====  =======
+0      clk_core  1,034  1,044
+1      clk_core  1,035  1,043
+2      clk_core  1,035  1,036
+3      clk_core  1,035  1,042
+4      clk_core  1,035  1,043
+5      clk_core  1,035  1,043
+6      clk_core  1,035  1,053
+7      clk_link  399    399
+total            7,643  7,703
+=====  ========  =====  =======
+
 What the chip provides
 ----------------------
 

@@ -580,6 +580,297 @@ after placement, after the clock tree and after global routing, and the
 post-route repair mends every pin within 10% of either limit on the extracted
 layout, because routed nets extract up to 12% more slew than the estimates.
 
+Compact derivative
+------------------
+
+Release 1.2 adds a derivative of the block for a smaller slot on the chip. It
+is release 1.1's design laid out again in a 3:2 outline at 65 to 66%
+utilization. The RTL, the synthesized netlist, the constraints, clocks and
+modes, the port names, the pin order and the testbench are those of release
+1.1, and so are the targets. The floorplan, the pin positions, the power grid,
+the clock tree and the layout are the derivative's. Both revisions are built
+on it, the holdoff revision by the same ECO stage on the derivative's routed
+base. Release 1.1's two layouts stay as they are.
+
+The two outlines share the layout scripts. The settings in which they differ
+are kept per outline in ``flow/outline/full.mk`` and
+``flow/outline/compact.mk``, and ``flow/config.mk`` reads the one that
+``QREC_OUTLINE`` names. You build the derivative with ``make layouts
+QREC_OUTLINE=compact``, which writes to ``build/compact/``. Its sign-off levels
+are ``qrec-compact`` and ``qrec-compact-holdoff``, which keep release 1.1's
+limits and add a die area of 3,560,000 to 3,625,000 um2.
+
+The derivative's figures below come from run 17, which built its layouts and
+ran their sign-off without the release bars and without the drc check, and
+those of release 1.1 from its own layouts in the same
+flow. The floorplan trials that set the derivative's stage settings are run 16.
+
+Outline
+~~~~~~~
+
+Utilization is measured as in section Floorplan: the cell area at the
+floorplan, with each flop counted as its scan flop, plus the macro area,
+over the core area with the keep-out included. The netlist and the macros are
+those of release 1.1, so only the core changes.
+
+=============================  ==========================  ==========================
+Quantity                       Release 1.1                 Derivative
+=============================  ==========================  ==========================
+logic and tie cells            272,887.6 um2               the same
+7,643 flops as scan flops      485,361.1 um2               the same
+14 macros                      1,539,469.1 um2             the same
+total                          2,297,717.7 um2             the same
+target utilization             52%                         65.5%
+core                           2568.00 by 1704.78 um,      2292.00 by 1527.12 um,
+                               451 rows of 5,350 sites     404 rows of 4,775 sites
+core area                      4,377,875 um2               3,500,159 um2
+utilization                    52.48%                      65.65%
+core margin (east and west,    11.52 um (24 sites),        16.32 um (34 sites),
+north and south)               11.34 um (3 rows)           11.34 um (3 rows)
+die                            2591.04 by 1727.46 um,      2324.64 by 1549.80 um,
+                               4.476 mm2                   3.603 mm2
+=============================  ==========================  ==========================
+
+Release 1.1 keeps the outline of release 1.0, whose rows and sites are set in
+its outline file. The derivative is sized by the floorplan from its target
+instead. At 65.5%, the middle of the specification's range, the core must hold
+2,297,717.7 / 0.655 = 3,507,966 um2. A die of aspect 1.5 with the margins
+above, (W - 2 x 16.32)(W / 1.5 - 2 x 11.34) = 3,507,966, is 2327.22 by
+1551.48 um. The core height is rounded to 404 rows of 3.78 um (1527.12 um),
+which makes the die 1549.80 um tall. The core width is then the whole number
+of 0.48 um sites that brings the die nearest 1.5 times that height, 4,775 sites
+(2292.00 um). Rounding the rows down raises the utilization to 65.65%, inside
+the range, and the die area of 3,602,727 um2 is inside sign-off's window.
+
+Keep-out
+~~~~~~~~
+
+The keep-out keeps its size as built in release 1.1, 518.40 by 434.70 um, which
+is the monitor's. It takes the south-east corner, from x = 1806.24 um to the
+east edge and from the south edge to y = 434.70 um. A fifth of the derivative's
+width by a quarter of its height would be only 464.93 by 387.45 um (465.12 by
+389.34 um rounded outwards to the site grid), which is smaller than the
+monitor. ``QREC_KEEPOUT_SIZE`` therefore gives the size in um in both outlines,
+and the floorplan check holds the corner's placement blockage to it. On the
+derivative the keep-out is 22.30% of the width by 28.05% of the height
+(518.40 / 2324.64 and 434.70 / 1549.80), against 20.01% by 25.16% in release
+1.1.
+
+The layer clearances are release 1.1's. The rows beside the corner end one
+site (0.48 um) short of it, which trims 112 of the 404 rows, and each layer
+keeps at least 0.18 um from it (integration notes, section The layout at the
+corner's edges).
+
+Macro stacks and fingers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The comb is that of section Floorplan. A record macro is 784.48 by 191.34 um,
+a baseline or pulse macro 416.64 by 191.34 um and a FIFO macro 685.49 by
+219.77 um. Each finger has a channel of its own, set by
+``QREC_FINGER_CHANNELS`` (116, 128 and 118 um for the west fingers from south
+to north, 120 um for the east bank finger and 120 um for the FIFO finger). The
+upper macro of a finger is placed on the row nearest the channel asked for, so
+a built channel can differ from it by up to half a row (1.89 um). The table
+gives the macro positions that the floorplan log of run 17 reports
+(``2_2_floorplan_macro.log``, lines ``Macro role x y orient name``).
+
+=====================  =====  ==========  ==========  ==========  ========  ========
+Finger                 Stack  West edge   South edge  North edge  Channel   Channel
+                              (x, um)     (y, um)     (y, um)     asked     built
+=====================  =====  ==========  ==========  ==========  ========  ========
+record 0 and 1         west   16.32       11.34       508.86      116       114.84
+record 2 and 3         west   16.32       517.86      1026.72     128       126.18
+pulse and baseline     west   16.32       1035.72     1537.02     118       118.62
+0 and 1
+baseline and pulse     east   1466.88     446.04      947.34      120       118.62
+2 and 3
+hit FIFO               east   1622.40     975.24      1535.21     120       120.43
+=====================  =====  ==========  ==========  ==========  ========  ========
+
+The west stack stands on the core's south edge. Its fingers are 497.52, 508.86
+and 501.30 um tall and 9.00 um apart where two macros stand back to back,
+1525.68 um in all, so its top is 1.44 um below the core's north edge
+(1538.46 um). In the east stack the bank finger starts 11.34 um above the
+keep-out, which is 8 um rounded up to the rows. It is 501.30 um tall, and
+27.90 um above it the FIFO finger (559.97 um) ends 3.25 um below the core's
+north edge, less than one row. Two rows (7.56 um) stay free across the east
+stack between the two fingers.
+
+The middle record finger has the widest channel because it carries about
+twice the wires of the others across its mouth. Counted on the routed wires
+of run 16, 318 nets cross it, against 147 at the south record finger, 175 at
+the west bank finger and 154 at the east bank finger. The west stack's six
+macros take 1148.04 um of the core's 1527.12 um height. Of the 379.08 um
+left, the two gaps between the fingers take 18.00 um and 1.44 um stays free at
+the top, so the three channels share 359.64 um. As built, the middle
+finger's channel is 11.34 um wider than the south record finger's and 7.56 um
+wider than the bank finger's.
+
+The core margin is 34 sites (16.32 um) on the east and west. The west stack
+blocks Metal2 to Metal4 over the whole core height (from y = 11.34 to
+1537.02 um), so the nets into the far ends of its channels can only run north
+and south in the corridor between the stack and the die's west edge. With
+release 1.1's margin of 24 sites (11.52 um), four gcell edges in that corridor
+beside record 2 stayed one track over their capacity in run 16.
+
+Spine
+~~~~~
+
+The spine is the strip that runs the whole height clear of macros, from the
+east edge of the west bank finger (x = 857.76 um) to the west edge of the east
+bank finger (x = 1466.88 um), 609.12 um wide. The halos are 8 um on a macro's
+pin edge and 4 um on its other edges (``QREC_HALO_PIN`` and
+``QREC_HALO_SIDE``), so the spine-facing sides keep 4 um each and 601.12 um
+remain between the halos. In release 1.1 the same edges are at x = 852.96 and
+1738.08 um, a spine of 885.12 um and 877.12 um between the halos. The
+derivative's spine is therefore 31.5% narrower (601.12 / 877.12) and carries
+the same bank wiring.
+
+Cell density
+~~~~~~~~~~~~
+
+The free rows are the rows left after the macros' halos and the keep-out,
+1,584,586 um2 in the derivative against 2,439,586 um2 in release 1.1 (the
+placer's available free area). The table gives the cells in them as the
+placer reports them at the start of global placement and after its repairs
+(``3_3_place_gp.log``, lines ``Utilization`` and ``Minimum Feasible
+Density``), and the standard-cell area of the final layout over the same free
+rows.
+
+==================================  ==================  ==================
+Cells in the free rows              Release 1.1         Derivative
+==================================  ==================  ==================
+at the start of global placement    759,849 um2,        759,849 um2,
+                                    31.15%              47.95%
+after the repairs of global         796,222 um2,        792,922 um2,
+placement                           32.64%              50.04%
+final layout, after all repairs     827,764 um2,        819,320 um2,
+                                    33.93%              51.71%
+==================================  ==================  ==================
+
+The placement density of the derivative is 0.70. A target below the minimum
+feasible density (cell area over free area, 0.5004 here) cannot be met, so
+release 1.1's 0.45 is out of reach. At 0.62 (run 16, trial 16a) the spine's
+logic spread into the middle record finger, and thirteen gcell edges stayed
+over their capacity after the rerouting rounds, ten of them at that finger's
+mouth. At 0.70 the spine's logic stays in the spine. Caps on the density inside
+the channels were tried in the same run and made the mouths worse, since the
+logic in a channel is the bank's own.
+
+The mouth caps of release 1.1 are kept. Cells in the spine are held to 25%
+density within 43.2 um of each stack's inner edge and 21.6 um of a finger's
+pin edges (``QREC_MOUTH_DEPTH``, ``QREC_MOUTH_REACH`` and
+``QREC_MOUTH_DENSITY``), at 19 macro corners. In run 17 the first global route
+left one gcell edge one track over, in the middle finger's channel 16 to
+23 um west of record 2's east edge. The first rerouting round routed its 20
+nets again, and no edge was over after the repairs of global routing.
+
+Pins
+~~~~
+
+The pins keep release 1.1's names, directions, edges, order and layer
+(Metal2), on positions of the derivative's own. Release 1.1's positions cannot
+be reused. Its north pins run from x = 863.52 to 1883.04 um, and 71 of the 77
+would stand north of the derivative's FIFO macros, which start at
+x = 1622.40 um. In run 16 the pin placer chose slots between the stacks, and
+``flow/handoff/pin_slots.py`` laid release 1.1's order on them. The result is
+committed as ``flow/handoff/qrec_compact_pins.csv``, from which the layouts of
+run 17 place their pins.
+
+=====  ====  ====================  ====================  =====================================
+Edge   Pins  Release 1.1 (x, um)   Derivative (x, um)    Between
+=====  ====  ====================  ====================  =====================================
+south  148   1034.40 to 1723.68    970.08 to 1524.00     the record fingers (east edge at
+                                                         800.80) and the keep-out (1806.24)
+north  77    863.52 to 1883.04     868.32 to 1612.32     the west bank finger (857.76) and the
+                                                         FIFO finger (1622.40)
+=====  ====  ====================  ====================  =====================================
+
+Pins of one group stand 0.96 um apart. The hand-off holds the built pin list
+to release 1.1's names, directions, edges, order and layers, and shows that it
+refuses a list in which two pins have traded places.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is release 1.1's (``flow/floorplan/pdn.tcl``, section Floorplan).
+TopMetal1 straps (4 um, vertical) and TopMetal2 straps (6 um, horizontal)
+repeat every 100 um on each net, VDD and VSS 50 um apart, over the whole die
+except the keep-out, and Metal5 straps of 2 um at a 40 um pitch join the supply
+pins of each macro. The TopMetal1 straps start 20 um from the core's west edge
+in both outlines. The derivative's abstract holds 46 TopMetal1 and 31
+TopMetal2 straps.
+
+Sign-off measures the static drop at the workload's power, 45.83 mW on the
+derivative's base against 47.54 mW on release 1.1's (section Results), so the
+block draws about the same power from a die 19.5% smaller (3.603 against
+4.476 mm2). Fed over its TopMetal2 straps, the drop of run 17 is 0.086% on VSS
+(1.03 mV) and 0.0625% on VDD (0.75 mV), against the specification's 3% on each
+rail and release 1.1's 0.11%.
+
+Clock tree and skew
+~~~~~~~~~~~~~~~~~~~
+
+The tree has release 1.1's structure and targets (section Clock tree). Each
+macro's clock pin is tapped about 0.7 ns ahead of its pin registers, leaves
+hold at most six sinks, and the target is 150 ps of skew over clk_core's
+registers at the slow corner. The figures come from the clock-tree report
+(``4_cts_clock.rpt``), the post-route repair (``7_post_route_repair.rpt``)
+and the project's clock check on the final layouts. Release 1.1's last row is
+that of section Results.
+
+==========================================  ====================  ====================
+Figure                                      Release 1.1           Derivative
+==========================================  ====================  ====================
+macro clock offsets, slow corner            0.674 to 0.764 ns     0.671 to 0.754 ns
+worst hold slack on an SRAM input,          0.147 ns, 0.099 ns    0.208 ns, 0.100 ns
+slow and fast corner
+largest leaf                                6 sinks               6 sinks
+clk_core register skew after routing,       0.153 ns              0.173 ns
+before the leaf trim
+the same after the trim                     0.130 ns              0.119 ns
+tree cells resized by the trim              0                     269
+clk_core register skew of the final         0.129 ns, 0.129 ns    0.108 ns, 0.145 ns
+layouts, base and holdoff revision
+==========================================  ====================  ====================
+
+The routed tree of run 17 came out wider than that of run 16's trial 16h,
+which had 0.115 ns before and after the trim. The trim resized 269 cells of
+the outermost leaves and their parents and brought the base to 0.119 ns, below
+the trim's aim of 0.135 ns. The holdoff revision's tree is the base's with the
+ECO's 60 flops on its leaves, 0.145 ns. The trim weakens the early leaves, so
+the ECO stage takes no leaf whose registers see more than 0.150 ns of clock
+slew in the base and sets each new flop beside a register of its leaf, within
+40 um. Before these rules the revision came to 0.164 ns of skew, and to
+155 ps of clock slew at the typical corner where sign-off allows 150 ps
+(run 17).
+
+Stage settings
+~~~~~~~~~~~~~~
+
+The table lists the settings in which the two outline files differ. Every
+other setting is in ``flow/config.mk`` and common to both outlines, and the
+keep-out size, the mouth caps, the strap offset and the placer's routability
+target are set alike in both files. The area of the corner picture moves with
+the die's east edge.
+
+=========  ========================  =================  =========================  ======================================
+Stage      Setting                   Release 1.1        Derivative                 Reason
+=========  ========================  =================  =========================  ======================================
+floorplan  ``QREC_UTILIZATION``      0.52               0.655                      the middle of the derivative's range
+floorplan  ``QREC_CORE_ROWS`` and    451 and 5350       not set                    release 1.1 keeps release 1.0's die,
+           ``QREC_CORE_SITES``                                                     the derivative is sized from its
+                                                                                   cell area
+floorplan  ``QREC_CORE_MARGIN``      11.52 11.34        16.32 11.34                a corridor beside the west stack
+floorplan  ``QREC_FINGER_CHANNELS``  not set (120 each  116 128 118 120 120        the middle record finger carries
+                                     from config.mk)                               twice the wires of the others
+pins       ``QREC_PIN_ORDER``        ``qrec_pins.csv``  ``qrec_compact_pins.csv``  release 1.1's north pins would stand
+                                                                                   north of the FIFO macros
+placement  ``PLACE_DENSITY``         0.45               0.70                       0.45 is below the minimum feasible
+                                                                                   density, and 0.62 let the spine's
+                                                                                   logic into the middle record finger
+=========  ========================  =================  =========================  ======================================
+
 Baseline holdoff
 ----------------
 

@@ -39,6 +39,13 @@ Run  Commit   Stage reached       Setup WNS core/link  TNS     Hold WNS  Overflo
               DRC deck
 15   ca9225a  glitch power of     \-                   \-       \-        \-         \-       \-
               runs 11 and 14
+16a  \-       global route,       +1.532 / \-          0       +0.100    13        \-       \-
+              compact outline
+16h  \-       GDS, compact        +1.436 / \-          0       +0.096    0         0       \-
+              outline
+17   e7f3929  sign-off but DRC,   +1.045 / +2.289      0       +0.067    0         \-       819,320
+              compact outline,    +1.045 / +2.289      0       +0.066    0         \-       824,093
+              both revisions
 ===  =======  ==================  ===================  ======  ========  ========  ======  ========
 
 The records are, by run: 01 first synthesis and the reorder depth; 02 first
@@ -55,4 +62,7 @@ the ranked measures; 13 the ring reorder window, the layout closure that it
 needed and the sign-off of both revisions without the release bars; 14 the
 release run of both revisions (release 1.1); 15 the glitch power of the
 reorder window on the layouts of releases 1.0.1 and 1.1, and the power
-estimates at placement and clock tree.
+estimates at placement and clock tree; 16 the compact outline's floorplan
+trials (16a to 16i; 16a and 16h shown, with the flow's own slacks); 17 the
+derivative's layouts of both revisions and their sign-off without the release
+bars.

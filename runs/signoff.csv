@@ -13,6 +13,35 @@ qrec,setup_slack_ns,1.29768
 qrec,synth_cells,32492
 qrec,timed_endpoints,39622
 qrec,wire_length_um,3.23225e+06
+qrec-compact,bench_events_per_us,60.0024
+qrec-compact,cell_area_um2,819320
+qrec-compact,core_area_um2,3.50016e+06
+qrec-compact,die_area_um2,3.60273e+06
+qrec-compact,excepted_endpoints,7114
+qrec-compact,exceptions,19
+qrec-compact,hold_slack_ns,0.067134
+qrec-compact,max_delays_ns,115.133
+qrec-compact,period_ns,8.333
+qrec-compact,power_mw,45.8284
+qrec-compact,setup_slack_ns,1.0446
+qrec-compact,synth_cells,32492
+qrec-compact,timed_endpoints,39622
+qrec-compact,wire_length_um,2.51283e+06
+qrec-compact-holdoff,bench_events_per_us,60.0024
+qrec-compact-holdoff,cell_area_um2,824093
+qrec-compact-holdoff,core_area_um2,3.50016e+06
+qrec-compact-holdoff,die_area_um2,3.60273e+06
+qrec-compact-holdoff,eco_cells,214
+qrec-compact-holdoff,excepted_endpoints,7122
+qrec-compact-holdoff,exceptions,19
+qrec-compact-holdoff,hold_slack_ns,0.06609
+qrec-compact-holdoff,max_delays_ns,115.133
+qrec-compact-holdoff,period_ns,8.333
+qrec-compact-holdoff,power_mw,46.3184
+qrec-compact-holdoff,setup_slack_ns,1.04461
+qrec-compact-holdoff,synth_cells,32580
+qrec-compact-holdoff,timed_endpoints,39934
+qrec-compact-holdoff,wire_length_um,2.57477e+06
 qrec-holdoff,bench_events_per_us,60.0024
 qrec-holdoff,cell_area_um2,832392
 qrec-holdoff,core_area_um2,4.37788e+06
