@@ -8,8 +8,9 @@ ports to the link receivers on the south and to the serializer on the north. Thi
 note gives what you need for that. What the block does at its ports is in the
 interface specification, and how it is built in the specification.
 
-Figures come from release run 14 in ``runs/`` (release 1.1), the run that the
-README's table gives, unless another run is named.
+Figures come from release run 14 in ``runs/`` (release 1.1), unless another run
+is named. Release run 18 (release 1.2) rebuilt release 1.1's layouts byte for
+byte, so its figures are the same.
 
 Views
 -----
@@ -349,7 +350,8 @@ abstract and views are the derivative's own. The chip takes either release
 1.1's block or the derivative, with all of its views from that one. Release
 1.1's views above are unchanged. The figures in this section come from run
 17, which built the derivative's layouts and ran their sign-off without the
-release bars and without the drc check, and the
+release bars and without the drc check. Release run 18 signed off the same
+layouts (release 1.2) and ran the whole DRC deck on both GDS. The
 specification derives the floorplan behind them (section Compact derivative).
 
 Hand-off views

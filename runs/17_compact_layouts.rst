@@ -150,4 +150,4 @@ Not run
 The drc check and the whole DRC deck, the release bars and ``make signoff``
 from a clean checkout. The hand-off views of both revisions were built and
 read back, their abstracts are equal and the keep-out trial passed, but no
-release run has judged them.
+release run has judged them. Run 18 is that release run, on the same layouts.

@@ -46,6 +46,10 @@ Run  Commit   Stage reached       Setup WNS core/link  TNS     Hold WNS  Overflo
 17   e7f3929  sign-off but DRC,   +1.045 / +2.289      0       +0.067    0         \-       819,320
               compact outline,    +1.045 / +2.289      0       +0.066    0         \-       824,093
               both revisions
+18   f0595c9  release, four       +1.298 / +2.694      0       +0.045    0         0       827,764
+              levels, whole DRC   +1.298 / +2.694      0       +0.045    0         0       832,392
+              deck on the         +1.045 / +2.289      0       +0.067    0         0       819,320
+              derivative          +1.045 / +2.289      0       +0.066    0         0       824,093
 ===  =======  ==================  ===================  ======  ========  ========  ======  ========
 
 The records are, by run: 01 first synthesis and the reorder depth; 02 first
@@ -65,4 +69,4 @@ reorder window on the layouts of releases 1.0.1 and 1.1, and the power
 estimates at placement and clock tree; 16 the compact outline's floorplan
 trials (16a to 16i; 16a and 16h shown, with the flow's own slacks); 17 the
 derivative's layouts of both revisions and their sign-off without the release
-bars.
+bars; 18 the release run of all four levels (release 1.2).
