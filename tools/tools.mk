@@ -52,6 +52,25 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/strip_buffers.t
 	@grep -h "^strip buffers:" $(SYNTH_DIR)/strip_buffers.log
 	@cat $(SYNTH_DIR)/cells_by_unit.txt
 
+# Map a small module onto a given set of cell types only, for a change made of
+# spare cells. The mapping is proved against its source by the tool itself,
+# and checked again by the stage that takes the spares.
+SPARE_MAP_IN ?=
+SPARE_MAP_OUT ?=
+SPARE_MAP_CELLS ?=
+SPARE_MAP_TOP ?=
+
+.PHONY: spare-map
+spare-map:
+	@test -e "$(SPARE_MAP_IN)" || { echo "spare map: no module at '$(SPARE_MAP_IN)'"; exit 1; }
+	@test -n "$(SPARE_MAP_CELLS)" || { echo "spare map: no cell types given"; exit 1; }
+	@mkdir -p $(dir $(SPARE_MAP_OUT))
+	@SPARE_MAP_IN=$(SPARE_MAP_IN) SPARE_MAP_OUT=$(SPARE_MAP_OUT).part SPARE_MAP_CELLS="$(SPARE_MAP_CELLS)" \
+	  SPARE_MAP_TOP=$(SPARE_MAP_TOP) PDK_ROOT=$(PDK_ROOT) gatesyn tools/spare_map.tcl > $(SPARE_MAP_OUT).log 2>&1 \
+	  || { tail -20 $(SPARE_MAP_OUT).log; echo "spare map: gatesyn failed"; exit 1; }
+	@grep -h "^spare map:\|PROOF-\|^ *[0-9].*sg13g2_" $(SPARE_MAP_OUT).log
+	@mv $(SPARE_MAP_OUT).part $(SPARE_MAP_OUT)
+
 # Equivalence of the last netlist with the RTL
 # The flow sets EQ_NETLIST to its own last netlist once it writes one, and runs before this
 # target. Synthesis always runs first, since its stages guide the proof. The checker refuses
