@@ -229,6 +229,20 @@ write and a pixel read leave the count unchanged. In the base revision the
 count is always 0. The specification, section Baseline holdoff, gives the
 reasons and a worked example.
 
+In the mask revision, a threshold of 0xfff masks the pixel. The comparison of
+current with baseline + threshold in steps 5 and 6 is then taken as false, so
+no pulse opens and the baseline goes on moving towards the current in step 6.
+Learning (steps 3 and 4) is unchanged. A pulse that is open when the mask is
+written closes at the pixel's next reset word. If its duration has reached
+MAX_DURATION, it closes by force with the forced flag, because that test comes
+first. Otherwise it closes normally and a hit is sent with its duration. A pixel
+read returns the threshold as written (0xfff). Like any threshold write, the
+write that sets or clears the mask takes effect for the pixel's reset words
+issued after it, and the words issued before it still compare with the old
+threshold (see Configuration words). A threshold of 0xffe, or any other value
+below 0xfff, works as in the base revision. In the base revision a threshold of
+0xfff is an ordinary threshold.
+
 The baseline word of a pixel, as a pixel read returns it:
 
 =========  ==========  ==================================================
