@@ -61,7 +61,8 @@ the block when the reset comes are issued after it.
 
 The late flag (hit word 0 bit 47, pixel read-back word 1 bit 45) and the value
 of LATE_COUNT are compared only in the runs config, late, leakage, wrap20,
-wrap36 and the holdoff runs, whose traffic is paced. There the generator replays the release rule
+wrap36, the holdoff runs and runs mask_basic and mask_edges, whose traffic is
+paced. There the generator replays the release rule
 with random delays of up to 64 cycles in front of every word and finds the
 same late events every time, and the window holds at most 23 events unless a
 run says otherwise. The other runs leave the flag masked, and so does the last
@@ -140,6 +141,34 @@ placed in a configuration section of its own, because a write inside traffic
 would meet the closes in a free order. Run holdoff_edges ends with a link
 reset and then a core reset, each after a barrier, so no record is in flight
 when they come.
+
+Mask runs
+---------
+Runs mask_workload, mask_basic and mask_edges are for the mask revision only,
+in which a threshold of 0xfff masks the pixel, and their files say so like
+those of the holdoff runs. Every other run gives the same records in the mask
+revision as in the base, because none of them has a current more than 0xfff
+above its pixel's baseline at a threshold of 0xfff.
+
+A mask only shows where the current exceeds the baseline by more than 0xfff,
+so each run checks with the model that its masked pixels reach such
+comparisons, and counts the hits that it plans for each pixel.
+
+Run mask_workload is run workload with CHARGE at 0x400, so that the repeated
+pixels of the rotation double their current by more than 0xfff. Each stream's
+rotation starts with 16 masked pixels and 8 at 0xffe, all in the half that
+takes the repeats. A second, shorter section lifts half of the masks. The
+bench takes the rate in the first section and counts the reset words of
+masked pixels in it.
+
+Run mask_basic is paced like run holdoff_basic and uses its trails. Masked
+pixels see currents far above their limit and track, every threshold with one
+bit of 0xfff clear pulses, lifted masks pulse again, and three pulses that are
+open when their pixels are masked close at the next reset word, one of them
+by force because MAX_DURATION is set between their durations. Run mask_edges
+writes a mask right behind a section that ends with a pulse opening and right
+in front of a reset word of another pixel, and shows that a link reset keeps
+the masks and a core reset sweeps them to 64.
 """
 
 import random
@@ -152,8 +181,8 @@ sys.path.insert(0, str(ROOT / "model"))
 from qrec_model import (  # noqa: E402
     BASELINE_SHIFT, CHARGE, Core, DROP_COUNT, EPOCH, Front, HOLDOFF, KIND_HIT, KIND_READ_PIXEL,
     KIND_READ_REGISTER,
-    LATE_BIT, LATE_COUNT, MAX_DURATION, OP_READ_PIXEL, OP_READ_REGISTER, OP_WRITE_REGISTER,
-    OP_WRITE_THRESHOLD, PIXEL_LATE_BIT, PIXEL_PEAK_SHIFT, SKEW_LIMIT, STREAM_ENABLE, STREAMS,
+    LATE_BIT, LATE_COUNT, MASK_THRESHOLD, MAX_DURATION, OP_READ_PIXEL, OP_READ_REGISTER, OP_WRITE_REGISTER,
+    OP_WRITE_THRESHOLD, PIXEL_LATE_BIT, PIXEL_PEAK_SHIFT, SKEW_LIMIT, STREAM_ENABLE, STREAMS, SWEEP_THRESHOLD,
     TIME_MASK, TIMESTAMP_MASK, TYPE_RESET, TYPE_SYNC, Window, config_word, decode_record, event_word,
     pixel_number, unwrap_forward, unwrap_nearest)
 
@@ -597,12 +626,17 @@ def times_from(start, intervals):
     return times
 
 
-def rotation(case, start, slots, pixels, extras, paced, streams=range(STREAMS), slot_ticks=2):
+def rotation(case, start, slots, pixels, extras, paced, streams=range(STREAMS), slot_ticks=2, first=None):
     """Each stream resets its pixels in a fixed rotation, one word a slot, and some pixels
-    twice in a pass so that their current doubles for a while and a pulse opens and closes."""
+    twice in a pass so that their current doubles for a while and a pulse opens and closes.
+    Pixels in first[stream] lead the rotation, so that those in its first half may repeat."""
     used = {}
     for stream in streams:
-        chosen = case.random.sample(range(512), pixels)
+        if first is None:
+            chosen = case.random.sample(range(512), pixels)
+        else:
+            rest = [pixel for pixel in range(512) if pixel not in first[stream]]
+            chosen = list(first[stream]) + case.random.sample(rest, pixels - len(first[stream]))
         sequence = []
         while len(sequence) < slots:
             one_pass = list(chosen)
@@ -1218,6 +1252,198 @@ def run_holdoff_edges():
     return case
 
 
+# Mask revision runs
+
+def numbers(pairs):
+    return [pixel_number(stream, pixel) for stream, pixel in pairs]
+
+
+def hits_of(case, pairs, since=0):
+    """Expected hits of the given pixels, from position since of the expected records."""
+    wanted = set(numbers(pairs))
+    hits = [decode_record(record) for _, _, record in case.expect[since:] if (record >> 62) & 3 == KIND_HIT]
+    return [hit for hit in hits if hit["pixel"] in wanted]
+
+
+def mask_expect(case, pairs, hits, since, suppressed=None):
+    """Check by hand-chosen counts that each pixel sent its hits and met the mask as planned,
+    so that a change of the traffic that loses the case fails here."""
+    for pair in pairs:
+        got = len(hits_of(case, [pair], since))
+        assert got == hits, (case.name, hex(pixel_number(*pair)), "hits", got, hits)
+        if suppressed is not None:
+            count = case.core.suppressed[pixel_number(*pair)]
+            assert count >= suppressed, (case.name, hex(pixel_number(*pair)), "masked comparisons", count)
+
+
+def run_mask_workload():
+    case = Case("mask_workload", check_late=False, seed=15, revision="mask")
+
+    # Lead each stream's rotation with 16 masked pixels and 8 one bit short of the mask
+    chosen = {stream: case.random.sample(range(512), 24) for stream in range(STREAMS)}
+    masked = [(stream, pixel) for stream in range(STREAMS) for pixel in chosen[stream][:16]]
+    near = [(stream, pixel) for stream in range(STREAMS) for pixel in chosen[stream][16:]]
+
+    # Raise CHARGE so that a repeated pixel's doubled current passes its baseline by more
+    # than 0xfff, because a mask shows nowhere else
+    case.configure([write_register(CHARGE, 0x400)]
+                   + [write_threshold(pixel, MASK_THRESHOLD) for pixel in numbers(masked)]
+                   + [write_threshold(pixel, MASK_THRESHOLD - 1) for pixel in numbers(near)], cycles=BARRIER_CYCLES)
+    start = case.start(0x10000)
+    used = rotation(case, start, 3000, 240, 6, paced=False, first=chosen)
+    case.barrier()
+    silenced = sum(case.core.suppressed[pixel] for pixel in numbers(masked))
+    assert silenced >= 24, (case.name, "masked pixels seldom above their limit", silenced)
+    assert not hits_of(case, masked), (case.name, "masked pixel sends a hit")
+    assert len(hits_of(case, near)) >= 8, (case.name, "pixels at 0xffe seldom pulse")
+
+    # Read what the masks left, lift half of them and go on with the same rotation
+    freed = masked[0::2]
+    kept = masked[1::2]
+    case.configure([read_pixel(pixel) for pixel in numbers(masked[::3] + near[::4])]
+                   + [write_threshold(pixel, SWEEP_THRESHOLD) for pixel in numbers(freed)], cycles=BARRIER_CYCLES)
+    since = len(case.expect)
+    start = case.now + 8
+    rotation(case, start, 800, 240, 6, paced=False, first=used)
+    case.barrier()
+    assert len(hits_of(case, freed, since)) >= 8, (case.name, "lifted masks give few pulses")
+    assert not hits_of(case, kept), (case.name, "masked pixel sends a hit")
+    case.configure([read_pixel(pixel) for pixel in numbers(masked[:8] + near[:4])]
+                   + [read_register(DROP_COUNT), read_register(LATE_COUNT)], cycles=BARRIER_CYCLES)
+    case.end()
+    return case
+
+
+def run_mask_basic():
+    case = Case("mask_basic", check_late=True, seed=16, revision="mask")
+    masked = [(stream, 20 + 3 * stream) for stream in range(STREAMS)]
+    short = [(bit % STREAMS, 40 + bit) for bit in range(12)]
+    control = [(0, 70), (2, 72)]
+
+    # Masks and every threshold one bit short of one, read back as written
+    words = [read_pixel(pixel) for pixel in numbers(masked[:2])]
+    words += [write_threshold(pixel, MASK_THRESHOLD) for pixel in numbers(masked)]
+    words += [write_threshold(pixel, MASK_THRESHOLD ^ (1 << bit)) for bit, pixel in enumerate(numbers(short))]
+    words += [read_pixel(pixel) for pixel in numbers(masked + short)]
+    case.configure(words, cycles=BARRIER_CYCLES)
+    case.start(0x34000)
+
+    # Masked pixels far above their limit send nothing and their baselines track, while
+    # the others pulse. Two sections keep the window below its depth.
+    holdoff_section(case, [(stream, pixel, "HHBHB") for stream, pixel in masked]
+                    + [(stream, pixel, "HB") for stream, pixel in control])
+    holdoff_section(case, [(stream, pixel, "HB") for stream, pixel in short])
+    mask_expect(case, masked, 0, 0, suppressed=3)
+    mask_expect(case, short + control, 1, 0)
+    case.configure([read_pixel(pixel) for pixel in numbers(masked + short[::3])], cycles=BARRIER_CYCLES)
+
+    # Lift two masks: those pixels pulse again, the other two still track
+    case.configure([write_threshold(pixel, SWEEP_THRESHOLD) for pixel in numbers(masked[:2])]
+                   + [read_pixel(pixel) for pixel in numbers(masked[:2])])
+    since = len(case.expect)
+    start = case.now + 8
+    ends = [holdoff_continue(case, stream, pixel, start + 16 + 23 * index, "BHBB")
+            for index, (stream, pixel) in enumerate(masked)]
+    case.heartbeat(range(STREAMS), start, max(ends) + 100, 256)
+    case.barrier()
+    mask_expect(case, masked[:2], 1, since)
+    mask_expect(case, masked[2:], 0, since, suppressed=4)
+    case.configure([read_pixel(pixel) for pixel in numbers(masked)], cycles=BARRIER_CYCLES)
+
+    # Open pulses, each at its last reset of the section. Pixel 91 has been open for two
+    # more resets than the others.
+    opened = [(0, 90, "BBH"), (1, 91, "BHHH"), (2, 92, "BBH"), (3, 93, "BBH")]
+    holdoff_section(case, opened)
+    pulses = [pixel_number(stream, pixel) for stream, pixel, _ in opened]
+    assert all(case.core.pulse_open[pixel] for pixel in pulses), (case.name, "pulses not open")
+
+    # Mask three of them with MAX_DURATION between the long pulse and the short ones, so
+    # that one masked pulse is forced to close and two close normally, while pixel 92's
+    # pulse goes on
+    long_pixel = pulses[1]
+    elapsed = (case.core.last[long_pixel] - case.core.start[long_pixel]) & 0xffff
+    limit = elapsed + HIGH_TICKS // 2
+    case.configure([write_threshold(pixel, MASK_THRESHOLD) for pixel in (pulses[0], pulses[1], pulses[3])]
+                   + [write_register(MAX_DURATION, limit), read_pixel(pulses[0])])
+    since = len(case.expect)
+    start = case.now + 8
+    ends = [holdoff_continue(case, stream, pixel, start, "H") for stream, pixel, _ in opened]
+    case.heartbeat(range(STREAMS), start, max(ends) + 100, 256)
+    case.barrier()
+    closes = {hit["pixel"]: hit for hit in hits_of(case, [(stream, pixel) for stream, pixel, _ in opened], since)}
+    assert sorted(closes) == sorted(pulses[:2] + pulses[3:]), (case.name, "masked pulses did not close")
+    assert [closes[pixel]["forced"] for pixel in (pulses[0], pulses[1], pulses[3])] == [0, 1, 0], \
+        (case.name, "forced closes")
+    assert case.core.suppressed[pulses[0]] and case.core.suppressed[pulses[3]], (case.name, "closed by the current")
+    assert case.core.pulse_open[pulses[2]] and case.core.resets[pulses[1]] == 1, (case.name, "pulse states")
+
+    # The forced pixel learns again, the masked ones track and pixel 92 closes
+    case.configure([write_register(MAX_DURATION, 0x1000), read_register(MAX_DURATION)]
+                   + [read_pixel(pixel) for pixel in pulses], cycles=BARRIER_CYCLES)
+    start = case.now + 8
+    ends = [holdoff_continue(case, stream, pixel, start + 16 + 23 * index, "BHB")
+            for index, (stream, pixel, _) in enumerate(opened)]
+    case.heartbeat(range(STREAMS), start, max(ends) + 100, 256)
+    case.barrier()
+    case.configure([read_pixel(pixel) for pixel in pulses], cycles=BARRIER_CYCLES)
+    case.end()
+    return case
+
+
+def run_mask_edges():
+    case = Case("mask_edges", check_late=True, seed=17, revision="mask")
+    case.start(0x3c000)
+
+    # A reset word issued before a mask is written opens its pulse, and one sent four cycles
+    # after the write meets the mask. The write waits 64 quiet cycles after the section,
+    # because with 16 it was seen to overtake the last reset word, which may still sit in
+    # the window then.
+    before = (1, 110)
+    after = (2, 111)
+    start = case.now + 8
+    case.pixel_events(*after, times_from(start + 16, [LEARN_TICKS, LEARN_TICKS, BELOW_TICKS]))
+    last = start + 16 + 2 * LEARN_TICKS + BELOW_TICKS + HIGH_TICKS
+    case.pixel_events(*before, times_from(last - HIGH_TICKS - BELOW_TICKS - 2 * LEARN_TICKS,
+                                          [LEARN_TICKS, LEARN_TICKS, BELOW_TICKS, HIGH_TICKS]))
+    case.heartbeat(range(STREAMS), start, last, 256)
+    case.barrier(cycles=64)
+    assert case.core.pulse_open[pixel_number(*before)], (case.name, "pulse not open before the write")
+    case.configure([write_threshold(pixel, MASK_THRESHOLD) for pixel in numbers([before, after])], cycles=4)
+    since = len(case.expect)
+    start = case.now
+    for stream in range(STREAMS):
+        case.sync(stream, start)
+    case.reset_word(*after, start)
+    case.reset_word(*before, start + 1)
+    case.heartbeat(range(STREAMS), start + 2, start + 300, 64)
+    case.barrier()
+    mask_expect(case, [after], 0, since, suppressed=1)
+    mask_expect(case, [before], 1, since, suppressed=1)
+    case.configure([read_pixel(pixel) for pixel in numbers([before, after])], cycles=BARRIER_CYCLES)
+
+    # A link reset keeps the masks
+    case.reset(core=False, link=True)
+    case.configure([read_pixel(pixel) for pixel in numbers([before, after])], cycles=BARRIER_CYCLES)
+    since = len(case.expect)
+    start = case.now + 8
+    ends = [holdoff_continue(case, stream, pixel, start + 16 + 23 * index, "BHB")
+            for index, (stream, pixel) in enumerate([before, after])]
+    case.heartbeat(range(STREAMS), start, max(ends) + 100, 256)
+    case.barrier()
+    mask_expect(case, [before, after], 0, since, suppressed=2)
+
+    # A core reset sweeps every threshold back to 64, so the pixels pulse again
+    case.reset(core=True, link=False)
+    case.configure([read_pixel(pixel) for pixel in numbers([before, after])], cycles=BARRIER_CYCLES)
+    case.start((case.now + 16) & TIMESTAMP_MASK)
+    since = len(case.expect)
+    holdoff_section(case, [(stream, pixel, "HB") for stream, pixel in (before, after)])
+    mask_expect(case, [before, after], 1, since)
+    case.configure([read_pixel(pixel) for pixel in numbers([before, after])], cycles=BARRIER_CYCLES)
+    case.end()
+    return case
+
+
 RUNS = [
     run_workload,
     run_stalls,
@@ -1234,6 +1460,9 @@ RUNS = [
     lambda: run_config("holdoff_config", "holdoff"),
     run_holdoff_basic,
     run_holdoff_edges,
+    run_mask_workload,
+    run_mask_basic,
+    run_mask_edges,
 ]
 
 

@@ -55,9 +55,12 @@ RESET_VALUES = {
 SWEEP_THRESHOLD = 64
 
 # Revisions and the holdoff revision's additions
-REVISIONS = ("base", "holdoff")
+REVISIONS = ("base", "holdoff", "mask")
 HOLDOFF_BITS = 0x000f
 HOLDOFF_SHIFT = 28
+
+# Mask revision: this threshold masks the pixel
+MASK_THRESHOLD = 0xfff
 
 # Record kinds
 KIND_HIT = 0
@@ -183,6 +186,7 @@ class Core:
         self.charge = [0] * PIXELS
         self.closed = [False] * PIXELS
         self.remaining = [0] * PIXELS
+        self.suppressed = [0] * PIXELS
 
     # A link reset loses records only
     def reset_link(self):
@@ -197,7 +201,7 @@ class Core:
         copy.drop_count = self.drop_count
         copy.base_epoch = self.base_epoch
         for name in ("last", "resets", "pulse_open", "pulse_late", "peak", "baseline",
-                     "threshold", "start", "charge", "closed", "remaining"):
+                     "threshold", "start", "charge", "closed", "remaining", "suppressed"):
             setattr(copy, name, list(getattr(self, name)))
         return copy
 
@@ -287,7 +291,7 @@ class Core:
                 record = self._close(pixel, last, elapsed, min(duration, 0xffff), True)
                 new_count = 1
                 new_remaining = 0
-            elif current > baseline + self.threshold[pixel]:
+            elif self._above(pixel, current, baseline):
                 contribution = min(0xffff, (current - baseline) * interval // 4096)
                 self.charge[pixel] = min(0xffff, self.charge[pixel] + contribution)
                 self.peak[pixel] = max(self.peak[pixel], current)
@@ -296,7 +300,7 @@ class Core:
                 record = self._close(pixel, last, elapsed, duration, False)
                 new_remaining = registers.get(HOLDOFF, 0)
 
-        elif current > baseline + self.threshold[pixel]:
+        elif self._above(pixel, current, baseline):
             self.pulse_open[pixel] = 1
             self.start[pixel] = time & 0xffff
             self.charge[pixel] = min(0xffff, (current - baseline) * interval // 4096)
@@ -311,6 +315,19 @@ class Core:
         self.resets[pixel] = new_count
         self.remaining[pixel] = new_remaining
         return record
+
+    def masked(self, pixel):
+        return self.revision == "mask" and self.threshold[pixel] == MASK_THRESHOLD
+
+    # Compare with the pulse limit, which a mask takes as false. Count what the mask turned
+    # false, so that a case can show that it reached the rule.
+    def _above(self, pixel, current, baseline):
+        if current <= baseline + self.threshold[pixel]:
+            return False
+        if self.masked(pixel):
+            self.suppressed[pixel] += 1
+            return False
+        return True
 
     def _close(self, pixel, last, elapsed, duration, forced):
         # Take the opening time from the 36-bit last time, not from the event time, because
@@ -529,6 +546,99 @@ def holdoff_self_test():
     return results
 
 
+def masked_pixel(revision, pixel, threshold):
+    """Learn a pixel at a baseline of 16777, then write its threshold."""
+    core = Core(revision)
+    learn(core, pixel, [1000, 2000])
+    core.issue_config(config_word(OP_WRITE_THRESHOLD, pixel=pixel, data=threshold))
+    return core
+
+
+def mask_self_test():
+    results = []
+
+    # Above the limit a masked pixel opens nothing and its baseline moves by floor(16777 / 16)
+    pixel = pixel_number(2, 40)
+    core = masked_pixel("mask", pixel, 0xfff)
+    record = core.issue_event(2500, pixel)
+    results.append(check("masked pixel above its limit", (record, core.pulse_open[pixel], core.baseline[pixel],
+                                                         core.suppressed[pixel]), (None, 0, 17825, 1)))
+    core.issue_config(config_word(OP_WRITE_THRESHOLD, pixel=pixel, data=64))
+    core.issue_event(3000, pixel)
+    results.append(check("unmasked pixel opens again", core.pulse_open[pixel], 1))
+    core = masked_pixel("base", pixel, 0xfff)
+    core.issue_event(2500, pixel)
+    results.append(check("0xfff in the base revision", core.pulse_open[pixel], 1))
+
+    # A mask closes an open pulse normally at the next reset, though its current stays high
+    core = masked_pixel("mask", pixel, 64)
+    core.issue_event(2500, pixel)
+    core.issue_config(config_word(OP_WRITE_THRESHOLD, pixel=pixel, data=0xfff))
+    hit = decode_record(core.issue_event(3000, pixel))
+    results.append(check("mask closes an open pulse", (hit["forced"], hit["start"], hit["duration"], hit["charge"],
+                                                       hit["peak"], hit["baseline"]),
+                         (0, 2500, 500, 2047, 33554, 16777)))
+    core.issue_event(3500, pixel)
+    results.append(check("baseline tracks after the close", (core.pulse_open[pixel], core.baseline[pixel]),
+                         (0, 17825)))
+
+    # At MAX_DURATION the forced close comes first
+    core = masked_pixel("mask", pixel, 64)
+    core.registers[MAX_DURATION] = 1000
+    core.issue_event(2500, pixel)
+    core.issue_event(3000, pixel)
+    core.issue_config(config_word(OP_WRITE_THRESHOLD, pixel=pixel, data=0xfff))
+    hit = decode_record(core.issue_event(3500, pixel))
+    results.append(check("masked pulse at MAX_DURATION", (hit["forced"], hit["duration"], hit["charge"],
+                                                          core.resets[pixel], core.suppressed[pixel]),
+                         (1, 1000, 4094, 1, 0)))
+    core.issue_event(4500, pixel)
+    results.append(check("masked pixel relearns", core.baseline[pixel], 16777))
+
+    # A pixel read returns the threshold as written
+    core = masked_pixel("mask", pixel, 0xfff)
+    record = decode_record(core.issue_config(config_word(OP_READ_PIXEL, pixel=pixel)))
+    results.append(check("masked pixel read", (record["threshold"], record["baseline"]), (0xfff, 16777)))
+
+    # One bit short of the mask is an ordinary threshold: an interval of 803 gives 20892,
+    # above 16777 + 0xffe, and 804 gives 20867, below it
+    opened = []
+    for interval in (803, 804):
+        for revision in ("base", "mask"):
+            core = masked_pixel(revision, pixel, 0xffe)
+            core.issue_event(2000 + interval, pixel)
+            opened.append(core.pulse_open[pixel])
+    results.append(check("threshold of 0xffe", opened, [1, 1, 0, 0]))
+    core = masked_pixel("mask", pixel, 0xfff)
+    core.issue_event(2803, pixel)
+    results.append(check("threshold of 0xfff at 20892", core.pulse_open[pixel], 0))
+    opened = []
+    for bit in range(12):
+        core = masked_pixel("mask", pixel, 0xfff ^ (1 << bit))
+        core.issue_event(2500, pixel)
+        opened.append(core.pulse_open[pixel])
+    results.append(check("every threshold with one bit clear opens", opened, [1] * 12))
+
+    # Without a threshold of 0xfff both revisions agree on any traffic, and with one they do not
+    generator = random.Random(2)
+    traffic = []
+    time = 0
+    for step in range(3000):
+        time += generator.choice((150, 300, 400, 450, 500, 900))
+        traffic.append((time, generator.randrange(4)))
+    outcomes = []
+    for revision, top in (("base", 0xffe), ("mask", 0xffe), ("mask", 0xfff)):
+        core = Core(revision)
+        core.registers[MAX_DURATION] = 2000
+        core.registers[CHARGE] = 0x8000
+        for pixel in range(4):
+            core.issue_config(config_word(OP_WRITE_THRESHOLD, pixel=pixel, data=(64, 0x7ff, 0xffe, top)[pixel]))
+        outcomes.append([core.issue_event(time, pixel) for time, pixel in traffic])
+    results.append(check("mask revision without a mask is the base", outcomes[1] == outcomes[0], True))
+    results.append(check("a mask changes the hits", outcomes[2] != outcomes[0], True))
+    return results
+
+
 def self_test():
     results = []
 
@@ -632,6 +742,7 @@ def self_test():
                          (2 << 62) | (0x7ff << 36) | (0x123 << 16)))
 
     results.extend(holdoff_self_test())
+    results.extend(mask_self_test())
 
     # Release order
     order = release_order([[(5, "a"), (7, "b")], [(5, "c")], [(4, "d")], []])
