@@ -93,6 +93,7 @@ export QREC_CLOCK_DELAY_CELL = sg13g2_dlygate4sd1_1
 export QREC_WRITE_STAGE_REGISTERS = u_pipeline.u_context.stage_valid*13* u_pipeline.u_context.stage_valid*14*
 export QREC_HOLDOFF_SLOT_REACH = 120
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size $(QREC_CLOCK_LEAF_SINKS) \
+  $(if $(QREC_CLOCK_CLUSTER_SPAN),-sink_clustering_max_diameter $(QREC_CLOCK_CLUSTER_SPAN)) \
   -repair_clock_nets -apply_ndr root_only $(CTS_TOOL_ARGS)
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts/detach_macro_clocks.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts/post_cts.tcl

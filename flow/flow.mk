@@ -29,7 +29,7 @@ OUTLINE_CONFIG = flow/outline/$(QREC_OUTLINE).mk
 FLOORPLAN_INPUTS = flow/config.mk $(OUTLINE_CONFIG) $(wildcard flow/floorplan/size.tcl flow/floorplan/post_floorplan.tcl \
 	flow/floorplan/keepout.tcl flow/floorplan/rows.tcl flow/floorplan/scan_swap.tcl flow/floorplan/tracks.tcl flow/floorplan/fastroute.tcl)
 MACRO_INPUTS = flow/floorplan/comb.tcl flow/floorplan/macros.tcl flow/floorplan/mouths.tcl
-STITCH_INPUTS = flow/place/scan_stitch.tcl
+STITCH_INPUTS = flow/place/scan_stitch.tcl flow/place/spares.tcl flow/place/qrec_spares.csv
 PINS_INPUTS = flow/floorplan/comb.tcl flow/floorplan/pins.tcl
 CTS_INPUTS = flow/floorplan/comb.tcl $(wildcard flow/cts/*.tcl) tools/tools.mk
 ROUTE_INPUTS = $(wildcard flow/route/*.tcl)

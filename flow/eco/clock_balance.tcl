@@ -102,11 +102,30 @@ proc qrec_cb_sizes { master } {
   return [lmap item [lsort -unique -integer -index 0 $sizes] { lindex $item 1 }]
 }
 
+# Where the outline sets QREC_BALANCE_HEADROOM, a new size must keep its
+# registers that far (ns) inside the clock's span on the loaded parasitics:
+# on the full outline with spares, leaves taken down to the weakest sizes
+# came out up to 42 ps later once rerouted and extracted, past the latest
+# register.
+proc qrec_cb_headroom { } {
+  if { [info exists ::env(QREC_BALANCE_HEADROOM)] } {
+    return $::env(QREC_BALANCE_HEADROOM)
+  }
+  return 0
+}
+
+# Where the outline sets QREC_BALANCE_ONE_SIZE, a leaf moves one size a
+# round, so that the error of each estimate stays small.
+proc qrec_cb_one_size { } {
+  return [expr { [info exists ::env(QREC_BALANCE_ONE_SIZE)] && $::env(QREC_BALANCE_ONE_SIZE) }]
+}
+
 # One round. Late leaves first, then early ones. Each leaf takes the size
 # nearest its own that brings it within the aim of the clock's earliest (late
 # leaves) or latest (early leaves) register; where no size does, the one that
 # comes nearest. Returns {skew resized_db_instances}.
 proc qrec_cb_round { clock aim max_slew } {
+  set headroom [qrec_cb_headroom]
   set registers [qrec_cb_registers $clock]
   if { [llength $registers] == 0 } {
     utl::error FLW 982 "Clock balance: no register on $clock."
@@ -134,12 +153,15 @@ proc qrec_cb_round { clock aim max_slew } {
       } else {
         set tries [lreverse [lrange $sizes 0 [expr { $index - 1 }]]]
       }
+      if { [qrec_cb_one_size] } {
+        set tries [lrange $tries 0 0]
+      }
       set best $master
       set best_value [expr { $side == "late" ? $hi : $lo }]
       foreach cell $tries {
         replace_cell $name $cell
         lassign [qrec_cb_span $pins] new_lo new_hi new_slew
-        if { $new_lo < $first || $new_hi > $last || $new_slew > $max_slew } {
+        if { $new_lo < $first + $headroom || $new_hi > $last - $headroom || $new_slew > $max_slew } {
           continue
         }
         if { ($side == "late" && $new_hi < $best_value) || ($side == "early" && $new_lo > $best_value) } {
@@ -191,6 +213,7 @@ proc qrec_cb_below { inst on_leaf } {
 # registers below them nearest the aim without leaving the clock's span.
 # Returns {skew resized_db_instances}.
 proc qrec_cb_parent_round { clock aim max_slew } {
+  set headroom [qrec_cb_headroom]
   set registers [qrec_cb_registers $clock]
   lassign [qrec_cb_span $registers] first last
   set skew [expr { $last - $first }]
@@ -249,7 +272,7 @@ proc qrec_cb_parent_round { clock aim max_slew } {
     foreach cell $tries {
       replace_cell $name $cell
       lassign [qrec_cb_span $pins] new_lo new_hi new_slew
-      if { $new_lo < $first || $new_hi > $last || $new_slew > $max_slew } {
+      if { $new_lo < $first + $headroom || $new_hi > $last - $headroom || $new_slew > $max_slew } {
         continue
       }
       if { ($side == "late" && $new_hi < $best_value) || ($side == "early" && $new_lo > $best_value) } {

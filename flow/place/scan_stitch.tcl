@@ -91,6 +91,11 @@ proc south_to_north { flops } {
   return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
 }
 
+# Spare modules join the chains
+if { [info exists ::env(QREC_SPARE_MODULE)] } {
+  source $::env(FLOW_SCRIPTS)/place/spares.tcl
+}
+
 # Find the scan flops and their clocks
 set clocks [dict create]
 set by_clock [dict create clk_core {} clk_link {}]
