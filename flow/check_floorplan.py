@@ -2,9 +2,11 @@
 """Floorplan and scan check on the placed or final design"""
 
 import argparse
+import math
 import os
 import re
 import sys
+from collections import Counter
 
 ASPECT_TOLERANCE = 0.005
 UTILIZATION_TOLERANCE = 0.005
@@ -28,6 +30,10 @@ DIE_AREA_LAYER = (189, 4)
 SEARCH_REACH = 20.0
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
+# A spare module's block must lie this near (Manhattan, um) its planned place
+SPARE_PLACE_REACH = 100.0
+# Pins of a spare cell that are not on the module's tie-low cells
+UNTIED_PINS = ("CLK", "SCD", "SCE", "RESET_B")
 
 
 class ParseError(Exception):
@@ -38,7 +44,8 @@ class ParseError(Exception):
 
 def read_exports(path, settings):
     with open(path) as handle:
-        for line in handle:
+        text = handle.read().replace("\\\n", " ")
+        for line in text.splitlines():
             match = re.match(r"^\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
             if match:
                 settings[match.group(1)] = match.group(2)
@@ -142,6 +149,7 @@ def read_def(path):
         components[name] = {
             "master": master,
             "placed": place is not None,
+            "status": place.group(1) if place else None,
             "x": int(place.group(2)) / scale if place else None,
             "y": int(place.group(3)) / scale if place else None,
             "orient": place.group(4) if place else None,
@@ -178,10 +186,14 @@ def read_def(path):
     design["blockages"] = blockages
 
     rows = []
-    for row in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
-        site, x, y, count_x, count_y, step_x, step_y = row.groups()
+    row_spans = {}
+    for row in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        site, x, y, orient, count_x, count_y, step_x, step_y = row.groups()
         rows.append((int(x) / scale, int(y) / scale, int(count_x) * int(step_x) / scale))
+        row_spans.setdefault(round(int(y) / scale, 3), []).append(
+            (int(x) / scale, (int(x) + int(count_x) * int(step_x)) / scale, orient, int(step_x) / scale))
     design["rows"] = rows
+    design["row_spans"] = row_spans
 
     wires = []
     if re.search(r"^SPECIALNETS \d+ ;", text, re.M):
@@ -431,6 +443,231 @@ class Netlist:
                 if direction == "INPUT" and use == "SIGNAL" and (owner, pin) in self.pin_net:
                     queue.append(self.pin_net[(owner, pin)])
         return False
+
+
+# Spare modules
+
+def setting_path(value, config):
+    """A path setting of the flow, with its make functions of the flow folder resolved."""
+    value = value.replace("$(FLOW_DIR)", os.path.dirname(os.path.abspath(config)) + "/")
+    match = re.fullmatch(r"\$\(abspath (.*)\)", value)
+    path = match.group(1) if match else value
+    if "$(" in path:
+        raise ParseError(f"cannot resolve the setting {value}")
+    return os.path.abspath(path)
+
+
+def read_spare_plan(path):
+    modules = {}
+    with open(path) as handle:
+        for line in handle:
+            line = line.strip()
+            if not line or line.startswith("#") or line.startswith("module,"):
+                continue
+            fields = line.split(",")
+            if len(fields) != 6 or fields[2] not in ("full", "flops") or not re.fullmatch(r"spare_m\d+", fields[0]):
+                raise ParseError(f"{path}: cannot read the plan line {line!r}")
+            name, clock, kind, x, y, _registers = fields
+            if name in modules:
+                raise ParseError(f"{path}: module {name} planned twice")
+            modules[name] = {"clock": clock, "kind": kind, "x": float(x), "y": float(y)}
+    if not modules:
+        raise ParseError(f"{path} plans no spare module")
+    return modules
+
+
+def read_mix(value, cells):
+    mix = Counter()
+    for item in value.split():
+        master, count = item.split(":")
+        if master not in cells:
+            raise ParseError(f"no LEF view of the spare cell {master}")
+        mix[master] += int(count)
+    if not mix:
+        raise ParseError("an empty spare mix")
+    return mix
+
+
+def tied_low_pins(mix, cells):
+    return sum(count for master, count in mix.items() for pin, (direction, use) in cells[master]["pins"].items()
+               if direction == "INPUT" and use == "SIGNAL" and pin not in UNTIED_PINS)
+
+
+def block_count(boxes):
+    """Number of groups of boxes that touch or overlap one another."""
+    groups = list(range(len(boxes)))
+
+    def root(index):
+        while groups[index] != index:
+            groups[index] = groups[groups[index]]
+            index = groups[index]
+        return index
+
+    for first in range(len(boxes)):
+        for second in range(first + 1, len(boxes)):
+            a, b = boxes[first], boxes[second]
+            if a[0] <= b[2] + 1e-3 and b[0] <= a[2] + 1e-3 and a[1] <= b[3] + 1e-3 and b[1] <= a[3] + 1e-3:
+                groups[root(first)] = root(second)
+    return len({root(index) for index in range(len(boxes))})
+
+
+def check_spares(check, arguments, settings, design, cells, netlist, clocks, covered, listed, keepout, macro_boxes, core):
+    plan_path = os.environ.get("QREC_SPARE_PLAN") or setting_path(settings["QREC_SPARE_PLAN"], arguments.config)
+    print(f"floorplan check: spare plan {plan_path}", flush=True)
+    plan = read_spare_plan(plan_path)
+    mixes = {"full": read_mix(settings["QREC_SPARE_MODULE"], cells),
+             "flops": read_mix(settings["QREC_SPARE_FLOP_MODULE"], cells)}
+    fanout = int(settings["QREC_SPARE_TIE_FANOUT"])
+    reach = float(settings["QREC_SPARE_REACH"])
+    halo = (float(settings["QREC_HALO_SIDE"]), float(settings["QREC_HALO_PIN"]))
+
+    # Expected cells of each kind of module, tie cells included
+    expected = {}
+    for kind, mix in mixes.items():
+        expected[kind] = mix + Counter({"sg13g2_tielo": math.ceil(tied_low_pins(mix, cells) / fanout),
+                                        "sg13g2_tiehi": 1})
+
+    # Count the spare cells by module
+    members = {}
+    strays = []
+    for name, component in design["components"].items():
+        if not name.startswith("spare_m"):
+            continue
+        module = name.rsplit("_", 1)[0]
+        if module not in plan:
+            strays.append(name)
+            continue
+        members.setdefault(module, []).append(name)
+    count_faults = []
+    for module, planned in sorted(plan.items()):
+        found = Counter(design["components"][name]["master"] for name in members.get(module, []))
+        if found != expected[planned["kind"]]:
+            short = expected[planned["kind"]] - found
+            extra = found - expected[planned["kind"]]
+            count_faults.append(f"{module} ({planned['kind']}, {planned['clock']}) lacks "
+                                f"{sum(short.values())} and has {sum(extra.values())} cells beyond its mix"
+                                + (f" (first missing {sorted(short)[0]})" if short else ""))
+    if strays:
+        count_faults.append(f"{len(strays)} spare cells of no planned module (first {strays[0]})")
+    tie_loads = []
+    for names in members.values():
+        for name in names:
+            master = design["components"][name]["master"]
+            if master in ("sg13g2_tielo", "sg13g2_tiehi"):
+                pin = "L_LO" if master == "sg13g2_tielo" else "L_HI"
+                tie_loads.append((len(netlist.loads.get(netlist.pin_net.get((name, pin)), [])), name))
+    crowded = [name for loads, name in tie_loads if loads > fanout]
+    if crowded:
+        count_faults.append(f"{len(crowded)} tie cells drive more than {fanout} pins (first {crowded[0]})")
+    by_master = Counter(design["components"][name]["master"] for names in members.values() for name in names)
+    ties = {master: by_master.pop(master, 0) for master in ("sg13g2_tielo", "sg13g2_tiehi")}
+    kinds = Counter(planned["kind"] for planned in plan.values())
+    check.report("spare_count", not count_faults,
+                 f"{sum(by_master.values())} spare cells and {sum(ties.values())} tie cells in {len(members)} of "
+                 f"{len(plan)} planned modules ({kinds['full']} full, {kinds['flops']} flops only), "
+                 f"{len(count_faults)} faults")
+    for line in count_faults[:10]:
+        print(f"  {line}")
+
+    # Figures of the spare cells
+    def area(master):
+        return cells[master]["width"] * cells[master]["height"]
+
+    spare_area = sum(area(master) * count for master, count in by_master.items())
+    tie_area = sum(area(master) * count for master, count in ties.items())
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    print("  spare cells by type: " + ", ".join(f"{master} {count}" for master, count in sorted(by_master.items())))
+    print(f"  tie cells: {ties['sg13g2_tielo']} sg13g2_tielo and {ties['sg13g2_tiehi']} sg13g2_tiehi, "
+          f"{sum(loads for loads, _name in tie_loads)} pins tied, at most {max(tie_loads, default=(0, ''))[0]} "
+          f"on one tie cell")
+    print(f"  spare area: {spare_area:.1f} um2 of spare cells, {spare_area + tie_area:.1f} um2 with their tie cells "
+          f"({(spare_area + tie_area) / core_area * 100:.2f} points of the core)")
+    print(f"  modules: {kinds['full']} full, {kinds['flops']} flops only, "
+          f"{sum(1 for planned in plan.values() if planned['clock'] == 'clk_link')} of them on clk_link")
+
+    # Module blocks on legal rows at their planned places
+    place_faults = []
+    largest = (0.0, None)
+    for module, names in sorted(members.items()):
+        boxes = [box_of(design["components"][name], cells) for name in names]
+        for name, box in zip(names, boxes):
+            component = design["components"][name]
+            spans = design["row_spans"].get(round(component["y"], 3), [])
+            legal = [span for span in spans if span[0] - 1e-3 <= box[0] and box[2] <= span[1] + 1e-3
+                     and abs((box[0] - span[0]) / span[3] - round((box[0] - span[0]) / span[3])) < 1e-3
+                     and span[2] == component["orient"]]
+            if component["status"] != "FIXED":
+                place_faults.append(f"{name} is {component['status'] or 'unplaced'}, not FIXED")
+            if not legal:
+                place_faults.append(f"{name} at ({component['x']:.2f}, {component['y']:.2f}) is on no legal row site")
+            if overlaps(box, keepout):
+                place_faults.append(f"{name} lies in the keep-out")
+            for macro, macro_box in macro_boxes.items():
+                if overlaps(box, (macro_box[0] - halo[0], macro_box[1] - halo[1],
+                                  macro_box[2] + halo[0], macro_box[3] + halo[1])):
+                    place_faults.append(f"{name} lies in the halo of {macro}")
+        if block_count(boxes) != 1:
+            place_faults.append(f"{module} is split into {block_count(boxes)} blocks")
+        middle = ((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
+                  (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2)
+        distance = abs(middle[0] - plan[module]["x"]) + abs(middle[1] - plan[module]["y"])
+        if distance > SPARE_PLACE_REACH:
+            place_faults.append(f"{module} lies {distance:.1f} um from its planned place")
+        if distance >= largest[0]:
+            largest = (distance, module)
+    check.report("spare_places", not place_faults and members,
+                 f"{len(members)} modules held to one block on legal row sites, FIXED and clear of the keep-out "
+                 f"and the macro halos, {len(place_faults)} faults, largest distance of a block's middle from its "
+                 f"planned place {largest[0]:.1f} um ({largest[1]}) against {SPARE_PLACE_REACH:.0f} um")
+    for line in place_faults[:10]:
+        print(f"  {line}")
+
+    # Reach from every register to a spare flop of its own clock
+    spare_flops = {}
+    for module, names in members.items():
+        for name in names:
+            if netlist.is_flop(name):
+                component = design["components"][name]
+                spare_flops.setdefault(plan[module]["clock"], []).append((component["x"], component["y"]))
+    registers = [(clock, name) for chain in listed.values() for clock, name in chain if not name.startswith("spare_m")]
+    unknown = [name for _clock, name in registers if name not in design["components"]]
+    worst = (0.0, None)
+    beyond = 0
+    for clock, name in registers:
+        if name not in design["components"]:
+            continue
+        component = design["components"][name]
+        distance = min((abs(component["x"] - x) + abs(component["y"] - y) for x, y in spare_flops.get(clock, [])),
+                       default=math.inf)
+        if distance > reach:
+            beyond += 1
+        if distance >= worst[0]:
+            worst = (distance, name)
+    check.report("spare_reach", not beyond and not unknown and registers,
+                 f"{len(registers)} registers of the chain list, worst {worst[0]:.1f} um ({worst[1]}) to a spare flop "
+                 f"of its own clock, cell origin to cell origin (Manhattan), {beyond} beyond {reach:.0f} um"
+                 + (f", {len(unknown)} not in the layout (first {unknown[0]})" if unknown else ""))
+
+    # Spare flops on a chain and a clock tree of their own clock
+    chain_faults = []
+    faulty = set()
+    flops = [(module, name) for module, names in sorted(members.items()) for name in sorted(names)
+             if netlist.is_flop(name)]
+    for module, name in flops:
+        clock = plan[module]["clock"]
+        if name not in covered:
+            chain_faults.append(f"{name} is on no chain")
+        elif CHAIN_CLOCKS[covered[name]] != clock:
+            chain_faults.append(f"{name} of {clock} is on chain {covered[name]} of {CHAIN_CLOCKS[covered[name]]}")
+        if clocks.get(name) != clock:
+            chain_faults.append(f"{name} of {clock} is clocked from {clocks.get(name)}")
+        if chain_faults and chain_faults[-1].startswith(name + " "):
+            faulty.add(name)
+    check.report("spare_chains", not chain_faults and flops,
+                 f"{len(flops)} spare flops, {len(flops) - len(faulty)} on a chain and a clock of their "
+                 f"module's own clock")
+    for line in chain_faults[:10]:
+        print(f"  {line}")
 
 
 # Checks
@@ -745,6 +982,12 @@ def main():
                  f"{chain_count} chains over {len(covered)} of {len(scan_flops)} scan flops")
     for line in chain_faults:
         print(f"  {line}")
+
+    # Spare modules, where the outline plans them
+    if "QREC_SPARE_PLAN" in settings:
+        macro_boxes = {role: box_of(macro, cells) for role, macro in macros.items()}
+        check_spares(check, arguments, settings, placed, cells, netlist, clocks, covered, listed, keepout,
+                     macro_boxes, core)
 
     # Routing layers
     top = settings["MAX_ROUTING_LAYER"]

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Planted floorplan faults: a flipped macro and a cell in the keep-out, a filler at the keep-out's edge, or a keep-out sized from the die"""
+"""Planted floorplan faults: a flipped macro and a cell in the keep-out, a filler at the keep-out's edge, a keep-out sized from the die, or a spare module missing from a finger channel"""
 
 import argparse
 import os
@@ -9,6 +9,7 @@ import sys
 PLACED = "build/flow/results/ihp-sg13g2/qrec/base/3_place.def"
 SIZE = "build/flow/reports/ihp-sg13g2/qrec/base/2_floorplan_size.rpt"
 FILLER = "sg13g2_fill_1"
+SRAM_LEF = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
 
 
 def plant_filler(arguments):
@@ -69,6 +70,75 @@ def shrink_keepout(arguments):
     return 0
 
 
+def finger_channels(text):
+    """Boxes between the two macros of each finger, from the DEF's macros and the kit's LEF sizes."""
+    sizes = {}
+    for path in sorted(os.listdir(SRAM_LEF)):
+        if not path.endswith(".lef"):
+            continue
+        with open(os.path.join(SRAM_LEF, path)) as handle:
+            for name, width, height in re.findall(r"^MACRO (\S+).*?SIZE ([\d.]+) BY ([\d.]+)", handle.read(), re.S | re.M):
+                sizes[name] = (round(float(width) * 1000), round(float(height) * 1000))
+    macros = [(master, int(x), int(y), orient) for master, x, y, orient in
+              re.findall(r"^    - \S+ (RM_IHPSG13\S+) \+ (?:FIXED|PLACED|FIRM) \( (-?\d+) (-?\d+) \) (\S+) ;", text, re.M)]
+    channels = []
+    for master, x, y, orient in macros:
+        if orient != "FS":
+            continue
+        width, height = sizes[master]
+        above = [(other_y, other_x + sizes[other][0]) for other, other_x, other_y, other_orient in macros
+                 if other_x == x and other_orient == "N" and other_y > y]
+        if above:
+            upper_y, upper_right = min(above)
+            channels.append((x, y + height, min(x + width, upper_right), upper_y))
+    return channels
+
+
+def drop_spare_module(arguments):
+    """Take out the spare module in a finger channel that lies farthest from every other module."""
+    with open(arguments.input) as handle:
+        text = handle.read()
+    channels = finger_channels(text)
+    places = {}
+    for name, x, y in re.findall(r"^    - (spare_m\d+)_\d+ \S+ \+ (?:FIXED|PLACED|FIRM) \( (-?\d+) (-?\d+) \)", text, re.M):
+        places.setdefault(name, []).append((int(x), int(y)))
+    middles = {name: (sum(x for x, _y in points) / len(points), sum(y for _x, y in points) / len(points))
+               for name, points in places.items()}
+    inside = [name for name, (x, y) in middles.items()
+              if any(box[0] <= x <= box[2] and box[1] <= y <= box[3] for box in channels)]
+    if not channels or not inside:
+        print(f"floorplan fault: {len(channels)} finger channels, {len(inside)} spare modules in them")
+        return 2
+
+    def isolation(name):
+        x, y = middles[name]
+        return min(abs(x - other_x) + abs(y - other_y) for other, (other_x, other_y) in middles.items() if other != name)
+
+    module = arguments.module or max(inside, key=isolation)
+    if module not in places:
+        print(f"floorplan fault: no spare module {module} in {arguments.input}")
+        return 2
+    print(f"floorplan fault: {len(inside)} spare modules in {len(channels)} finger channels "
+          f"({' '.join(sorted(inside))})")
+
+    # Remove its components and their pins on nets
+    pattern = re.compile(rf"^    - {module}_\d+ \S+ \+ [^;]*;\n", re.M)
+    start = text.index("\nCOMPONENTS ")
+    end = text.index("\nEND COMPONENTS")
+    components, removed = pattern.subn("", text[start:end])
+    components = re.sub(r"^COMPONENTS (\d+) ;", lambda match: f"COMPONENTS {int(match.group(1)) - removed} ;",
+                        components.lstrip("\n"), count=1, flags=re.M)
+    text = text[:start] + "\n" + components + text[end:]
+    text, pins = re.subn(rf"\( {module}_\d+ \S+ \) ?", "", text)
+    os.makedirs(os.path.dirname(os.path.abspath(arguments.output)), exist_ok=True)
+    with open(arguments.output, "w") as handle:
+        handle.write(text)
+    x, y = middles[module]
+    print(f"floorplan fault: {module} at ({x / 1000:.2f}, {y / 1000:.2f}) um, {isolation(module) / 1000:.1f} um from "
+          f"the next module, taken out ({removed} cells, {pins} net pins), written to {arguments.output}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--input", default=PLACED, help="placed DEF to copy")
@@ -79,9 +149,15 @@ def main():
                         help="size the keep-out as these fractions of the die instead")
     parser.add_argument("--placed-input", help="a second DEF whose keep-out is sized too, for --keepout-fraction")
     parser.add_argument("--placed-output", help="where its copy goes; default over it")
+    parser.add_argument("--drop-spare-module", action="store_true",
+                        help="take a spare module in a finger channel out of a placed or final DEF instead")
+    parser.add_argument("--module", help="the spare module to take out; default the one in a finger channel "
+                        "farthest from every other module")
     arguments = parser.parse_args()
     if arguments.filler:
         return plant_filler(arguments)
+    if arguments.drop_spare_module:
+        return drop_spare_module(arguments)
     if arguments.keepout_fraction:
         return shrink_keepout(arguments)
 
