@@ -25,6 +25,8 @@ all: ci
 -include flow/flow.mk
 -include flow/handoff.mk
 -include eco/eco.mk
+-include eco/mask.mk
+-include eco/mask_layout.mk
 
 # Generate test cases from the reference model
 cases:
@@ -60,30 +62,36 @@ ci: model-test cases-check bench-check rtl-equiv synth ci-flow equivalence early
 ci-compact:
 	$(MAKE) --no-print-directory ci-flow early QREC_OUTLINE=compact
 
-# Sign-off of all four levels from a clean build
+# Sign-off of all five levels from a clean build
 # Each outline's holdoff revision is made from that outline's base final
-# database. The two outlines are laid out side by side, each with FLOW_CORES
-# jobs a stage. The whole DRC deck then starts on the compact outline's two
-# GDS, with DRC_FULL_THREADS jobs a revision, since its latch-up rule set runs
-# on one core for hours and each other rule set takes up to 4.3 GB. Beside it
-# the sign-off runs go two at a time, an outline's two revisions together,
-# each with THREADS jobs, and the project's own checks follow on all four
-# layouts. Release 1.1's two layouts are compared with the digests of its
-# release run, which stands in for a second run of their whole deck. The scan
-# shift and four-state simulations are make targets of their own, named in
-# SIGNOFF_SIMS, so sign-off fails while either is missing.
+# database, and the full outline's mask revision from its base too. The two
+# outlines are laid out side by side, each with FLOW_CORES jobs a stage. The
+# whole DRC deck then starts first on the full outline's three new GDS, with
+# DRC_FULL_THREADS jobs each, since its latch-up rule set runs on one core and
+# each other rule set takes up to 4.3 GB. Beside it the sign-off runs go two at
+# a time, each with THREADS jobs, in the order of SIGNOFF_LEVELS, and the
+# project's own checks follow on all five layouts. The derivative's two
+# layouts are compared with the digests of release run 18, which stands in
+# for a second run of their whole deck. The scan shift and four-state
+# simulations are make targets of their own, named in SIGNOFF_SIMS, so
+# sign-off fails while either is missing.
 SIGNOFF_SIMS ?= scan-check xcheck
 SIGNOFF_FLAGS ?=
 HOLDOFF_SIGNOFF_OUT ?= $(BUILD)/signoff/$(HOLDOFF_LEVEL)
 SIGNOFF_OUTLINES = full compact
+SIGNOFF_LEVELS = qrec qrec-holdoff qrec-mask qrec-compact qrec-compact-holdoff
 SIGNOFF_LOGS = $(BUILD)/signoff
 
 .PHONY: signoff layouts own-checks release-compare
 
-# Both revisions of one outline to GDS, with their hand-off views
+# Every revision of one outline to GDS, with their hand-off views
+# The full outline's mask revision is a metal-only change on its base.
+MASK_LEVELS = $(if $(filter full,$(QREC_OUTLINE)),qrec-mask)
+
 layouts:
 	$(MAKE) --no-print-directory gds
 	$(MAKE) --no-print-directory holdoff-gds
+	$(if $(MASK_LEVELS),$(MAKE) --no-print-directory mask-gds)
 	$(MAKE) --no-print-directory handoff
 
 # The project's own checks on both revisions of one outline
@@ -97,11 +105,16 @@ own-checks:
 	echo "signoff: own checks of $(HOLDOFF_LEVEL)"; \
 	$(MAKE) --no-print-directory holdoff-gate-checks || status=1; \
 	$(MAKE) --no-print-directory holdoff-final-checks || status=1; \
+	for level in $(MASK_LEVELS); do \
+	  echo "signoff: own checks of $$level"; \
+	  $(MAKE) --no-print-directory mask-gate-checks || status=1; \
+	  $(MAKE) --no-print-directory mask-final-checks || status=1; \
+	done; \
 	exit $$status
 
-# Release 1.1's rebuilt layouts against the digests of release run 14
+# Release 1.2's derivative, rebuilt, against the digests of release run 18
 # The check must also refuse the holdoff revision's files as the base's.
-RELEASE_DIGESTS = tests/cases/release_11/layout_digests.txt
+RELEASE_DIGESTS = tests/cases/release_12/layout_digests.txt
 
 release-compare:
 	@status=0; \
@@ -116,13 +129,14 @@ release-compare:
 	if [ $$code -ne 1 ]; then echo "check same_layout_refuses_swapped: FAIL exit $$code"; status=1; \
 	else echo "check same_layout_refuses_swapped: PASS"; fi; \
 	if [ $$status -ne 0 ]; then echo "release-compare: FAIL"; exit 1; fi; \
-	echo "release-compare: PASS release 1.1's two layouts rebuild equal to release run 14's"
+	echo "release-compare: PASS release 1.2's derivative layouts rebuild equal to release run 18's"
 
 .PHONY: signoff
 signoff:
-	rm -rf $(SYNTH_DIR) $(BUILD)/flow $(BUILD)/compact $(HOLDOFF_DIR) $(BUILD)/handoff $(SIGNOFF_LOGS)
+	rm -rf $(SYNTH_DIR) $(BUILD)/flow $(BUILD)/compact $(HOLDOFF_DIR) $(MASK_DIR) $(BUILD)/handoff $(SIGNOFF_LOGS)
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory holdoff-synth
+	$(MAKE) --no-print-directory mask-synth
 	@mkdir -p $(SIGNOFF_LOGS); status=0; pids=""; \
 	for outline in $(SIGNOFF_OUTLINES); do \
 	  echo "signoff: layouts of the $$outline outline, log in $(SIGNOFF_LOGS)/layouts-$$outline.log"; \
@@ -132,18 +146,36 @@ signoff:
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for outline in $(SIGNOFF_OUTLINES); do grep "^handoff.*PASS\|^handoff.*FAIL\|^check" $(SIGNOFF_LOGS)/layouts-$$outline.log; done; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL, a layout was not built"; exit 1; fi; \
-	$(MAKE) --no-print-directory drc-full QREC_OUTLINE=compact THREADS=$(DRC_FULL_THREADS) \
+	$(MAKE) --no-print-directory drc-full QREC_OUTLINE=full THREADS=$(DRC_FULL_THREADS) \
 	  > $(SIGNOFF_LOGS)/drc-full.log 2>&1 & deck=$$!; \
-	for outline in $(SIGNOFF_OUTLINES); do \
-	  $(MAKE) --no-print-directory signoff-pair QREC_OUTLINE=$$outline || status=1; \
+	set -- $(SIGNOFF_LEVELS); \
+	while [ $$# -gt 0 ]; do \
+	  first=$$1; shift; second=""; \
+	  if [ $$# -gt 0 ]; then second=$$1; shift; fi; \
+	  $(MAKE) --no-print-directory signoff-levels LEVELS="$$first $$second" || status=1; \
 	done; \
 	for outline in $(SIGNOFF_OUTLINES); do \
 	  $(MAKE) --no-print-directory own-checks QREC_OUTLINE=$$outline || status=1; \
 	done; \
-	$(MAKE) --no-print-directory release-compare QREC_OUTLINE=full || status=1; \
+	$(MAKE) --no-print-directory release-compare QREC_OUTLINE=compact || status=1; \
 	wait $$deck || status=1; \
 	cat $(SIGNOFF_LOGS)/drc-full.log; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; else echo "signoff: PASS"; fi; \
+	exit $$status
+
+# Sign-off of the levels named in LEVELS, side by side
+# Each level's configuration is signoff/NAME.toml with - written as _, and
+# its results go to $(SIGNOFF_LOGS)/NAME.
+.PHONY: signoff-levels
+signoff-levels:
+	@mkdir -p $(SIGNOFF_LOGS); status=0; pids=""; \
+	for level in $(LEVELS); do \
+	  config=signoff/$$(echo $$level | tr - _).toml; \
+	  signoff run $$config --out $(SIGNOFF_LOGS)/$$level -j $(THREADS) $(SIGNOFF_FLAGS) \
+	    > $(SIGNOFF_LOGS)/$$level.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in $(LEVELS); do cat $(SIGNOFF_LOGS)/$$level.log; done; \
 	exit $$status
 
 # Sign-off of one outline's two revisions, side by side
@@ -159,25 +191,26 @@ signoff-pair:
 	cat $(SIGNOFF_LOGS)/$(LEVEL).log $(SIGNOFF_LOGS)/$(HOLDOFF_LEVEL).log; \
 	exit $$status
 
-# The kit's whole DRC deck on both revisions' final GDS, of one outline
+# The kit's whole DRC deck on every revision's final GDS, of one outline
 # A release run of over 10,000 cells leaves the kit's extra rules out, so the
-# drc check runs again without the release bars, on the same layouts. Its
-# latch-up rule set runs on one core for about three hours. Each run must end
-# with its drc check passed, every rule set read and no other check failed.
+# drc check runs again without the release bars, on the same layouts. Each
+# run must end with its drc check passed, every rule set read and no other
+# check failed.
 DRC_FULL_OUT ?= $(BUILD)/signoff/drc-full
-DRC_FULL_THREADS ?= 3
+DRC_FULL_THREADS ?= 2
+DRC_FULL_LEVELS = $(LEVEL) $(HOLDOFF_LEVEL) $(MASK_LEVELS)
 
 .PHONY: drc-full
 drc-full:
-	@mkdir -p $(DRC_FULL_OUT); status=0; \
-	echo "drc-full: the whole deck on $(LEVEL) and $(HOLDOFF_LEVEL), logs in $(DRC_FULL_OUT)"; \
-	signoff run $(SIGNOFF_CONFIG) --only drc --out $(DRC_FULL_OUT)/$(LEVEL) -j $(THREADS) \
-	  > $(DRC_FULL_OUT)/$(LEVEL).log 2>&1 & base=$$!; \
-	signoff run $(HOLDOFF_CONFIG) --only drc --out $(DRC_FULL_OUT)/$(HOLDOFF_LEVEL) -j $(THREADS) \
-	  > $(DRC_FULL_OUT)/$(HOLDOFF_LEVEL).log 2>&1 & revision=$$!; \
-	wait $$base || status=1; \
-	wait $$revision || status=1; \
-	for name in $(LEVEL) $(HOLDOFF_LEVEL); do \
+	@mkdir -p $(DRC_FULL_OUT); status=0; pids=""; \
+	echo "drc-full: the whole deck on $(DRC_FULL_LEVELS), logs in $(DRC_FULL_OUT)"; \
+	for name in $(DRC_FULL_LEVELS); do \
+	  config=signoff/$$(echo $$name | tr - _).toml; \
+	  signoff run $$config --only drc --out $(DRC_FULL_OUT)/$$name -j $(THREADS) \
+	    > $(DRC_FULL_OUT)/$$name.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for name in $(DRC_FULL_LEVELS); do \
 	  log=$(DRC_FULL_OUT)/$$name.log; \
 	  cat $$log; \
 	  if ! grep -q "^ *PASS  *drc " $$log; then echo "drc-full $$name: FAIL, no passed drc check"; status=1; \

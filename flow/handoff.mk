@@ -1,11 +1,13 @@
-# Hand-off views of both revisions
+# Hand-off views of each revision
 
 HANDOFF_DIR := $(abspath $(LAYOUT_BUILD)/handoff)
-HANDOFF_REVISIONS = base holdoff
+# The full outline's base carries spares, and its mask revision is made on them
+HANDOFF_REVISIONS = base holdoff $(if $(filter full,$(QREC_OUTLINE)),mask)
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift
 HANDOFF_VARIANT_base = $(ECO_VARIANT)
 HANDOFF_VARIANT_holdoff = holdoff
+HANDOFF_VARIANT_mask = mask
 HANDOFF_VIEW_SDC = $(HANDOFF_DIR)/qrec_views.sdc
 HANDOFF_TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 PYTHON_EXE ?= python3

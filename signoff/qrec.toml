@@ -134,6 +134,15 @@ command = "python3 flow/check_floorplan.py --config flow/config.mk --floorplan b
 says = "check macro_comb: FAIL"
 needs = ["build/flow/results/ihp-sg13g2/qrec/base/2_floorplan.def", "build/flow/results/ihp-sg13g2/qrec/base/3_place.def", "build/flow/reports/ihp-sg13g2/qrec/base/2_floorplan_size.rpt", "build/flow/reports/ihp-sg13g2/qrec/base/3_scan_chains.rpt"]
 
+# The spare rules must fail on a placed base with one finger channel's
+# module taken out
+[[fault]]
+name = "floorplan_spare_module_out_of_finger"
+build = "python3 tests/faults/floorplan_fault.py --drop-spare-module --input build/flow/results/ihp-sg13g2/qrec/base/3_place.def --output build/flow/results/ihp-sg13g2/qrec/base/3_place.def"
+command = "python3 flow/check_floorplan.py --config flow/config.mk --outline full --floorplan build/flow/results/ihp-sg13g2/qrec/base/2_floorplan.def --placed build/flow/results/ihp-sg13g2/qrec/base/3_place.def --size build/flow/reports/ihp-sg13g2/qrec/base/2_floorplan_size.rpt --chains build/flow/reports/ihp-sg13g2/qrec/base/3_scan_chains.rpt"
+says = "check spare_reach: FAIL"
+needs = ["build/flow/results/ihp-sg13g2/qrec/base/2_floorplan.def", "build/flow/results/ihp-sg13g2/qrec/base/3_place.def", "build/flow/reports/ihp-sg13g2/qrec/base/2_floorplan_size.rpt", "build/flow/reports/ihp-sg13g2/qrec/base/3_scan_chains.rpt"]
+
 [[fault]]
 name = "tm2_wide_line_beside_strap"
 build = "python3 tests/faults/tm2_fault.py --output build/flow/final.gds"

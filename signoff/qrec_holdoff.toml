@@ -80,7 +80,7 @@ except = [
   "u_pipeline.u_pulse.write_count[2]$_DFF_P_",
   "u_pipeline.u_pulse.write_count[3]$_DFF_P_",
   # cells that the change leaves with no load, removed
-  "rebuffer10587",
+  "rebuffer10623",
   "u_hit_path._2135_",
   "u_hit_path._2136_",
   "u_hit_path._2137_",
