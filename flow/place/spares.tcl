@@ -253,4 +253,7 @@ foreach module $modules {
   incr module_index
 }
 close $report
+
+# Join the new cells' supply pins to the grid
+global_connect
 puts [format "Spare cells: %d modules, %d cells and %d tie cells" $module_index $spare_count $tie_count]
