@@ -67,10 +67,11 @@ ci-compact:
 # database, and the full outline's mask revision from its base too. The two
 # outlines are laid out side by side, each with FLOW_CORES jobs a stage. The
 # whole DRC deck then starts first on the full outline's three new GDS, with
-# DRC_FULL_THREADS jobs each, since its latch-up rule set runs on one core and
-# each other rule set takes up to 4.3 GB. Beside it the sign-off runs go two at
-# a time, each with THREADS jobs, in the order of SIGNOFF_LEVELS, and the
-# project's own checks follow on all five layouts. The derivative's two
+# DRC_FULL_THREADS jobs each. Beside it the sign-off runs go one at a time,
+# each with THREADS jobs, in the order of SIGNOFF_LEVELS, and the project's
+# own checks follow on all five layouts. A sign-off's own process takes up to
+# 7 GB and a rule set of the deck up to 3.5 GB, and three sign-offs beside one
+# deck ran out of the machine's 47 GB (run 20). The derivative's two
 # layouts are compared with the digests of release run 18, which stands in
 # for a second run of their whole deck. The scan shift and four-state
 # simulations are make targets of their own, named in SIGNOFF_SIMS, so
@@ -148,11 +149,8 @@ signoff:
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL, a layout was not built"; exit 1; fi; \
 	$(MAKE) --no-print-directory drc-full QREC_OUTLINE=full THREADS=$(DRC_FULL_THREADS) \
 	  > $(SIGNOFF_LOGS)/drc-full.log 2>&1 & deck=$$!; \
-	set -- $(SIGNOFF_LEVELS); \
-	while [ $$# -gt 0 ]; do \
-	  first=$$1; shift; second=""; \
-	  if [ $$# -gt 0 ]; then second=$$1; shift; fi; \
-	  $(MAKE) --no-print-directory signoff-levels LEVELS="$$first $$second" || status=1; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  $(MAKE) --no-print-directory signoff-levels LEVELS=$$level || status=1; \
 	done; \
 	for outline in $(SIGNOFF_OUTLINES); do \
 	  $(MAKE) --no-print-directory own-checks QREC_OUTLINE=$$outline || status=1; \
@@ -197,7 +195,7 @@ signoff-pair:
 # run must end with its drc check passed, every rule set read and no other
 # check failed.
 DRC_FULL_OUT ?= $(BUILD)/signoff/drc-full
-DRC_FULL_THREADS ?= 2
+DRC_FULL_THREADS ?= 1
 DRC_FULL_LEVELS = $(LEVEL) $(HOLDOFF_LEVEL) $(MASK_LEVELS)
 
 .PHONY: drc-full

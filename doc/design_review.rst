@@ -237,3 +237,43 @@ what became of them are below.
      - moderate
      - The floorplan keeps the comb. Where the middle finger did not close, its channel took the west stack's spare height from the data flow (specification, section Compact derivative). The utilization was not relaxed.
      - the floorplan's fit check, the floorplan check's macro_comb and utilization, run 16
+
+The plan of release 1.3 (specification, sections Spare cells and Mask
+revision) was reviewed in the same way before its layout, against the
+requirements, the specification and release 1.1's layouts. The findings and
+what became of them are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Number
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - The mask rewires about 30 nets. Destroying their wires and running the detailed router on the routed base also moves neighbouring nets and clock trunks, whatever their wire type, while the stage lists only the nets that it destroyed. The frozen kinds base_layers, clock_tree and pins compare cells, places and sinks, not wires, so a moved clock trunk in the spine would pass them.
+     - serious
+     - The router gets every other net as fixed special wiring in a session of its own, routes only the changed nets, and their wiring is spliced into the base. A goal holds sign-off's nets_rerouted to the stage's list, and the frozen layers hold TopVia1 to TopMetal2.
+     - qrec-mask's frozen check and nets_rerouted goal, the own GDS comparison by layer, make mask-nets-goal-check
+   * - M2
+     - Chains are stitched once, after the first global placement. Spares created later, as buffers are, would have their scan input open, and 60 to 90 scan flops would be on no chain.
+     - serious
+     - Spares are created in the stitch step, after the first global placement and ahead of the stitch, on legal sites at their module places, and fixed.
+     - the floorplan check's spare_chains and scan_chains in CI, the scan shift simulation of the base
+   * - M3
+     - A record macro's pins span about 777 um of its edge and its pin registers stay within about 50 um of them. One module at a finger's middle reaches about 280 um of the row, which leaves 15 to 29 of 64 bit columns beyond 200 um, and the baseline fingers are worse.
+     - moderate
+     - Module places are derived from the placed registers by a greedy cover at a reach shorter than the checked 200 um, which gives each finger several modules. The module count follows from the reach.
+     - the floorplan check's spare_reach
+   * - M4
+     - Most pipeline registers have no reset and sit behind stage clock gates (56 of the holdoff's 60 new flops have no asynchronous reset). A spare flop on its domain's reset, taken for such a register with only D and Q rewired, is cleared by every core reset, and sign-off's equivalence compares resets register by register.
+     - moderate
+     - Spare flops have their reset pin tied inactive. A change rewires the reset, or adds a hold loop through a spare MUX2, where the register needs it.
+     - qrec-mask's equiv and rtl checks
+   * - M5
+     - A used spare's output pin has no via in the base. Its first route adds a Via1 whose Metal1 enclosure falls partly outside the pin shape, so a rule that Metal1 stays unchanged fails on the first spare used.
+     - moderate
+     - The GDS comparison holds every layer below Metal1 and TopVia1 to TopMetal2 unchanged, and lists the changed shapes on Metal1 to Metal5 and Via1 to Via4. Metal1 may change only where it touches a Via1.
+     - the own GDS comparison by layer on the mask revision, and its planted fault on the holdoff revision's GDS

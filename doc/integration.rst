@@ -10,14 +10,18 @@ interface specification, and how it is built in the specification.
 
 Figures come from release run 14 in ``runs/`` (release 1.1), unless another run
 is named. Release run 18 (release 1.2) rebuilt release 1.1's layouts byte for
-byte, so its figures are the same.
+byte, so its figures are the same. Release 1.3's base in the same outline
+carries spare cells and was laid out again (runs 19 and 20). Its pins,
+outline, supply straps and abstract are release 1.1's, and its timing views
+differ slightly from the figures below, which were not measured again.
 
 Views
 -----
 
-``make handoff`` builds the views of both revisions from their final layouts into
-``build/handoff/base`` and ``build/handoff/holdoff``. ``make handoff-base`` and
-``make handoff-holdoff`` build one revision. Every revision holds the same files:
+``make handoff`` builds the views of every revision from its final layout into
+``build/handoff/base``, ``build/handoff/holdoff`` and, from release 1.3,
+``build/handoff/mask``. ``make handoff-base``, ``make handoff-holdoff`` and
+``make handoff-mask`` build one revision. Every revision holds the same files:
 
 ==========================  ==========================================================
 File                        Contents
@@ -311,9 +315,10 @@ rest of the period.
 Revisions
 ---------
 
-Two revisions are delivered. They have the same ports, pins, outline, supply
-straps and abstract, and ``make handoff`` fails where their abstracts or pin orders
-differ. You can therefore place and wire the block once and take either layout.
+Three revisions are delivered in release 1.1's outline. They have the same
+ports, pins, outline, supply straps and abstract, and ``make handoff`` fails
+where their abstracts or pin orders differ. You can therefore place and wire
+the block once and take any of the layouts.
 
 ============  ==================================================================
 Revision      Function
@@ -323,6 +328,8 @@ base          as the interface specification gives it; HOLDOFF (address 6)
 holdoff       adds the HOLDOFF register at address 6 and a per-pixel remaining
               count in bits [31:28] of the baseline word: after a pulse closes,
               the pixel's baseline stays frozen for its next 0 to 15 resets
+mask          masks a pixel whose threshold is 0xfff, made on the base's spare
+              cells in metal only (section Mask revision)
 ============  ==================================================================
 
 The holdoff revision waits for the detector group's approval of the pulse-tail
@@ -336,6 +343,50 @@ tree and macros. Its timing views are close to the base's but not equal (the
 longest clock-to-output of the slow view at ``scan_out[0]`` is 4.515 ns in the
 base and 4.571 ns in the holdoff revision), so time the chip with the views of
 the revision that it takes.
+
+Mask revision
+-------------
+
+Release 1.3 delivers a third revision on release 1.1's outline, the mask
+revision, beside the base and holdoff revisions. It masks a pixel whose
+threshold is 0xfff: no pulse opens, an open pulse closes at the pixel's next
+reset word, and the baseline goes on tracking. A pixel read returns 0xfff. The
+interface specification gives the rule (section Pixel processing). Every other
+function is the base's, and a threshold of 0xffe or lower works as in the
+base.
+
+The revision is a metal-only change on the base's routed layout (run 20):
+
+- The cells, their places, the fill and the tie cells are the base's, and so
+  are the clock tree, the macros, the pins and the abstract. ``make handoff``
+  fails where the mask revision's abstract or pin order differs from the
+  base's.
+- Only 38 nets are routed again. Every other net keeps its wiring, clock nets
+  included.
+- The masks that change are Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and
+  Metal5. The front-end layers, Metal1 and TopVia1 to TopMetal2 are the
+  base's, shape for shape.
+
+=========  ========================  =========
+Layer      Changed shapes            Area (um2)
+=========  ========================  =========
+Metal2     283 (163 added)           73.6
+Via1       141 (77 added)            2.4
+Metal3     204 (149 added)           155.5
+Via2       213 (120 added)           6.4
+Metal4     115 (112 added)           498.7
+Via3       113 (109 added)           4.1
+Metal5     54 (53 added)             646.3
+Via4       130 (128 added)           4.7
+=========  ========================  =========
+
+The change takes 14 spare cells of the base: 7 NAND2, 4 NOR2, an OR2, an
+inverter and an AOI21, from modules ``spare_m00``, ``spare_m01``,
+``spare_m15`` and ``spare_m36`` in the spine, between 1,005 and 1,285 um from
+the south edge. The stage's report ``8_mask.rpt`` lists each with its place.
+The other 776 spare cells of the base stay free for later changes. The views
+are in ``build/handoff/mask``. Take all of them from one revision, since the
+GDS, netlist, timing views and parasitics differ from the base's.
 
 Compact derivative
 ------------------

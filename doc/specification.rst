@@ -1129,6 +1129,182 @@ A HOLDOFF read select that also matches operations other than a register read
 is not planted. It feeds only the register read-back record, so it changes no
 output.
 
+Spare cells
+-----------
+
+From release 1.3 the full outline's base carries spare cells, so that a fix
+after the first silicon costs metal masks only. The compact outline has none.
+The spares are grouped in modules, each a block of two rows placed at a module
+place and fixed there. Every register is within 200 um (Manhattan) of a module
+with flops of its own clock, which is the reach that a metal-only change needs
+to add or replace a register without long wires.
+
+==================  =======================================================
+Module kind         Cells
+==================  =======================================================
+full                two scan flops (``sg13g2_sdfrbpq_1``), two NAND2, two
+                    NOR2, AND2, OR2, two inverters, AOI21, OAI21, MUX2,
+                    XOR2, a buffer of drive 4, a delay cell
+                    (``sg13g2_dlygate4sd3_1``), five tie-low cells and one
+                    tie-high cell
+flops               two scan flops, one tie-low and one tie-high cell
+==================  =======================================================
+
+The mix of a full module is set from the changes that are most likely after
+silicon: a compare, a select or an enable changed by a few gates, a register
+added to a pipeline stage, and a delay cell to mend hold on a new path. A
+12-input compare takes eleven 2-input gates, which three modules nearby give.
+
+Module places
+~~~~~~~~~~~~~
+
+The places follow the data flow, since they are derived from where the
+registers lie. ``flow/place/spare_plan.py`` covers the registers of each clock
+greedily: the 20 um bin whose middle reaches most registers not yet reached
+within 180 um takes the next module. The planning reach is 20 um shorter than
+the checked one, because placement still moves the registers. A module that
+reaches 40 registers or more gets the whole mix, the others two flops only.
+The plan is committed as ``flow/place/qrec_spares.csv``. It was derived from
+the final placement of the first layout with spares (run 19b), because places
+derived from release 1.1's placement left 7 registers beyond 200 um once the
+spares themselves had moved the registers.
+
+=========================================  =======  ========  ==========
+Region                                     Modules  Full      clk_link
+=========================================  =======  ========  ==========
+each of the four bank and record fingers   5        2 or 3    0
+hit FIFO finger                            3        1         3
+spine and core edges                       57       35        5
+total                                      80       45        8
+=========================================  =======  ========  ==========
+
+A finger's pin row is about 780 um long (830 um for the baseline fingers), so
+one module at its middle reaches only about a third of it. Each finger takes
+five, along its pin rows. The clk_link modules stand by the hit link at the
+north-east. The keep-out and the macro halos hold none, since the rows end
+there.
+
+The spares are made in the stitch step, after the first global placement and
+ahead of the stitch (``flow/place/spares.tcl``). Each module goes on the two
+stacked free row spans nearest its place and is fixed there, so that the
+later placement keeps it and the stitch takes its flops. Spare gates have
+their inputs on their module's tie-low cells, at most 7 pins on one tie cell,
+their outputs open, and dont_touch, so that no repair sizes or removes them.
+Spare flops keep free of dont_touch, so that the tree builder hangs each on a
+leaf of its own clock, and they are stitched into a chain of that clock. Their
+data input is tied low and their reset pin high, since most pipeline
+registers have no reset and sit behind stage clock gates. A change that takes
+a spare flop rewires its data input and output, and its reset or a hold loop
+through a spare MUX2 where the register needs one.
+
+Count, area and utilization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures come from the floorplan check of run 19h's final layout.
+
+====================================  =======================================
+Quantity                              Value
+====================================  =======================================
+spare cells                           790 (2.4% of 32,482 logic cells)
+by type                               160 scan flops, 90 each of NAND2, NOR2
+                                      and inverters, 45 each of AND2, OR2,
+                                      AOI21, OAI21, MUX2, XOR2, BUF_4 and the
+                                      delay cell
+tie cells of the modules              340 (260 tie-low, 80 tie-high)
+area of the spare cells               16,447.5 um2
+area with their tie cells             18,915.1 um2, 0.43 points of the core
+utilization at the floorplan          52.48%, as in release 1.1
+utilization with the spares counted   52.92%
+====================================  =======================================
+
+The utilization at the floorplan is taken as before, ahead of any buffering,
+so the spares, which are made later, are not in it. Counted in, they add
+18,915.1 um2 to the 2,297,717.7 um2 of section Compact derivative, Outline,
+over the same 4,377,875 um2 core. The module count is about twice what the
+plan expected (35 to 50), because the registers spread over most of the free
+rows at a placement density of 0.45 and a module reaches only a 200 um
+diamond. The flop modules keep the cell count within the plan's 650 to 900,
+while the area is 0.43 points against the plan's 0.2 to 0.3. The outline,
+the pins and the abstract are release 1.1's.
+
+Clock tree with spares
+~~~~~~~~~~~~~~~~~~~~~~
+
+The 160 spare flops hang on free-running leaves of their clock. The first
+layout with spares came out with 179 ps of clk_core register skew after the
+post-route trim, against 129 ps in release 1.1, and small changes to the
+spares moved it between 157 and 270 ps (runs 19a to 19g). Two settings of the full
+outline close it. The tree builder's sink clusters span at most 150 um
+(``QREC_CLOCK_CLUSTER_SPAN``), since one leaf had gathered four bank clock
+gates and a fifth 900 um away, whose subtree came 170 ps late once routed. The
+trim keeps 30 ps inside the clock's span on its estimates and moves a leaf
+one size a round (``QREC_BALANCE_HEADROOM``, ``QREC_BALANCE_ONE_SIZE``),
+since leaves taken down to the weakest sizes came out up to 42 ps past the
+latest register once rerouted. The base then reads 128 ps.
+
+Mask revision
+-------------
+
+The mask revision is the first change after the freeze, made as a metal-only
+ECO on the routed base: the same cells in the same places, with some spare
+cells wired in. A pixel whose threshold is 0xfff is masked. In steps 5 and 6
+of the pixel processing (interface specification, section Pixel processing),
+its comparison of current with baseline plus threshold is taken as false: no
+pulse opens, an open pulse closes at the pixel's next reset word, by force if
+its duration has reached MAX_DURATION and normally otherwise, and the
+baseline goes on tracking. A pixel read returns the threshold as written. A
+threshold of 0xffe works as in the base. The base revision is unchanged.
+
+Where it goes
+~~~~~~~~~~~~~
+
+The pulse limit is formed at cycle 9 of the pixel pipeline (section Pixel
+pipeline) as the 17-bit sum of the baseline and the threshold, or the
+threshold alone for a pixel read, and is carried to cycle 14, where it is
+compared with the current. The change sets bit 16 of the cycle-9 limit when
+the threshold is all ones and the word is not a pixel read, which puts the
+limit above any 16-bit current. The read path takes bits [11:0] of the limit,
+so a pixel read still returns 0xfff. No register is added or renamed. The
+change is the RTL patch ``eco/mask.patch``, applied to a copy of the sources
+as the holdoff patches are, and the bench patch ``eco/mask_bench.patch`` adds
+the mask cases.
+
+Cells that it takes
+~~~~~~~~~~~~~~~~~~~
+
+Only the next state of ``u_pipeline.u_baseline.g_limit[9].limit[16]``
+changes. The ECO stage cuts the patched logic at 15 nets that the base
+already carries (the 12 threshold bits, a baseline bit and two nets of the
+adder) and maps the 6 patched gates above the cut onto the spare types: 14
+cells, 7 NAND2, 4 NOR2, an OR2, an inverter and an AOI21, from the modules
+nearest the limit register. The old driver of the register's data input
+stays in place without this load. The list of spares taken, with their
+places, is in the stage's report ``8_mask.rpt`` and in the integration notes.
+
+Metal-only rules
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Rule
+     - How it is shown
+   * - The same cells in the same places, fill and ties included. None is added, moved, resized or removed, and no antenna diode is added.
+     - Sign-off's frozen check with base_layers, clock_tree, pins, pin_order and outline, and the stage's own count against the base.
+   * - Only the nets whose pins change are routed again. Every other net, clock nets included, keeps its wiring.
+     - The router holds every other net as fixed special wiring, and the new wiring is spliced into the base. Sign-off's nets_rerouted is held by a goal to the stage's list, and the frozen layers hold TopVia1 to TopMetal2.
+   * - Every layer below Metal1, and TopVia1 to TopMetal2, is unchanged in the GDS. Metal1 changes only at the Via1 pads of touched pins.
+     - The own GDS comparison by layer.
+   * - The revision is equal to the patched RTL.
+     - Sign-off's equiv and rtl checks on qrec-mask.
+
+Hold and antennas are mended by routing and by spare cells only. The changed
+nets are the 14 new nets, the 15 cut nets that gain loads, the old driver's
+net and the 8 tie nets that lose loads, 38 in all. The layers that change are
+Metal1 to Metal5 and Via1 to Via4, with the shapes per layer given in the
+integration notes.
+
 Verification
 ------------
 
@@ -1269,3 +1445,7 @@ data transition, slow         1.38 ns       1.252 ns worst (1.184)     1.359 ns 
 static IR drop                3%            0.11%                      0.11%
 ECO cells added or moved      250           \-                         205 (209)
 ============================  ============  =========================  =========================
+
+Release 1.3's base, with spares, and its holdoff and mask revisions were laid
+out again in the same outline. Their figures are in runs 19 and 20 and in the
+README's table; the derivative's are those of release run 18.

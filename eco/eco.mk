@@ -127,12 +127,13 @@ holdoff-tm2-check: $(HOLDOFF_RESULTS)/6_final.gds
 	$(PYTHON) flow/checks/tm2_spacing.py $< --report $(HOLDOFF_REPORTS)/6_tm2_spacing.lyrdb
 
 # The revision keeps the base floorplan, so its final layout is held to the
-# same targets, with the chains that the stage wrote
+# same targets, with the chains that the stage wrote. The spare reach holds
+# the base's registers, since the new flops are placed by their pins.
 holdoff-floorplan-check: $(HOLDOFF_RESULTS)/6_final.gds
 	$(PYTHON) flow/check_floorplan.py --config flow/config.mk --outline $(QREC_OUTLINE) \
 	  --floorplan $(FLOW_RESULTS)/2_floorplan.def --placed $(HOLDOFF_RESULTS)/6_final.def \
 	  --size $(FLOW_REPORTS)/2_floorplan_size.rpt --chains $(HOLDOFF_REPORTS)/3_scan_chains.rpt \
-	  --gds $(HOLDOFF_RESULTS)/6_final.gds
+	  --reach-chains $(FLOW_REPORTS)/3_scan_chains.rpt --gds $(HOLDOFF_RESULTS)/6_final.gds
 
 # The frozen check's except list names exactly what the stage reports
 # make holdoff-frozen-list writes the list into the configuration from the

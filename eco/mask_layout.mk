@@ -161,3 +161,11 @@ mask-gds-fault-check: $(FLOW_FINAL)/6_final.gds $(HOLDOFF_RESULTS)/6_final.gds
 	for case in metal stray holdoff; do sed -n "s/^check gds_layers:/  $$case:/p" $(MASK_WORK)/fault/$$case.log; done; \
 	if [ $$status -ne 0 ]; then echo "check gds_layers_faults: FAIL"; exit 1; fi; \
 	echo "check gds_layers_faults: PASS metal alone passes, a stray Metal1 shape and the holdoff revision fail"
+
+# Map of the spare modules, with the spares that the change takes
+$(FLOW_WORK)/spares.png: $(MASK_RESULTS)/6_final.gds flow/place/spare_map.py flow/place/qrec_spares.csv
+	$(PYTHON_EXE) flow/place/spare_map.py --def $(MASK_RESULTS)/6_final.def \
+	  --size $(FLOW_REPORTS)/2_floorplan_size.rpt --plan flow/place/qrec_spares.csv \
+	  --taken $(MASK_REPORTS)/8_mask.rpt --output $@
+
+mask-gds: $(FLOW_WORK)/spares.png

@@ -629,7 +629,18 @@ def check_spares(check, arguments, settings, design, cells, netlist, clocks, cov
             if netlist.is_flop(name):
                 component = design["components"][name]
                 spare_flops.setdefault(plan[module]["clock"], []).append((component["x"], component["y"]))
-    registers = [(clock, name) for chain in listed.values() for clock, name in chain if not name.startswith("spare_m")]
+    # A revision is held to the reach of its base's registers, where the base's
+    # chain list is given: an ECO's new flops are placed by their pins.
+    source = listed
+    if arguments.reach_chains:
+        source = {}
+        with open(arguments.reach_chains) as handle:
+            for line in handle:
+                if line.startswith("#") or not line.strip():
+                    continue
+                chain, clock, _position, name = line.split()
+                source.setdefault(int(chain), []).append((clock, name))
+    registers = [(clock, name) for chain in source.values() for clock, name in chain if not name.startswith("spare_m")]
     unknown = [name for _clock, name in registers if name not in design["components"]]
     worst = (0.0, None)
     beyond = 0
@@ -644,7 +655,7 @@ def check_spares(check, arguments, settings, design, cells, netlist, clocks, cov
         if distance >= worst[0]:
             worst = (distance, name)
     check.report("spare_reach", not beyond and not unknown and registers,
-                 f"{len(registers)} registers of the chain list, worst {worst[0]:.1f} um ({worst[1]}) to a spare flop "
+                 f"{len(registers)} registers of the {'base' if arguments.reach_chains else 'chain'} list, worst {worst[0]:.1f} um ({worst[1]}) to a spare flop "
                  f"of its own clock, cell origin to cell origin (Manhattan), {beyond} beyond {reach:.0f} um"
                  + (f", {len(unknown)} not in the layout (first {unknown[0]})" if unknown else ""))
 
@@ -722,6 +733,7 @@ def main():
     parser.add_argument("--blockages", help="DEF whose blockages hold the keep-out; default the placed one")
     parser.add_argument("--size", required=True, help="figures of the floorplan sizing")
     parser.add_argument("--chains", required=True, help="chain list of the stitch step")
+    parser.add_argument("--reach-chains", help="chain list whose registers the spare reach holds; default --chains")
     parser.add_argument("--gds", help="final GDS, cells merged, whose every layer is held clear of the keep-out")
     parser.add_argument("--layer-names", help="the kit's layer properties; default the kit's KLayout file")
     parser.add_argument("--lef", nargs="*", help="LEF files; default the platform's and the SRAMs'")

@@ -50,6 +50,14 @@ Run  Commit   Stage reached       Setup WNS core/link  TNS     Hold WNS  Overflo
               levels, whole DRC   +1.298 / +2.694      0       +0.045    0         0       832,392
               deck on the         +1.045 / +2.289      0       +0.067    0         0       819,320
               derivative          +1.045 / +2.289      0       +0.066    0         0       824,093
+19a  \-       post-route repair,  \-                   \-       \-        0         \-      \-
+              spares, 179 ps
+19b  \-       post-route repair,  \-                   \-       \-        0         \-      \-
+              trim headroom,
+              136 ps
+19h  6526e7a  post-route repair,  \-                   \-       \-        0         \-      \-
+              cluster span,
+              128 ps
 ===  =======  ==================  ===================  ======  ========  ========  ======  ========
 
 The records are, by run: 01 first synthesis and the reorder depth; 02 first
@@ -69,4 +77,8 @@ reorder window on the layouts of releases 1.0.1 and 1.1, and the power
 estimates at placement and clock tree; 16 the compact outline's floorplan
 trials (16a to 16i; 16a and 16h shown, with the flow's own slacks); 17 the
 derivative's layouts of both revisions and their sign-off without the release
-bars; 18 the release run of all four levels (release 1.2).
+bars; 18 the release run of all four levels (release 1.2); 19 spare cells in
+the full outline's base and the clock skew that they moved (trials 19a to 19h;
+19a, 19b and 19h shown, with the clk_core skew of the flow's own check); 20 the
+holdoff and mask revisions on the new base and the sign-off of the three
+full-outline levels without the drc and lvs checks.

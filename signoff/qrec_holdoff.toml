@@ -253,9 +253,9 @@ reason = "in scan test the reset synchronizers are bypassed, so the pins drive t
 [[fault]]
 name = "floorplan_filler_at_keepout_edge"
 build = "python3 tests/faults/floorplan_fault.py --filler --input build/flow/results/ihp-sg13g2/qrec/holdoff/6_final.gds --output build/flow/results/ihp-sg13g2/qrec/holdoff/6_final.gds"
-command = "python3 flow/check_floorplan.py --config flow/config.mk --floorplan build/flow/results/ihp-sg13g2/qrec/base/2_floorplan.def --placed build/flow/results/ihp-sg13g2/qrec/holdoff/6_final.def --size build/flow/reports/ihp-sg13g2/qrec/base/2_floorplan_size.rpt --chains build/flow/reports/ihp-sg13g2/qrec/holdoff/3_scan_chains.rpt --gds build/flow/results/ihp-sg13g2/qrec/holdoff/6_final.gds"
+command = "python3 flow/check_floorplan.py --config flow/config.mk --floorplan build/flow/results/ihp-sg13g2/qrec/base/2_floorplan.def --placed build/flow/results/ihp-sg13g2/qrec/holdoff/6_final.def --size build/flow/reports/ihp-sg13g2/qrec/base/2_floorplan_size.rpt --chains build/flow/reports/ihp-sg13g2/qrec/holdoff/3_scan_chains.rpt --reach-chains build/flow/reports/ihp-sg13g2/qrec/base/3_scan_chains.rpt --gds build/flow/results/ihp-sg13g2/qrec/holdoff/6_final.gds"
 says = "check keepout_layers: FAIL"
-needs = ["build/flow/results/ihp-sg13g2/qrec/holdoff/6_final.gds", "build/flow/results/ihp-sg13g2/qrec/holdoff/6_final.def", "build/flow/results/ihp-sg13g2/qrec/base/2_floorplan.def", "build/flow/reports/ihp-sg13g2/qrec/base/2_floorplan_size.rpt", "build/flow/reports/ihp-sg13g2/qrec/holdoff/3_scan_chains.rpt"]
+needs = ["build/flow/results/ihp-sg13g2/qrec/holdoff/6_final.gds", "build/flow/results/ihp-sg13g2/qrec/holdoff/6_final.def", "build/flow/results/ihp-sg13g2/qrec/base/2_floorplan.def", "build/flow/reports/ihp-sg13g2/qrec/base/2_floorplan_size.rpt", "build/flow/reports/ihp-sg13g2/qrec/holdoff/3_scan_chains.rpt", "build/flow/reports/ihp-sg13g2/qrec/base/3_scan_chains.rpt"]
 
 [[fault]]
 name = "tm2_wide_line_beside_strap"
