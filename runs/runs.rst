@@ -58,6 +58,12 @@ Run  Commit   Stage reached       Setup WNS core/link  TNS     Hold WNS  Overflo
 19h  6526e7a  post-route repair,  \-                   \-       \-        0         \-      \-
               cluster span,
               128 ps
+20   475007f  sign-off but DRC    +1.288 / +2.412      0       +0.072    0         \-      839,804
+              and LVS, base,      +1.184 / \-          0       +0.073    0         \-      844,444
+              holdoff and mask    +1.288 / +2.412      0       +0.072    0         \-      839,804
+21   e8a8c17  release, five       +1.288 / +2.412      0       +0.072    0         main    839,804
+              levels; the whole   +1.184 / \-          0       +0.073    0         main    844,444
+              deck not ended      +1.288 / +2.412      0       +0.072    0         main    839,804
 ===  =======  ==================  ===================  ======  ========  ========  ======  ========
 
 The records are, by run: 01 first synthesis and the reorder depth; 02 first
@@ -81,4 +87,6 @@ bars; 18 the release run of all four levels (release 1.2); 19 spare cells in
 the full outline's base and the clock skew that they moved (trials 19a to 19h;
 19a, 19b and 19h shown, with the clk_core skew of the flow's own check); 20 the
 holdoff and mask revisions on the new base and the sign-off of the three
-full-outline levels without the drc and lvs checks.
+full-outline levels without the drc and lvs checks; 21 the release run of all
+five levels (release 1.3), resumed once after a full disk, whose whole deck
+had not ended.
