@@ -115,7 +115,12 @@ at issue. They keep their order among themselves, but their order against
 reset words still waiting in the window, or arriving while the configuration
 word waits, is free. To place a configuration word exactly, let the window
 empty before it and after it, for example with a sync word on every enabled
-stream followed by a pause.
+stream followed by a pause. An empty window is not enough on its own: the
+last event that it released can still wait at issue, behind an earlier word
+of its own pixel, for up to 8 issue slots (16 cycles), and a configuration
+word that arrives then is issued first. The pause must therefore last 16
+clk_core cycles for each event that the syncs release, and longer while the
+hit stream is stalled.
 
 =========  ========  ==============================================
 Bits       Field     Meaning
@@ -348,7 +353,7 @@ Requests                                        Outcome
 ==============================================  =====================================================
 threshold write and reset word, one pixel       issue order; each sees the other if issued before it
 pixel read and reset word, one pixel            issue order, as above
-configuration against events in the window      free; send a sync on every stream first
+configuration against events in the window      free; send a sync on every stream and pause first
 register write and a read of it                 issue order; the read shows the write
 HOLDOFF write and running holdoff counts        running counts keep their value; closes issued
                                                 after the write load the new value
