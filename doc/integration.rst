@@ -8,12 +8,10 @@ ports to the link receivers on the south and to the serializer on the north. Thi
 note gives what you need for that. What the block does at its ports is in the
 interface specification, and how it is built in the specification.
 
-Figures come from release run 14 in ``runs/`` (release 1.1), unless another run
-is named. Release run 18 (release 1.2) rebuilt release 1.1's layouts byte for
-byte, so its figures are the same. Release 1.3's base in the same outline
-carries spare cells and was laid out again (runs 19 and 20). Its pins,
-outline, supply straps and abstract are release 1.1's, and its timing views
-differ slightly from the figures below, which were not measured again.
+Figures come from release run 22 in ``runs/`` (release 1.3), unless another run
+is named. Release 1.3's base carries spare cells and was laid out again in
+release 1.1's outline. Its pins, outline, supply straps and abstract are
+release 1.1's, so a chip floorplan made for release 1.1 takes it unchanged.
 
 Views
 -----
@@ -175,9 +173,9 @@ TopMetal2              2.00 um      2.00 um     TM2.b 2.00 um                   
 every other layer      0.18 um      11.34 um    its spacing rule                     the rule less 0.18 um
 =====================  ===========  ==========  ===================================  =====================
 
-"This build" is the nearest shape of the block in the final GDS of both
-revisions as release run 14 built them with ``make gds`` and ``make
-holdoff-gds``. NWell and pSD are nearest along the
+"This build" is the nearest shape of the block in the final GDS of the base,
+holdoff and mask revisions as release run 22 built them, the same on all
+three and the same as release 1.1's. NWell and pSD are nearest along the
 west edge. Of the top metals, the TopMetal2 straps end 2.00 um west of the corner
 and the TopMetal1 straps 1.64 um north of it. The SRAM layers and everything else
 are 11.34 um or more from the corner. The figures hold for lines of minimum
@@ -226,10 +224,10 @@ TopMetal2 line of your own that is wider than 5 um at least 5 um from the block'
 straps where they run side by side for more than 50 um (the kit's TM2.bR).
 
 The specification allows 3% static IR drop on each rail. The block's own drop,
-fed over its TopMetal2 straps, was 0.11% on the worst rail at the
-workload's 47.5 mW (base) and 48.0 mW (holdoff) in both revisions. Your grid's drop up to the straps adds to
-the block's, so the chip's share of the 3% is what is left after the block's
-0.11%.
+fed over its TopMetal2 straps, was 0.10% on the worst rail (VDD, 1.25 mV) at
+the workload's 47.6 mW (base), 48.1 mW (holdoff) and 47.3 mW (mask) in every
+revision. Your grid's drop up to the straps adds to the block's, so the chip's
+share of the 3% is what is left after the block's 0.10%.
 *Not confirmed: the specification does not split the 3% between chip and block,
 and no chip-level drop analysis has been made with this block.*
 
@@ -239,9 +237,9 @@ Clocks and resets
 ==========  ==========  ========  ==========================================
 Clock       Functional  Shift     Insertion delay to the registers, base
 ==========  ==========  ========  ==========================================
-clk_core    120 MHz     25 MHz    2.22 to 2.35 ns slow, 1.42 to 1.52 ns typ,
-                                  0.95 to 1.05 ns fast
-clk_link    100 MHz     25 MHz    1.28 to 1.29 ns slow, 0.81 to 0.82 ns typ,
+clk_core    120 MHz     25 MHz    2.22 to 2.35 ns slow, 1.42 to 1.51 ns typ,
+                                  0.95 to 1.04 ns fast
+clk_link    100 MHz     25 MHz    1.25 to 1.26 ns slow, 0.80 ns typ,
                                   0.54 to 0.55 ns fast
 ==========  ==========  ========  ==========================================
 
@@ -251,7 +249,8 @@ constraints assume each clock port is driven by the last stage of the chip's tre
 as strong as sg13g2_buf_8. The timing views count the block's own tree inside
 their arcs, so balance the chip's tree to the clock pin of the view, not to the
 registers. The figures are from the project's own clock check at the end of the
-release run. The holdoff revision's insertion delays lie within 10 ps of these.
+release run. The holdoff revision's insertion delays lie within 12 ps of these,
+and the mask revision keeps the base's clock tree and wiring.
 
 Both resets are active low, asserted asynchronously and released inside the block
 through a two-flop synchronizer on their own clock. Hold each reset low for at
@@ -264,8 +263,10 @@ Scan
 
 Every flip-flop is a scan flop, in eight chains: chains 0 to 6 on clk_core,
 running from the south of the die to the north, and chain 7 on clk_link. The
-chains hold 7,643 flops in the base revision and 7,703 in the holdoff revision,
-whose 60 new flops join the clk_core chains that pass nearest them.
+chains hold 7,803 flops in the base and mask revisions, 160 spare flops
+included, and 7,863 in the holdoff revision, whose 60 new flops join the
+clk_core chains that pass nearest them. Chains 0 to 6 hold 1,055 or 1,056
+flops each in the base and chain 7 holds 415.
 
 =====  =======  =========  ========================================================
 Mode   scan_en  scan_mode  Use
@@ -299,13 +300,13 @@ a reader that ignores the unit line gets the nominal figures at every corner.
 At the block level, with those parasitics and 5% derate on cells and nets, the
 release run measured these slacks:
 
-=======================  ========  ==========  ==========
-Check                    Corner    Base        Holdoff
-=======================  ========  ==========  ==========
-clk_core setup           slow      +1.298 ns   +1.298 ns
-clk_link setup           slow      +2.694 ns   +2.694 ns
-hold, both modes         fast      +0.045 ns   +0.045 ns
-=======================  ========  ==========  ==========
+=======================  ========  ==========  ==========  ==========
+Check                    Corner    Base        Holdoff     Mask
+=======================  ========  ==========  ==========  ==========
+clk_core setup           slow      +1.288 ns   +1.184 ns   +1.288 ns
+clk_link setup           slow      +2.412 ns   +2.412 ns   +2.412 ns
+hold, both modes         fast      +0.072 ns   +0.073 ns   +0.072 ns
+=======================  ========  ==========  ==========  ==========
 
 The port budgets that the block meets are 3.3 ns of input and output delay on the
 event streams and 4.5 ns on the hit stream, counted from the mean clock arrival
@@ -338,11 +339,11 @@ views from ``build/handoff/holdoff`` in place of those from ``build/handoff/base
 Their GDS, netlist, timing views, parasitics and SDC differ, and must all be
 taken from one revision. The interface specification gives the HOLDOFF register
 and the baseline word of both revisions. The holdoff revision is the base's
-routed layout with 205 cells added by an ECO, none moved, and the same clock
-tree and macros. Its timing views are close to the base's but not equal (the
-longest clock-to-output of the slow view at ``scan_out[0]`` is 4.515 ns in the
-base and 4.571 ns in the holdoff revision), so time the chip with the views of
-the revision that it takes.
+routed layout with 206 cells added by an ECO, none moved, and the same clock
+tree, macros and spare cells. Its timing views are close to the base's but not
+equal (the longest clock-to-output of the slow view at ``scan_out[0]`` is
+4.464 ns in the base and 4.507 ns in the holdoff revision), so time the chip
+with the views of the revision that it takes.
 
 Mask revision
 -------------
@@ -355,7 +356,7 @@ interface specification gives the rule (section Pixel processing). Every other
 function is the base's, and a threshold of 0xffe or lower works as in the
 base.
 
-The revision is a metal-only change on the base's routed layout (run 20):
+The revision is a metal-only change on the base's routed layout (runs 20 and 22):
 
 - The cells, their places, the fill and the tie cells are the base's, and so
   are the clock tree, the macros, the pins and the abstract. ``make handoff``
@@ -397,9 +398,9 @@ order, function, constraints, supplies, clocks, resets and scan controls are
 those of release 1.1, and it comes in the same two revisions. The holdoff
 revision is the derivative's routed base with 214 cells added by the same
 ECO, none of the base's moved. The outline, keep-out position, pin positions,
-abstract and views are the derivative's own. The chip takes either release
-1.1's block or the derivative, with all of its views from that one. Release
-1.1's views above are unchanged. The figures in this section come from run
+abstract and views are the derivative's own. The chip takes either the
+full-size block or the derivative, with all of its views from that one. The
+derivative carries no spare cells. The figures in this section come from run
 17, which built the derivative's layouts and ran their sign-off without the
 release bars and without the drc check. Release run 18 signed off the same
 layouts (release 1.2) and ran the whole DRC deck on both GDS. The
@@ -468,9 +469,9 @@ in the same way.
 The block keeps the clearances of section The layout at the corner's edges,
 and the monitor keeps the distances of that table's last column. The
 floorplan check found no layer of the derivative's final layouts closer to
-the corner than its clearance. The column "This build" of that table gives
-release 1.1's layouts, and its distances were not reported again for the
-derivative.
+the corner than its clearance. In release run 22 it reported the nearest
+distances of the column "This build" of that table for both revisions of the
+derivative as well, except TopVia1, which lies 18.45 um from the corner.
 
 Supply straps and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~
