@@ -71,10 +71,11 @@ ci-compact:
 # each with THREADS jobs, in the order of SIGNOFF_LEVELS, and the project's
 # own checks follow on all five layouts. A sign-off's own process takes up to
 # 7 GB and a rule set of the deck up to 3.5 GB, and three sign-offs beside one
-# deck ran out of the machine's 47 GB (run 20). At one job a GDS the deck is
-# the kit's maximal rule set in one 5.1 GB process, which had not ended after
-# 1 h 30 min (run 21); at two jobs its rule sets run apart, and the latch-up
-# set, on one core, sets the time (3 h 47 min at three jobs, run 14). The derivative's two
+# deck ran out of the machine's 47 GB (run 20). At one or two jobs a GDS the
+# extra rules are the kit's maximal rule set in one process of 5.1 to 7.1 GB,
+# which took 6 h 36 min at two jobs beside the sign-offs (run 22). At three
+# jobs they run in sets, and the latch-up set, on one core, set the time of
+# two decks to 3 h 47 min (run 14). The derivative's two
 # layouts are compared with the digests of release run 18, which stands in
 # for a second run of their whole deck. The scan shift and four-state
 # simulations are make targets of their own, named in SIGNOFF_SIMS, so

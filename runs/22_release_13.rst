@@ -3,7 +3,7 @@ Run 22: release run of release 1.3
 
 Run 22 is ``make signoff THREADS=6 SIGNOFF_FLAGS=--release`` from a clean
 checkout of commit bc901ae, with an empty build folder and an empty HOME, as
-one command, started at 08:52 on this machine. It rebuilt all five levels to
+one command from 08:52 to 15:37 on this machine. It rebuilt all five levels to
 GDS with their hand-off views, ran the five sign-offs with the release bars
 one at a time, the own checks on the five layouts and ``make
 release-compare``, and the whole DRC deck on the full outline's three new GDS
@@ -31,21 +31,30 @@ The base of release 1.3, the same layout as trial 19h's and runs 20 and 21.
    check gds_layers_faults: PASS metal alone passes, a stray Metal1 shape and the
      holdoff revision fail
    release-compare: PASS release 1.2's derivative layouts rebuild equal to release run 18's
-   drc-full: the whole deck on qrec qrec-holdoff qrec-mask, not ended at the time of writing
+   PASS  drc          3 of 3 items passed, 23310 s        (qrec, main and extra rules)
+   drc-full qrec: PASS
+   PASS  drc          3 of 3 items passed, 23347 s        (qrec-holdoff)
+   drc-full qrec-holdoff: PASS
+   PASS  drc          3 of 3 items passed, 23732 s        (qrec-mask)
+   drc-full qrec-mask: PASS
+   signoff: PASS
+   make signoff: exit 0
 
 Each sign-off's record check compared its figures with ``runs/signoff.csv``
 within 2% and passed. Each ran the kit's main DRC rules on its GDS with no
-marker (drc, 3 of 3 items), and its planted
-faults were all caught: 7 of 7 on the base, 15 of 15 on the holdoff revision,
-6 of 6 on the mask revision.
+marker (drc, 3 of 3 items), and its planted faults were all caught: 7 of 7
+on the base, 15 of 15 on the holdoff revision, 6 of 6 on the mask revision.
 
 The whole deck of ``make drc-full`` ran at two jobs a GDS
 (``DRC_FULL_THREADS``, 2). The sign-off command then runs the kit's main rule
 sets on one job and the kit's maximal rule set, at one thread, in one process
-of 5.1 GB on the other, whose latch-up rules come near its end. The main rule
-sets ended within 25 minutes, and the maximal rule set had run for over five
-hours on each GDS without ending when this record was written, so the extra
-rules are not judged on the three new GDS and release 1.3 is not signed off.
+of 5.1 GB on the other. Each of the three runs ended with its drc check passed
+and no rule set left out, so the kit's extra rules found no marker on the
+three new GDS. The maximal process grew from 5.1 to 7.1 GB after about six
+hours, near the deck's end, where its latch-up rules stand. The derivative's
+two GDS are those of release run 18, whose
+whole deck found no marker, and the byte comparison stands in for a second
+run.
 
 Timing of the run:
 
@@ -59,10 +68,11 @@ sign-off qrec-mask                          10:18        26 min
 sign-off qrec-compact                       10:36        18 min
 sign-off qrec-compact-holdoff               10:59        23 min
 own checks of five layouts, release-compare 11:28        29 min
-whole DRC deck, three GDS at two jobs       not ended    over 5 h
+whole DRC deck, three GDS at two jobs       15:37        6 h 36 min
 ==========================================  ===========  ==========
 
-Memory peaked at 38.6 GB of 47 GB, with one sign-off beside the three decks.
+The whole run took 6 h 45 min, set by the deck. Memory peaked at 38.6 GB of
+47 GB, with one sign-off beside the three decks.
 The disk stayed below 40% full.
 
 Worst paths and goals of the full outline's sign-offs:

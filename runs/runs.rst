@@ -64,9 +64,9 @@ Run  Commit   Stage reached       Setup WNS core/link  TNS     Hold WNS  Overflo
 21   e8a8c17  release, five       +1.288 / +2.412      0       +0.072    0         main    839,804
               levels; the whole   +1.184 / \-          0       +0.073    0         main    844,444
               deck not ended      +1.288 / +2.412      0       +0.072    0         main    839,804
-22   bc901ae  release, five       +1.288 / +2.412      0       +0.072    0         main    839,804
-              levels, whole DRC   +1.184 / +2.412      0       +0.073    0         main    844,444
-              deck at two jobs    +1.288 / +2.412      0       +0.072    0         main    839,804
+22   bc901ae  release, five       +1.288 / +2.412      0       +0.072    0         0       839,804
+              levels, whole DRC   +1.184 / +2.412      0       +0.073    0         0       844,444
+              deck at two jobs    +1.288 / +2.412      0       +0.072    0         0       839,804
 ===  =======  ==================  ===================  ======  ========  ========  ======  ========
 
 The records are, by run: 01 first synthesis and the reorder depth; 02 first
@@ -92,5 +92,5 @@ the full outline's base and the clock skew that they moved (trials 19a to 19h;
 holdoff and mask revisions on the new base and the sign-off of the three
 full-outline levels without the drc and lvs checks; 21 the release run of all
 five levels (release 1.3), resumed once after a full disk, whose whole deck
-had not ended; 22 the release run of all five levels in one command, whose whole deck
-at two jobs a GDS had not ended.
+had not ended; 22 the release run of all five levels in one command with the whole deck
+at two jobs a GDS (release 1.3).
