@@ -547,16 +547,19 @@ density check was made at block level. The chip also provides:
 What was checked at block level
 -------------------------------
 
-The whole sign-off passed on both revisions in release run 14: equivalence of
-the synthesized and final netlists with the RTL, gate-level simulation, the
-clock crossings, slack in both modes at every corner, clocks, electrical
-limits, power, IR drop, placement, routing and antennas, LVS, and DRC on the
-kit's main rules, and for the holdoff revision that ports, pins, outline,
-placement and clock tree are those of the base. The project's own checks passed
-on both layouts: scan shift through every chain, the four-state reset check,
-clock skew and insertion delay, global-route overflow, TopMetal2 spacing, and
-the floorplan and scan targets. The kit's whole DRC deck, its extra rules
-included, then ran on both final GDS files and found no marker.
+The whole sign-off passed on the base, holdoff and mask revisions in release
+run 22: equivalence of the synthesized and final netlists with the RTL,
+gate-level simulation, the clock crossings, slack in both modes at every
+corner, clocks, electrical limits, power, IR drop, placement, routing and
+antennas, LVS, and DRC on the kit's main rules, and for the holdoff and mask
+revisions that ports, pins, outline and clock tree are those of the base (the
+mask revision's placement and top metals too). The project's own checks
+passed on the three layouts: scan shift through every chain, the four-state
+reset check, clock skew and insertion delay, global-route overflow, TopMetal2
+spacing, the floorplan and scan targets with the spare cells, and the mask
+revision's layer comparison with the base. The kit's whole DRC deck, its
+extra rules included, ran on the three final GDS files in the same run and
+found no marker.
 
 These were not checked at block level:
 
