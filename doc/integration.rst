@@ -551,9 +551,10 @@ The whole sign-off passed on the base, holdoff and mask revisions in release
 run 22: equivalence of the synthesized and final netlists with the RTL,
 gate-level simulation, the clock crossings, slack in both modes at every
 corner, clocks, electrical limits, power, IR drop, placement, routing and
-antennas, LVS, and DRC on the kit's main rules, and for the holdoff and mask
-revisions that ports, pins, outline and clock tree are those of the base (the
-mask revision's placement and top metals too). The project's own checks
+antennas, LVS, and DRC on the kit's main rules, for the holdoff revision that
+ports, pins, outline, placement and clock tree are those of the base, and for
+the mask revision that its pins, outline, clock tree, the layers below the
+routing and the top metals are the base's. The project's own checks
 passed on the three layouts: scan shift through every chain, the four-state
 reset check, clock skew and insertion delay, global-route overflow, TopMetal2
 spacing, the floorplan and scan targets with the spare cells, and the mask
