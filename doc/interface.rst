@@ -9,11 +9,11 @@ block from them. The internal structure is in the specification.
 Ports
 -----
 
-====================  =====  =====  ========  ==============================================
+====================  =====  =====  ========  =====================================================
 Port                  Dir    Width  Clock     Use
-====================  =====  =====  ========  ==============================================
+====================  =====  =====  ========  =====================================================
 clk_core              in     1                core clock, 120 MHz
-clk_link              in     1                link clock, 100 MHz, asynchronous to clk_core
+clk_link              in     1                link clock, 100 MHz at most, asynchronous to clk_core
 rst_core_n            in     1      async     core reset, active low
 rst_link_n            in     1      async     link reset, active low
 ev0_data..ev3_data    in     32     clk_core  event word of stream 0 to 3
@@ -27,7 +27,7 @@ scan_en               in     1                scan shift enable, 0 in functional
 scan_mode             in     1                scan test mode, 0 in functional mode
 scan_in               in     8                chain inputs, chains 0 to 6 on clk_core, 7 on clk_link
 scan_out              out    8                chain outputs
-====================  =====  =====  ========  ==============================================
+====================  =====  =====  ========  =====================================================
 
 Every stream follows the valid/ready rule. A word is transferred on a rising
 clock edge at which valid and ready are both high. Once valid is high, the
@@ -51,10 +51,10 @@ one stream never decrease. A pixel is named in records by its pixel number
 (11 bits): the stream in bits [10:9] and the pixel field in bits [8:0].
 
 A reset word reports that the pixel's integrator was reset at the given time.
-A sync word carries a timestamp only and advances the stream's watermark. It
-has no other effect. A configuration word is accepted on stream 0 only. A
-reserved word, or a configuration word on streams 1 to 3, is counted in
-DROP_COUNT and has no other effect.
+A sync word carries a timestamp only. It advances the stream's watermark and
+the newest time seen, and has no other effect. A configuration word is
+accepted on stream 0 only. A reserved word, or a configuration word on streams
+1 to 3, is counted in DROP_COUNT and has no other effect.
 
 Time base and unwrapping
 ------------------------
@@ -100,12 +100,13 @@ their order, and events with equal times on different streams leave in a free
 order. A stream that has sent nothing since the core reset has no watermark,
 and holds back every event until one of the other two conditions releases it.
 
-An event older than the newest time released from the window so far is
-*late*. It is still processed, the hit of a pulse that it opens or continues
-carries the late flag, and LATE_COUNT counts it. A full window holds 31
-events (the reorder depth) and releases its head as the next one arrives. Because every stream keeps its own order, the results of one pixel never
-depend on lateness. Only the late flag and the order of different pixels'
-hits do.
+An event older than the newest time released from the window so far is *late*.
+It is still processed, the hit of a pulse that it opens or continues carries
+the late flag, and LATE_COUNT counts it. The window holds 31 events (the
+reorder depth). The event that fills it releases the head, so 30 wait between
+arrivals while issue runs. Because every stream keeps its own order, the
+results of one pixel never depend on lateness. Only the late flag and the order
+of different pixels' hits do.
 
 Configuration words
 -------------------
@@ -118,9 +119,10 @@ empty before it and after it, for example with a sync word on every enabled
 stream followed by a pause. An empty window is not enough on its own: the
 last event that it released can still wait at issue, behind an earlier word
 of its own pixel, for up to 8 issue slots (16 cycles), and a configuration
-word that arrives then is issued first. The pause must therefore last 16
-clk_core cycles for each event that the syncs release, and longer while the
-hit stream is stalled.
+word that arrives then is issued first. Count the pause from the acceptance
+of the last sync word. It must last 16 clk_core cycles for each reset word
+that may still wait inside the block then, not only those that the syncs
+release, and longer while the hit stream is stalled.
 
 =========  ========  ==============================================
 Bits       Field     Meaning
@@ -314,8 +316,8 @@ Resets
 
 Both resets are asserted asynchronously and released synchronously to their
 own clock. Hold each reset low for at least 16 cycles of the slower clock
-(160 ns in functional mode), so that the other domain sees it through its
-synchronizer.
+(160 ns with clk_link at 100 MHz), so that the other domain sees it through
+its synchronizer.
 
 ====================  ===================================================
 Event                 What you see
@@ -337,12 +339,14 @@ both low              Both of the above.
 ====================  ===================================================
 
 Records that are flushed by a reset are lost, and the operations in the
-pipeline at a core reset are lost with them. Of the records in the link
-output at a core reset, only the one on offer survives, and it is never
-withdrawn or split by rst_core_n. Records already in the link output can
-still leave for up to three clk_link cycles after rst_core_n falls, while
-the reset crosses. A link reset ends the record on offer at once, so a
-receiver that has taken word 0 must discard it when rst_link_n is asserted.
+pipeline at a core reset are lost with them. A link reset can lose the records
+of words accepted up to three clk_core cycles after rst_link_n falls, and of no
+later word. Of the records in the link output at a core reset, only the one on
+offer survives, and it is never withdrawn or split by rst_core_n. Records
+already in the link output can still leave for up to three clk_link cycles
+after rst_core_n falls, while the reset crosses. A link reset ends the record
+on offer at once, so a receiver that has taken word 0 must discard it when
+rst_link_n is asserted.
 A transfer in the first cycle after a reset ends is accepted normally.
 
 Order where requests meet

@@ -135,8 +135,10 @@ when it ends.
 
 A link reset clears the link output and the read pointer. While the link side is
 in reset the core sees no free FIFO space, so issue stops and the event ports fill
-and stop accepting. Nothing that the core has accepted is lost. Records that were
-in the FIFO, or in the pipeline when the reset arrived, are lost.
+and stop accepting. Words that wait for issue are not lost. Records that were in
+the FIFO, or in the pipeline when the reset arrived, are lost. A link reset can
+lose the records of words accepted up to three clk_core cycles after rst_link_n
+falls, and of no later word.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
@@ -167,8 +169,8 @@ Every timestamp is unwrapped once, at acceptance in its ingress:
 
 * While the stream is live, the word takes the 36-bit value nearest the time base,
   within [-2^19, 2^19) ticks. A stream is live after a core reset, and again after
-  any cycle in which its ready is high, its valid is low and none of its words
-  waits inside the block.
+  any cycle in which its ready is high, its valid is low and its ingress buffer
+  is empty.
 * Otherwise the word takes the first value at or after the stream's previous
   timestamp whose low 20 bits match.
 
